@@ -1,0 +1,115 @@
+.. =====================================================================
+.. microarchitecture.rst   Natural-PRD units and their ports
+.. =====================================================================
+
+==================================
+Natural-PRD microarchitecture
+==================================
+
+1. Conventions
+==============
+
+Every unit below the top runs on ``clk`` (or a gated copy of it) with
+``rst``, an active-high synchronous reset taken from the reset pipeline
+of section 3.2 of the specification. Unit boundaries are registered where
+the table says so. A unit is started by a one-cycle ``start`` pulse and
+answers with a one-cycle ``done`` pulse. The length of every step is
+independent of the data, so the schedule is fixed.
+
+An SRAM port is the bundle ``req``, ``we``, ``addr[7:0]``,
+``wdata[127:0]`` into ``prd_sram_256x128`` and ``rdata[127:0]`` out of
+it. A read requested in cycle c returns ``rdata`` in cycle c + 3, and
+``rdata`` holds its value until the next read returns. A write requested
+in cycle c reaches the macro at the edge that ends cycle c + 1.
+
+2. Units
+========
+
+The RTL holds the following modules, one a file in ``rtl/``.
+
+=========================  ============================================================
+Module                     Function
+=========================  ============================================================
+``natural_prd``            top: reset pipelines, clock gates, SRAM port selection
+``prd_axis_in``            register slice, frame check, packer, input-buffer writes
+``prd_ahb_regs``           AHB-Lite slave, staging registers, held copy, status
+``prd_config_cdc``         commit handshake, core copy of the configuration, status
+                           counters back to ``hclk``
+``prd_sequencer``          occasions, roots, antennas, steps and iterations
+``prd_root_setup``         inverse of u, d_u, alias offsets, window sizes, phase
+                           recurrence starting values
+``prd_zc_gen``             four interleaved phase recurrences and the sine and cosine
+                           table lookup
+``prd_zc_rom``             generated table of section 5.4 of the specification
+``prd_correlator``         input-buffer reads, complex multiply by the conjugate,
+                           work-bank writes
+``prd_fft``                address generator, two butterflies a cycle, pass control
+``prd_twiddle_rom``        generated twiddle table of section 5.5
+``prd_cancel``             cancellation unit: sweep and fit control, lanes, peak search,
+                           fit and decision, record assembly
+``prd_cancel_lane``        one lane: template multiply and subtract, squarer, profile
+                           read-modify-write; ``CANCEL_LANES`` instances
+``prd_peak_search``        combined power, running maximum, mean, sliding sum, window sums
+``prd_fit``                fractional delay, joint gains at the peak and its aliases
+``prd_kernel_rom``         generated kernel table of section 5.7
+``prd_recip_rom``          generated reciprocal table of section 5.7
+``prd_decision``           windows of the peak and aliases, thresholds, record fields
+``prd_axis_out``           record formatter, output FIFO, register slice
+``prd_sram_256x128``       SRAM wrapper with registered inputs and read data
+``prd_clock_gate``         ICG wrapper
+``prd_sync``               two-flop synchronizer
+``prd_reset_sync``         reset synchronizer with test bypass
+=========================  ============================================================
+
+3. Unit ports
+=============
+
+3.1 Root set-up
+---------------
+
+``prd_root_setup`` takes ``start``, ``u[9:0]`` and ``n_cs[9:0]`` and
+returns ``done`` with the registered values of section 5.3 of the
+specification: ``inv[9:0]``, ``alias_q16[12:0]`` (D16), ``alias_bins[8:0]``
+(Dr), ``window_q[16:0]`` (W_q), ``window_bins[10:0]`` (Wb),
+``num_windows[6:0]`` (Nwin), ``phase_init[39:0]`` and ``delta_init[39:0]``
+(phi and delta at k = 256m, m in bits 10m+9 to 10m).
+
+3.2 Correlator
+--------------
+
+``prd_correlator`` takes ``start``, ``antenna[1:0]``, ``inv``,
+``phase_init`` and ``delta_init``. It drives one input-buffer read port
+(``ib_req``, ``ib_addr``, ``ib_rdata``), which the top connects to
+IB\ *antenna*, and the write side of WB0 (``wb_req``, ``wb_we``,
+``wb_addr``, ``wb_wdata``). ``done`` follows the last write.
+
+3.3 Transform
+-------------
+
+``prd_fft`` takes ``start`` and drives two full SRAM ports, for WB0 and
+WB1, and the write side of one profile port (``pb_req``, ``pb_we``,
+``pb_addr``, ``pb_wdata``), which the top connects to PB\ *antenna* during
+the last pass. ``done`` follows the last write of pass 10.
+
+3.4 Cancellation unit
+---------------------
+
+``prd_cancel`` takes ``sweep_start`` with ``sweep_first`` (no subtraction),
+``fit_start`` with ``iteration[2:0]``, the root's values from
+``prd_root_setup``, and the root's configuration: ``restricted``,
+``slide_len[3:0]``, ``k_a``, ``k_b``, ``k_c``, ``k_d`` (12 bits),
+``k_e[7:0]``, ``root_slot[2:0]``, ``preamble_base[5:0]`` and
+``config_tag[7:0]``. It drives four full profile ports. ``sweep_done``
+ends a sweep. ``fit_done`` ends a fit and comes with ``record_valid`` and
+``record[191:0]``, whose bits 64b+63 to 64b are beat b of the record.
+
+3.5 Input, output and configuration
+-----------------------------------
+
+``prd_axis_in`` drives the write side of the four input-buffer ports with
+one address, and reports ``frame_done`` (a valid frame) and
+``frame_error``. It accepts beats only while ``accept`` from the sequencer
+is high. ``prd_axis_out`` takes ``record_valid`` and ``record`` and
+reports ``space`` (room for one record). ``prd_config_cdc`` presents the
+core configuration as a flat vector and takes a commit only while
+``take_allowed`` from the sequencer is high.

@@ -1,0 +1,455 @@
+.. =====================================================================
+.. specification.rst   Natural-PRD block specification
+.. =====================================================================
+
+==================================
+Natural-PRD block specification
+==================================
+
+1. Design
+=========
+
+Natural-PRD detects NR long PRACH preambles (839 subcarriers, unrestricted
+set and restricted set type A) on four receive antennas, for up to eight
+roots per occasion. It is one flat block, ``natural_prd``, hardened on
+ASAP7 with a 1.0625 GHz core clock (941 ps), a 500 MHz AHB-Lite clock, ten
+``fakeram_256x128`` SRAMs and about 50,000 standard cells. Four instances
+sit on the SoC, one per carrier.
+
+Samples arrive on a 128-bit AXI4-Stream, one subcarrier of all four
+antennas a beat. For every configured root and every antenna the block
+correlates the subcarriers with the root's Zadoff-Chu transform, runs a
+1,024-point inverse transform, and then runs eight cancellation iterations
+on the four profiles. Each iteration takes the strongest bin of the
+antenna-combined power, fits its fractional delay and per-antenna gains
+jointly with its two Doppler aliases, judges it with the three-window
+thresholds of the reference paper ("An Improved Preamble Detection Method
+for LTE PRACH in High-Speed Railway Scenario", Section III.B), sends one
+detection record, and subtracts the fitted template from every profile.
+Records leave on a 64-bit AXI4-Stream. The configuration is written over
+AHB-Lite.
+
+Every root runs the same fixed sequence of steps, so the time from the
+last input beat to every output beat depends only on the number of roots.
+The ports, registers and record format are specified in the interface
+document (``doc/interface.rst``). The arithmetic of section 5 is
+implemented bit-exactly by the reference model in ``model/``.
+
+2. Targets
+==========
+
+The targets of the block are listed in the following table.
+
+=============================  ==============================================
+Item                           Target
+=============================  ==============================================
+Core clock ``clk``             941 ps at SS, 0.63 V, 100 C; hold also at FF
+Core uncertainty               30 ps setup, 8 ps hold
+Bus clock ``hclk``             2.0 ns, asynchronous to ``clk``
+Bus uncertainty                60 ps setup, 8 ps hold
+Scan shift                     both clocks at 10 ns
+Sample stream (west)           330 ps input delay
+Detection stream (east)        470 ps output delay
+AHB-Lite (north)               900 ps input and output delay
+Throughput                     one root per 40,000 cycles or less
+Latency                        equal on every occasion with the same root
+                               count, at most 40,000 cycles per root
+Outline                        rectangle of about 2.2:1, long axis west to
+                               east, 54% starting utilization
+Routing layers                 signals on M1 to M7, grid on M8 and M9
+Static IR drop                 3% per rail, each SRAM taken at 4 mW
+SLVT share                     at most 28% of cells
+=============================  ==============================================
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+``clk`` clocks all of the datapath, the SRAMs and the core copy of the
+configuration. ``hclk`` clocks the AHB-Lite slave, the staging registers,
+the held copy and the status registers. The two clocks are asynchronous.
+
+Clock gates are ``prd_clock_gate`` instances (ICG cells) on the enables of
+the correlator, the transform, the cancellation unit and the output stage.
+Their test enable is ``scan_en``. Every clock gate is enabled while its
+domain is in reset, so that synchronous resets take effect.
+
+3.2 Resets
+----------
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released
+through ``prd_reset_sync`` in their own domain (two flip-flops with an
+asynchronous clear). The synchronizer output then passes through two
+ordinary flip-flops on the free-running clock before it reaches any
+synchronous reset or clock-gate enable, so that assertion and release are
+both timed. The internal reset is therefore asserted two to three cycles
+after the port falls and released four cycles after the port rises. Every
+other register uses a synchronous reset, because no ASAP7 scan flip-flop
+has an asynchronous clear. In ``test_mode`` the synchronizers are bypassed
+by the reset port.
+
+A core reset alone (``rst_n``) drops the occasion in progress, clears the
+core configuration, clears the output FIFO, holds ``s_axis_tready`` and
+``m_axis_tvalid`` low while asserted, and keeps ``s_axis_tready`` low
+after release until a commit has been taken. The AHB side is not
+affected, except that the status counters restart from zero.
+
+An AHB reset alone (``hresetn``) returns the staging registers and the
+handshake to their reset values. The core keeps its configuration and
+finishes the occasion in progress. The held copy has no reset. After an
+AHB reset, a commit is refused until the synchronized acknowledge is low.
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset. An
+AHB transfer whose data phase starts while the internal AHB reset is
+asserted gets wait states until it ends, so that a transfer in the first
+``hclk`` cycle after ``hresetn`` rises completes normally.
+
+3.3 Modes
+---------
+
+``func`` is the functional mode. In ``shift`` both clocks run at 10 ns
+with ``scan_en`` and ``test_mode`` high. Nine scan chains are stitched by
+the flow: chains 0 to 7 hold the ``clk`` registers and chain 8 the
+``hclk`` registers. Every register but the reset synchronizers is a scan
+flip-flop, and no chain mixes clocks or ends on a synchronizer's first
+stage. The scan ports are declared in the RTL, with ``scan_out`` tied low
+until the chains are stitched.
+
+4. Processing sequence
+======================
+
+4.1 Occasions
+-------------
+
+An occasion is 839 beats on the sample stream, one a subcarrier, with
+``s_axis_tlast`` on the last. ``s_axis_tready`` is high only while the
+engine is idle, the core holds a configuration and no commit is pending.
+It falls after the beat with ``s_axis_tlast``. A frame whose
+``s_axis_tlast`` is not on beat 839 exactly, counting from 1, is
+discarded: no root starts and no record is sent, the frame-error counter
+counts it, and the next beat is taken as subcarrier 0. Beats after the
+839th of a frame without ``s_axis_tlast`` are accepted and dropped.
+
+The first root starts a fixed number of cycles after the ``s_axis_tlast``
+beat. Because the engine is always idle when a frame can be received, an
+occasion never waits for the engine, and its latency depends only on its
+root count.
+
+4.2 Steps of a root
+-------------------
+
+Each root runs the following steps in order. The cycle counts are those
+of the RTL at ``CANCEL_LANES`` = 4 and are measured by the testbench.
+
+======================  ================================================  ==========
+Step                    Work                                              Cycles
+======================  ================================================  ==========
+Root set-up             inverse of u mod 839 by an 838-step search,
+                        then the Zadoff-Chu phase recurrence to k = 768   see 9.2
+Correlate, per antenna  1,024 points, one a cycle, zero padding included  see 9.2
+Transform, per antenna  10 radix-2 passes of 256 word reads and 256 word
+                        writes, each followed by the pipeline drain       see 9.2
+First sweep             power, running maximum, mean, sliding sum and
+                        window sums over 1,024 bins                       see 9.2
+Eight iterations        fit and decision (fixed length), then
+                        subtract-and-search sweep                         see 9.2
+======================  ================================================  ==========
+
+An iteration holds at its start only while the output FIFO has no room
+for a record, which happens only when ``m_axis_tready`` has been low.
+
+5. Arithmetic
+=============
+
+5.1 Conventions
+---------------
+
+All values are two's complement integers. The following operators are
+used throughout.
+
+=====================  ====================================================
+Operator               Meaning
+=====================  ====================================================
+``rhu(x, s)``          floor((x + 2^(s-1)) / 2^s), rounding half up
+``sat16(x)``           x limited to -32,767 .. 32,767
+``x >> s``             floor(x / 2^s)
+``rev8(r)``            r with its 8 bits in reverse order
+``rev2(s)``            s with its 2 bits in reverse order
+``cmul(a, b)``         (sat16(rhu(ar*br - ai*bi, 14)),
+                       sat16(rhu(ar*bi + ai*br, 14)))
+``tab(x)``             floor(16384 * x + 0.5), a table entry
+``d(n, m)``            ((n - m + 512) mod 1024) - 512, signed bin distance
+=====================  ====================================================
+
+A complex sample is 32 bits, with I in bits 15:0 and Q in bits 31:16. A
+128-bit memory word holds four samples, slot s in bits 32s+31 to 32s.
+
+5.2 Input buffers
+-----------------
+
+Beat k (k = 0 to 838) carries antenna a in bits 32a+31 to 32a. It is
+written to input buffer IB\ *a*, word k >> 2, slot k mod 4. Slot 3 of word
+209 has no subcarrier and is written as zero. Words 210 to 255 are never
+written or read.
+
+5.3 Root set-up
+---------------
+
+For a root u (1 to 838) and its cyclic-shift length N_CS (2 to 839):
+
+============  ===================================================  ======
+Value         Definition                                           Bits
+============  ===================================================  ======
+inv           the p in 1 .. 838 with (p u) mod 839 = 1             10
+d_u           inv if inv < 420, else 839 - inv                     9
+D_q           floor((d_u * 65536 + 419) / 839), alias offset in
+              1/64 bin                                             15
+D16           (D_q + 2) >> 2, alias offset in 1/16 bin             13
+Dr            (D_q + 32) >> 6, alias offset in whole bins          9
+W_q           floor((N_CS * 65536 + 419) / 839), window length in
+              1/64 bin                                             17
+Wb            (W_q + 32) >> 6, window length in whole bins         11
+Nwin          min(64, floor(839 / N_CS)), number of windows        7
+============  ===================================================  ======
+
+The Zadoff-Chu phase index of subcarrier k is
+phi(k) = (420 * (inv * k^2 + k)) mod 839, since 420 is the inverse of 2
+mod 839. It follows the recurrence phi(k+1) = (phi(k) + delta(k)) mod 839,
+delta(k+1) = (delta(k) + inv) mod 839, from phi(0) = 0 and
+delta(0) = (420 * (inv + 1)) mod 839. The set-up runs the recurrence from
+k = 0 to 768 and keeps phi and delta at k = 256m for m = 0 to 3.
+
+5.4 Zadoff-Chu transform and correlator
+---------------------------------------
+
+The root's transform at subcarrier k is Z(k) = (C(phi(k)), S(phi(k))),
+with C(p) = tab(cos(2 pi p / 839)) and S(p) = tab(sin(2 pi p / 839)). The
+table holds p = 0 to 419. For p = 420 to 838, C(p) = C(839 - p) and
+S(p) = -S(839 - p).
+
+The correlator forms Y(k) = X(k) conj(Z(k)) for k = 0 to 838:
+
+    Y_I = sat16(rhu(X_I * C + X_Q * S, 15))
+
+    Y_Q = sat16(rhu(X_Q * C - X_I * S, 15))
+
+and Y(k) = 0 for k = 839 to 1023. The shift by 15 halves the product, so
+that full-scale input stays within 16 bits.
+
+Points are produced in the order that fills each work-bank word in
+bit-reversed order. For r = 0 to 255, word rev8(r) of work bank WB0 holds
+Y(r + 256 rev2(s)) in slot s. The four phase recurrences, one for each
+m = rev2(s), each step k by one when r steps by one.
+
+5.5 Inverse transform
+---------------------
+
+Let x(i), i = 0 to 1023, be the array in which word w, slot s holds
+x(4w + s). The correlator leaves x(i) = Y(rev10(i)). The transform is a
+radix-2 decimation-in-time transform with ten passes, h = 1, 2, 4 to 512.
+In the pass with half size h, every i with bit h clear pairs with
+j = i + h, with twiddle index t = (i mod h) * (512 / h) and twiddle
+(Cw, Sw) = (tab(cos(2 pi t / 1024)), tab(sin(2 pi t / 1024))):
+
+    p_I = Cw * x_I(j) - Sw * x_Q(j)
+
+    p_Q = Cw * x_Q(j) + Sw * x_I(j)
+
+    x'(i) = sat16(rhu(x(i) * 16384 + p, 15))
+
+    x'(j) = sat16(rhu(x(i) * 16384 - p, 15))
+
+for each of I and Q. Every pass halves with round-half-up and saturates.
+Pass 1 reads WB0 and writes WB1, the passes alternate between the two
+banks, and pass 10 writes the antenna's profile bank PB\ *a*. After pass
+10, word w slot s of PB\ *a* holds bin 4w + s in natural order.
+
+5.6 Power and sweep statistics
+------------------------------
+
+For bin n of antenna a with sample (I, Q), p_a(n) = (I^2 + Q^2) >> 6
+(25 bits), and the antenna-combined power is P(n) = p_0 + p_1 + p_2 + p_3
+(27 bits). A sweep computes, over n = 0 to 1023:
+
+==============  =========================================================
+Statistic       Definition
+==============  =========================================================
+Peak            the smallest n with the largest P(n)
+PeakVal         P(Peak)
+Mean            (sum of P(n)) >> 10
+SlideMax        the largest sum of P over L consecutive bins n-L+1 .. n,
+                for n = L-1 to 1023 (no wrap), L from ``SLIDE_LEN``
+WS(v)           (sum of P(n) over window v) >> 5, for v = 0 to Nwin-1
+==============  =========================================================
+
+Bin n lies in window 0 when 64n < W_q. Otherwise it lies in window
+v = ceil((65536 - 64n) / W_q) when v < Nwin, and in no window when
+v >= Nwin. Window v >= 1 thus covers bins from 1024 - v W where the
+preamble with cyclic shift v N_CS appears for a delay of zero.
+
+5.7 Fit
+-------
+
+Iteration i takes Peak p and PeakVal of the sweep before it. The fit
+reads the residual profiles. Pm = P(p-1) and Pp = P(p+1), with bins taken
+mod 1024, are computed as in 5.6.
+
+* num = Pp - Pm and den = 2 (2 PeakVal - Pm - Pp). The fractional delay is
+  delta = 0 when den = 0, and otherwise
+  delta = sign(num) floor((32 |num| + den) / (2 den)), in 1/16 bin
+  (-8 to 8).
+* tau_0 = (16p + delta) mod 16384, and tau_{-1}, tau_{+1} =
+  (tau_0 -/+ D16) mod 16384 are the two aliases, in 1/16 bin.
+* n_c = ((tau_c + 8) >> 4) mod 1024 is the nearest bin, and
+  f_c = ((tau_c + 8) mod 16) - 8 its offset (-8 to 7), for c = -1, 0, +1.
+* The kernel is K(j) = tab of (1/839) sum over k = 0 .. 838 of
+  exp(+i 2 pi k (j/16) / 1024), real and imaginary parts, for
+  j = -72 to 72. The reciprocal table is R(f) = tab of 1 / K(-f/16)
+  computed in full precision, for f = -8 to 7.
+* Zero-order gains: h_{a,c} = cmul(y_a(n_c), R(f_c)).
+* Joint gains: e_{a,c} = sat16(y_a(n_c) - sum of cmul(h_{a,c'},
+  K(16 d(n_c, n_c') - f_c')) over c' != c with |d(n_c, n_c')| <= 4),
+  with the sum taken at full precision, and g_{a,c} = cmul(e_{a,c}, R(f_c)).
+
+The correction term is non-zero only when an alias lies within four bins
+of another component, which happens for d_u of 3 or less.
+
+5.8 Subtraction
+---------------
+
+The active components are c = -1, 0, +1 for a restricted-set root and c = 0
+alone for an unrestricted-set root. For an unrestricted root the aliases of
+one user can be another user's preamble, so only the peak's own component
+is subtracted.
+
+In sweep i, for each bin n and antenna a, the component used is the
+active c with the smallest |d(n, n_c)| among those with |d(n, n_c)| <= 4,
+ties taken in the order 0, -1, +1. With j = 16 d(n, n_c) - f_c and
+t = cmul(g_{a,c}, K(j)), the residual is
+(sat16(y_I - t_I), sat16(y_Q - t_Q)) and is written back to PB\ *a*. A bin
+with no component is written back unchanged. The statistics of 5.6 are
+then taken on the residual. The first sweep of a root subtracts nothing.
+
+5.9 Decision
+------------
+
+MaxValue is the PeakVal of the first sweep of the root. For iteration i
+with peak p:
+
+* Pl = P(p - Dr) and Pr = P(p + Dr), bins mod 1024, from the residual.
+* SumWinA = PeakVal + max(Pl, Pr), SumWinB = PeakVal + max(Pm, Pp),
+  SumWinC = SlideMax.
+* Step 1 passes when 16 SumWinB > K_B Mean, or 16 SumWinC > K_C Mean, or,
+  for a restricted root, 16 SumWinA > K_A Mean. The K are unsigned with
+  four fraction bits.
+* v_m is the window of p. For a restricted root, v_l and v_r are the
+  windows of p - Dr and p + Dr; a position in no window adds nothing.
+* For a restricted root, SumWinD = PeakVal + Pl + Pr,
+  SumThree = 32 (WS(v_m) + WS(v_l) + WS(v_r)) and NoiseDen = 3 Wb - 3. For
+  an unrestricted root, SumWinD = PeakVal, SumThree = 32 WS(v_m) and
+  NoiseDen = Wb - 1. NoiseNum = max(0, SumThree - SumWinD).
+* Step D passes when 16 SumWinD NoiseDen > K_D NoiseNum.
+* Step E passes when 256 PeakVal > K_E MaxValue, with K_E unsigned with
+  eight fraction bits.
+* The preamble is detected when step 1, step D and step E pass and p lies
+  in a window.
+
+The timing advance is TA = 4 tau_0 - start(v_m) in 1/64 bin, with
+start(0) = 0 and start(v) = 65536 - v W_q, taken mod 65536 and set to 0
+when it lies within 64 below 65536. The preamble index is
+(PREAMBLE_BASE + v_m) mod 64. The metric is min(2^23 - 1, SumWinD >> 5).
+
+The window sums are taken on the fixed grid of section 5.6. The
+reference paper places the alias windows at the main window's start plus
+or minus d_u, which in general lies between grid windows. Here the alias
+windows are the grid windows that hold the alias positions, so the noise
+reference is a slightly different set of 3W - 3 bins.
+
+6. Memories
+===========
+
+Each SRAM is reached only through ``prd_sram_256x128``, which registers
+every input and registers the read data at the macro, so that a read
+issued in cycle c returns data in cycle c + 3. The macro has no write
+mask, so every write is a whole word.
+
+=============  =====  =====================================  =========================  ===================
+Macro          Count  Contents                               Written by                 Read by
+=============  =====  =====================================  =========================  ===================
+IB0 to IB3     4      one antenna, 4 subcarriers a word      input packer               correlator
+WB0, WB1       2      one antenna's 1,024 points, 4 a word   correlator, transform      transform
+PB0 to PB3     4      one antenna's profile, natural order   last pass, lanes           lanes, fit
+=============  =====  =====================================  =========================  ===================
+
+Each macro port serves one unit at a time. The schedule of section 4
+decides which, so no port is ever requested by two units in one cycle.
+
+7. Floorplan
+============
+
+The outline is a rectangle of about 2.2 to 1, long axis west to east,
+sized for 54% utilization (cells, taps and macros over the core) from the
+first synthesis. The ten macros stand in one row in data-flow order, flush
+with the south core edge, in facing pairs (one in MY with pins east, one in
+R0 with pins west) so that the pin edges of a pair look into one channel.
+Channels are sized from their contents at about 55% density: the input
+pairs hold the packer and correlator muxes, the work-bank pair the two
+butterflies, and each profile pair two lanes and the pair's wrapper
+registers. The north strip carries the data flow above the macros, with
+the AHB slave under its pins. Sample-stream pins are on the west edge,
+detection-stream pins on the east edge, and AHB, clock, reset and test
+pins on the north edge. The core clock enters at the north edge centre.
+
+The sizes derived from the synthesized netlist are given in the
+floorplan script's report and in the run records.
+
+8. Timing plan
+==============
+
+The SRAM access (218 ps, 240 ps with the 10% derate of a typical-only
+view) leaves no room for logic behind a read or ahead of a write, so every
+macro input and output is registered in its wrapper. At FF a scan
+flip-flop's clock-to-output into an SRAM input is about 50 ps against
+50 ps of hold plus 8 ps of uncertainty, so each SRAM input gets a hold
+delay cell from the flow. The correlator and butterfly complex multipliers
+and the lane squarers are split into two register stages each. The
+butterfly path from work-bank read address to write data takes at most 9
+cycles. The running maximum compare-and-select closes in one cycle from a
+registered power. Template, gain and pass-control registers that feed all
+lanes are cloned per lane pair from placed timing.
+
+The port budgets count from the mean clock arrival at the registers. The
+configuration crossing from ``hclk`` to ``clk`` carries held data
+qualified by a synchronized request, and is bounded by a maximum delay of
+one ``clk`` period.
+
+9. Verification
+===============
+
+9.1 Reference model and testbench
+---------------------------------
+
+The bit-exact reference model writes the test cases in ``tests/cases/``
+and the ROM tables of the RTL. The self-checking testbench compares every
+record with the model, bit for bit, measures the latency of every
+occasion, and prints the following figures.
+
+=================================  ========================================  ========
+Figure line                        Meaning                                   Bound
+=================================  ========================================  ========
+``FIGURE root_cycles N``           largest cycles from one root's start to
+                                   the next in sustained operation           40,000
+``FIGURE latency_per_root N``      largest (last input beat to first
+                                   output beat) over root count              40,000
+``FIGURE latency_spread_cycles N`` largest spread of that latency among
+                                   occasions with the same root count        0
+=================================  ========================================  ========
+
+9.2 Cycle budget
+----------------
+
+The cycle counts of each step are measured from the RTL and listed in the
+run records at each synthesis.
