@@ -56,7 +56,7 @@ both signed. An occasion is 839 beats with ``s_axis_tlast`` on the last.
 is out of reset, a commit has been taken since the last core reset, no
 commit is pending, and no occasion is being processed. It falls in the
 cycle after the beat with ``s_axis_tlast`` is accepted, and rises again
-when the last record of the occasion has entered the output FIFO.
+when the last sweep of the occasion's last root has ended.
 ``s_axis_tvalid`` may fall between beats at any time.
 
 A frame ends at every beat with ``s_axis_tlast``. A frame of 839 beats
@@ -75,25 +75,25 @@ in a fixed order: root slot 0 to R-1, iteration 0 to 7 within a root.
 
 The record is laid out as follows.
 
-========  ===========  ================================================
-Beat      Bits         Field
-========  ===========  ================================================
-0         63           detected
-0         62           step 1 passed
-0         61           step D passed
-0         60           step E passed
-0         59           peak lies in a window
-0         58:56        root slot (0 to 7)
-0         55:53        iteration (0 to 7)
-0         52:47        preamble index
-0         46:39        ``CONFIG_TAG`` of the configuration in use
-0         38:23        timing advance in 1/64 bin
-0         22:0         decision metric
-1         15:0, 31:16  gain of antenna 0, I and Q
-1         47:32, 63:48 gain of antenna 1, I and Q
-2         15:0, 31:16  gain of antenna 2, I and Q
-2         47:32, 63:48 gain of antenna 3, I and Q
-========  ===========  ================================================
+========  =============  ================================================
+Beat      Bits           Field
+========  =============  ================================================
+0         63             detected
+0         62             step 1 passed
+0         61             step D passed
+0         60             step E passed
+0         59             peak lies in a window
+0         58:56          root slot (0 to 7)
+0         55:53          iteration (0 to 7)
+0         52:47          preamble index
+0         46:39          ``CONFIG_TAG`` of the configuration in use
+0         38:23          timing advance in 1/64 bin
+0         22:0           decision metric
+1         15:0, 31:16    gain g of antenna 0, component 0, I and Q
+1         47:32, 63:48   gain g of antenna 1, component 0, I and Q
+2         15:0, 31:16    gain g of antenna 2, component 0, I and Q
+2         47:32, 63:48   gain g of antenna 3, component 0, I and Q
+========  =============  ================================================
 
 The output FIFO holds two records. Before each iteration the engine
 checks that the FIFO has room for one record, and holds at that
@@ -159,9 +159,9 @@ staging write while a commit is pending      ERROR response, no change
 commit write while a commit is pending       ERROR response, no change
 commit write after an AHB reset, before the  ERROR response, no change
 synchronized acknowledge is low
-commit during an occasion                    pending until the occasion's last record has
-                                             entered the FIFO; applies to the next occasion
-                                             and ``s_axis_tready`` stays low until it is taken
+commit during an occasion                    pending until the occasion has ended, then
+                                             taken; applies to the next occasion, and
+                                             ``s_axis_tready`` stays low until it is taken
 input while the engine is busy               ``s_axis_tready`` low
 output back-pressure                         records wait in the FIFO; with the FIFO full the
                                              engine holds at the next iteration boundary

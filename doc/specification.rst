@@ -299,7 +299,7 @@ mod 1024, are computed as in 5.6.
 
 * num = Pp - Pm and den = 2 (2 PeakVal - Pm - Pp). The fractional delay is
   delta = 0 when den = 0, and otherwise
-  delta = sign(num) floor((32 |num| + den) / (2 den)), in 1/16 bin
+  delta = sign(num) floor((32 abs(num) + den) / (2 den)), in 1/16 bin
   (-8 to 8).
 * tau_0 = (16p + delta) mod 16384, and tau_{-1}, tau_{+1} =
   (tau_0 -/+ D16) mod 16384 are the two aliases, in 1/16 bin.
@@ -311,7 +311,7 @@ mod 1024, are computed as in 5.6.
   computed in full precision, for f = -8 to 7.
 * Zero-order gains: h_{a,c} = cmul(y_a(n_c), R(f_c)).
 * Joint gains: e_{a,c} = sat16(y_a(n_c) - sum of cmul(h_{a,c'},
-  K(16 d(n_c, n_c') - f_c')) over c' != c with |d(n_c, n_c')| <= 4),
+  K(16 d(n_c, n_c') - f_c')) over c' != c with abs(d(n_c, n_c')) <= 4),
   with the sum taken at full precision, and g_{a,c} = cmul(e_{a,c}, R(f_c)).
 
 The correction term is non-zero only when an alias lies within four bins
@@ -326,7 +326,7 @@ one user can be another user's preamble, so only the peak's own component
 is subtracted.
 
 In sweep i, for each bin n and antenna a, the component used is the
-active c with the smallest |d(n, n_c)| among those with |d(n, n_c)| <= 4,
+active c with the smallest abs(d(n, n_c)) among those with abs(d(n, n_c)) <= 4,
 ties taken in the order 0, -1, +1. With j = 16 d(n, n_c) - f_c and
 t = cmul(g_{a,c}, K(j)), the residual is
 (sat16(y_I - t_I), sat16(y_Q - t_Q)) and is written back to PB\ *a*. A bin
@@ -361,6 +361,11 @@ The timing advance is TA = 4 tau_0 - start(v_m) in 1/64 bin, with
 start(0) = 0 and start(v) = 65536 - v W_q, taken mod 65536 and set to 0
 when it lies within 64 below 65536. The preamble index is
 (PREAMBLE_BASE + v_m) mod 64. The metric is min(2^23 - 1, SumWinD >> 5).
+When p lies in no window, v_m is taken as 0 for the timing advance and the
+preamble index, and the record's window flag is low. The record carries
+the gains g_{a,0} of the peak's own component. Iteration i takes the
+statistics of sweep i (sweep 0 being the first sweep) and its template is
+subtracted in sweep i + 1.
 
 The window sums are taken on the fixed grid of section 5.6. The
 reference paper places the alias windows at the main window's start plus
@@ -437,16 +442,16 @@ and the ROM tables of the RTL. The self-checking testbench compares every
 record with the model, bit for bit, measures the latency of every
 occasion, and prints the following figures.
 
-=================================  ========================================  ========
-Figure line                        Meaning                                   Bound
-=================================  ========================================  ========
-``FIGURE root_cycles N``           largest cycles from one root's start to
-                                   the next in sustained operation           40,000
-``FIGURE latency_per_root N``      largest (last input beat to first
-                                   output beat) over root count              40,000
-``FIGURE latency_spread_cycles N`` largest spread of that latency among
-                                   occasions with the same root count        0
-=================================  ========================================  ========
+==================================  ========================================  ========
+Figure line                         Meaning                                   Bound
+==================================  ========================================  ========
+``FIGURE root_cycles N``            largest cycles from one root's start to
+                                    the next in sustained operation           40,000
+``FIGURE latency_per_root N``       largest (last input beat to first
+                                    output beat) over root count              40,000
+``FIGURE latency_spread_cycles N``  largest spread of that latency among
+                                    occasions with the same root count        0
+==================================  ========================================  ========
 
 9.2 Cycle budget
 ----------------
