@@ -133,7 +133,11 @@ Address   Name            Type  Fields                                        Re
 ========  ==============  ====  ============================================  ==============
 
 A write whose field lies outside the range in the table gets ERROR and
-changes nothing. Unused bits read as zero.
+changes nothing, and so does a write to a read-only register. ``CTRL``
+reads as zero, and a write of zero to it gets OKAY and does nothing, even
+while a commit is pending. Unused bits read as zero. ``BUSY`` is high from
+the end of a valid frame until the occasion's last sweep has ended, and
+``OCCASIONS`` counts at that point.
 
 5. Commit
 =========

@@ -54,6 +54,7 @@ Module                     Function
 ``prd_kernel_rom``         generated kernel table of section 5.7
 ``prd_recip_rom``          generated reciprocal table of section 5.7
 ``prd_decision``           windows of the peak and aliases, thresholds, record fields
+``prd_divider``            restoring divider shared by fit and decision
 ``prd_axis_out``           record formatter, output FIFO, register slice
 ``prd_sram_256x128``       SRAM wrapper with registered inputs and read data
 ``prd_clock_gate``         ICG wrapper
@@ -86,30 +87,54 @@ IB\ *antenna*, and the write side of WB0 (``wb_req``, ``wb_we``,
 3.3 Transform
 -------------
 
-``prd_fft`` takes ``start`` and drives two full SRAM ports, for WB0 and
-WB1, and the write side of one profile port (``pb_req``, ``pb_we``,
+``prd_fft`` takes ``start`` and drives two full SRAM ports, ``wb0_*`` and
+``wb1_*``, and the write side of one profile port (``pb_req``, ``pb_we``,
 ``pb_addr``, ``pb_wdata``), which the top connects to PB\ *antenna* during
-the last pass. ``done`` follows the last write of pass 10.
+the last pass. ``done`` follows the last write of pass 10. The correlator
+needs ``inv``, ``phase_init`` and ``delta_init`` held from ``start`` to
+``done``; the root set-up changes them only at its own ``done``.
 
 3.4 Cancellation unit
 ---------------------
 
-``prd_cancel`` takes ``sweep_start`` with ``sweep_first`` (no subtraction),
-``fit_start`` with ``iteration[2:0]``, the root's values from
-``prd_root_setup``, and the root's configuration: ``restricted``,
-``slide_len[3:0]``, ``k_a``, ``k_b``, ``k_c``, ``k_d`` (12 bits),
-``k_e[7:0]``, ``root_slot[2:0]``, ``preamble_base[5:0]`` and
-``config_tag[7:0]``. It drives four full profile ports. ``sweep_done``
-ends a sweep. ``fit_done`` ends a fit and comes with ``record_valid`` and
-``record[191:0]``, whose bits 64b+63 to 64b are beat b of the record.
+``prd_cancel`` takes ``sweep_start`` with ``sweep_first`` (no subtraction,
+and no write-back), ``fit_start`` with ``iteration[2:0]``, the root's
+values from ``prd_root_setup``, and the root's configuration:
+``restricted``, ``slide_len[3:0]``, ``k_a``, ``k_b``, ``k_c``, ``k_d`` (12
+bits), ``k_e[7:0]``, ``root_slot[2:0]``, ``preamble_base[5:0]`` and
+``config_tag[7:0]``. It drives four full profile ports as packed arrays
+(``pb_req[3:0]``, ``pb_addr[3:0][7:0]`` and so on, bank b at index b) and
+takes ``scan_en`` for its own clock gates. ``sweep_done`` ends a sweep.
+``fit_done`` ends a fit and comes with ``record_valid`` and
+``record[191:0]``, whose bits 64b+63 to 64b are beat b of the record; the
+record holds until the next ``fit_start``. The fit uses lane 0's template
+multiplier between sweeps. There are two kernel tables, one for each pair
+of profile banks. The unit registers the root values and configuration at
+its boundary, so it needs three cycles of its clock after a set-up before
+the first ``sweep_start``.
 
 3.5 Input, output and configuration
 -----------------------------------
 
 ``prd_axis_in`` drives the write side of the four input-buffer ports with
-one address, and reports ``frame_done`` (a valid frame) and
-``frame_error``. It accepts beats only while ``accept`` from the sequencer
-is high. ``prd_axis_out`` takes ``record_valid`` and ``record`` and
-reports ``space`` (room for one record). ``prd_config_cdc`` presents the
-core configuration as a flat vector and takes a commit only while
-``take_allowed`` from the sequencer is high.
+one address, and reports ``frame_done`` (a valid frame), ``frame_error``
+and ``frame_active``. It accepts beats only while ``accept`` from the
+sequencer is high. ``prd_axis_out`` takes ``record_valid`` and ``record``
+and reports ``space`` (room for one record) and ``busy``.
+``prd_config_cdc`` presents the core configuration to the sequencer as
+named fields and takes a commit only while ``take_allowed`` from the
+sequencer is high. The AHB slave's held copy is 288 bits: NUM_ROOTS in bits
+3:0, SLIDE_LEN in 7:4, CONFIG_TAG in 15:8, K_A to K_D in 27:16, 39:28,
+51:40 and 63:52, K_E in 71:64, and root r from bit 72 + 27r (U in 9:0,
+RESTRICTED in 10, N_CS in 20:11, PREAMBLE_BASE in 26:21).
+
+3.6 AHB timing
+--------------
+
+Every transfer has two wait states, and an ERROR response takes four
+cycles in all. After an AHB reset, transfers wait for the internal reset
+and 15 further ``hclk`` cycles, which cover the handshake round trips and
+the refresh of the status counters. A data phase still open when the
+reset is entered is dropped. A commit written while a frame is being
+received is taken when the frame has been processed, and
+``s_axis_tready`` stays high until that frame ends.

@@ -72,7 +72,9 @@ configuration. ``hclk`` clocks the AHB-Lite slave, the staging registers,
 the held copy and the status registers. The two clocks are asynchronous.
 
 Clock gates are ``prd_clock_gate`` instances (ICG cells) on the enables of
-the correlator, the transform, the cancellation unit and the output stage.
+the correlator, the transform, the cancellation unit (with further gates
+on its window sums, power history and gains), the input and output data
+registers and the SRAM read-data registers.
 Their test enable is ``scan_en``. Every clock gate is enabled while its
 domain is in reset, so that synchronous resets take effect.
 
@@ -456,5 +458,25 @@ Figure line                         Meaning                                   Bo
 9.2 Cycle budget
 ----------------
 
-The cycle counts of each step are measured from the RTL and listed in the
-run records at each synthesis.
+The cycle counts below were measured in simulation of the RTL at
+``CANCEL_LANES`` = 4, counting from the edge that accepts the
+``s_axis_tlast`` beat. At two lanes every sweep takes 2,064 cycles instead
+of 1,040, which adds 9,216 cycles to a root.
+
+========================================  =========  ==========
+Step                                      Start      Length
+========================================  =========  ==========
+Root 0 set-up                             3          1,609
+Correlate, antenna 0                      1,613      1,031
+Transform, antenna 0                      2,645      2,642
+Antennas 1 to 3                           5,288      3,675 each
+First sweep                               16,313     1,040
+Iteration 0 fit and decision              17,355     113
+Iteration 0 sweep                         17,469     1,040
+Each further iteration                    +1,156     1,156
+Root 1 set-up                             26,602
+========================================  =========  ==========
+
+A root takes 26,599 cycles at four lanes and 35,815 at two, against the
+bound of 40,000. The first record beat leaves 17,470 cycles after the
+``s_axis_tlast`` beat at four lanes (18,494 at two) for every root count.
