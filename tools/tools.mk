@@ -1,0 +1,53 @@
+# =====================================================================
+# tools.mk   Tool commands for the Natural-PRD flow
+# =====================================================================
+
+THREADS      ?= 6
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS FLOW_HOME PLATFORM_DIR
+
+# ---------------------------------------------------------------------
+# Programs
+# ---------------------------------------------------------------------
+
+SYNTHESIS  := gatesyn
+ROUTER     := laypnr
+EQUIVALENT := eqcheck
+SIMULATOR  := poppy
+
+TOOL_VERSIONS = { $(SYNTHESIS) --version; $(ROUTER) -version; $(EQUIVALENT) --version; $(SIMULATOR) --version; } 2>&1 | grep -v '^generated-by'
+
+# ---------------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------------
+
+# synthesis: OUT_DIR FILE_LIST SDC
+SYNTH_STEP  = $(SYNTHESIS) tools/synth.tcl
+SYNTH_FILES = tools/synth.tcl
+
+# place and route: a script of flow/, read and written with STAGE_IN,
+# STAGE_OUT and NETLIST from the environment
+PNR_STEP    = $(ROUTER) -exit
+
+# equivalence: WORK_DIR FILE_LIST NETLIST STAGES_DIR LIBERTY...
+EQUIV_STEP  = tools/equiv.sh
+EQUIV_FILES = tools/equiv.sh
+
+# ---------------------------------------------------------------------
+# Log messages that stop the flow
+# ---------------------------------------------------------------------
+
+# a constraint that names nothing, in synthesis and in the router
+SYNTH_UNMATCHED = SDC-002
+PNR_UNMATCHED   = STA-0[0-9]+\] .*(not found|does nothing|names nothing)
+
+# a power grid that shorts to other shapes
+PNR_GRID_SHORT  = PDN-0252
+
+# ---------------------------------------------------------------------
+# Log lines shown after a step
+# ---------------------------------------------------------------------
+
+SYNTH_SUMMARY = FLOW-040
+EQUIV_VERDICT = Verdict
