@@ -1,0 +1,211 @@
+# =====================================================================
+# Makefile   Natural-PRD build from RTL to placement
+# =====================================================================
+
+include tools/tools.mk
+
+SHELL     := /bin/bash
+FLOW      := build/flow
+PYTHON    ?= python3
+OPENROAD  ?= openroad
+SIGNOFF   ?= signoff
+
+FILE_LIST := rtl/files.f
+RTL_FILES := $(shell sed -e 's/\#.*//' -e 's#//.*##' $(FILE_LIST) 2>/dev/null)
+FUNC_SDC  ?= constraints/natural_prd_func.sdc
+export FUNC_SDC
+SDC_HELP  := /opt/signoff/sdc.tcl
+
+LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+             $(LIB_DIR)/fakeram_256x128.lib
+
+FLOW_TCL  := flow/config.tcl flow/views.tcl flow/checks.tcl
+VERSIONS  := $(FLOW)/tool_versions.txt
+STAMP     := scripts/stamp.sh
+
+SIGNOFF_CONFIG ?= signoff/natural_prd.toml
+
+.PHONY: all synth floorplan global-place repair place ci ci-flow equiv check-floorplan \
+        early picture clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ---------------------------------------------------------------------
+# Tool versions
+# ---------------------------------------------------------------------
+
+$(VERSIONS): FORCE
+	@mkdir -p $(@D)
+	@$(TOOL_VERSIONS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# ---------------------------------------------------------------------
+# Stage runner
+# ---------------------------------------------------------------------
+
+# run_stage NAME COMMAND runs one stage into its folder and stops on a
+# failed step; log_faults NAME PATTERN stops on log lines that the step
+# itself lets pass, such as a constraint that names nothing.
+define run_stage
+	@echo "== $(1)"
+	@rm -f $(FLOW)/$(1)/natural_prd.odb $(FLOW)/$(1)/natural_prd.v
+	@mkdir -p $(FLOW)/$(1)
+	@start=$$(date +%s); \
+	if ! $(2) > $(FLOW)/$(1)/stage.log 2>&1; then \
+	    tail -n 30 $(FLOW)/$(1)/stage.log; echo "$(1) failed, see $(FLOW)/$(1)/stage.log"; exit 1; \
+	fi; \
+	echo "   $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+define log_faults
+	@if grep -Eq '$(2)' $(FLOW)/$(1)/stage.log; then \
+	    grep -E '$(2)' $(FLOW)/$(1)/stage.log | head -n 20; \
+	    echo "$(1): stopped on the log lines above"; exit 1; \
+	fi
+endef
+
+# ---------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------
+
+SYNTH_INPUTS := $(FILE_LIST) $(RTL_FILES) $(SYNTH_FILES) $(FUNC_SDC) $(SDC_HELP) $(VERSIONS)
+
+$(FLOW)/synth/inputs.sha256: FORCE | $(VERSIONS)
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+$(FLOW)/synth/natural_prd.v: $(FLOW)/synth/inputs.sha256
+	$(call run_stage,synth,$(SYNTH_STEP) $(FLOW)/synth $(FILE_LIST) $(FUNC_SDC))
+	$(call log_faults,synth,$(SYNTH_UNMATCHED))
+	@grep "$(SYNTH_SUMMARY)" $(FLOW)/synth/stage.log | sed "s/^/   /"
+	@sed "s/^/   /" $(FLOW)/synth/flavours.txt
+
+synth: $(FLOW)/synth/natural_prd.v
+
+# ---------------------------------------------------------------------
+# Floorplan, power grid and scan swap
+# ---------------------------------------------------------------------
+
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_TCL) $(FUNC_SDC) \
+                    $(FLOW)/synth/natural_prd.v $(VERSIONS)
+
+$(FLOW)/floorplan/inputs.sha256: FORCE | $(FLOW)/synth/natural_prd.v $(VERSIONS)
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
+
+$(FLOW)/floorplan/natural_prd.odb: $(FLOW)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,STAGE_OUT=$(FLOW)/floorplan NETLIST=$(FLOW)/synth/natural_prd.v $(PNR_STEP) flow/floorplan.tcl)
+	$(call log_faults,floorplan,$(PNR_UNMATCHED)|$(PNR_GRID_SHORT))
+
+floorplan: $(FLOW)/floorplan/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# Global placement and scan stitch
+# ---------------------------------------------------------------------
+
+GLOBAL_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_TCL) $(FUNC_SDC) \
+                 $(FLOW)/floorplan/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/global_place/inputs.sha256: FORCE | $(FLOW)/floorplan/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(GLOBAL_INPUTS)
+
+$(FLOW)/global_place/natural_prd.odb: $(FLOW)/global_place/inputs.sha256
+	$(call run_stage,global_place,STAGE_IN=$(FLOW)/floorplan STAGE_OUT=$(FLOW)/global_place $(PNR_STEP) flow/global_place.tcl)
+	$(call log_faults,global_place,$(PNR_UNMATCHED))
+
+global-place: $(FLOW)/global_place/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# Repair and detailed placement
+# ---------------------------------------------------------------------
+
+REPAIR_INPUTS := flow/repair.tcl $(FLOW_TCL) $(FUNC_SDC) $(FLOW)/global_place/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/repair/inputs.sha256: FORCE | $(FLOW)/global_place/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(REPAIR_INPUTS)
+
+$(FLOW)/repair/natural_prd.odb: $(FLOW)/repair/inputs.sha256
+	$(call run_stage,repair,STAGE_IN=$(FLOW)/global_place STAGE_OUT=$(FLOW)/repair $(PNR_STEP) flow/repair.tcl)
+	$(call log_faults,repair,$(PNR_UNMATCHED))
+
+repair: $(FLOW)/repair/natural_prd.odb
+
+DETAIL_INPUTS := flow/detail_place.tcl $(FLOW_TCL) $(FUNC_SDC) $(FLOW)/repair/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/detail_place/inputs.sha256: FORCE | $(FLOW)/repair/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(DETAIL_INPUTS)
+
+$(FLOW)/detail_place/natural_prd.odb: $(FLOW)/detail_place/inputs.sha256
+	$(call run_stage,detail_place,STAGE_IN=$(FLOW)/repair STAGE_OUT=$(FLOW)/detail_place $(PNR_STEP) flow/detail_place.tcl)
+	$(call log_faults,detail_place,$(PNR_UNMATCHED))
+	@sed 's/^/   /' $(FLOW)/detail_place/timing.rpt $(FLOW)/detail_place/cells.rpt
+
+place: $(FLOW)/detail_place/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------
+
+EQUIV_INPUTS := $(EQUIV_FILES) $(FILE_LIST) $(RTL_FILES) $(FLOW)/global_place/natural_prd.v $(VERSIONS)
+
+$(FLOW)/equiv/inputs.sha256: FORCE | $(FLOW)/global_place/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(EQUIV_INPUTS)
+
+$(FLOW)/equiv/passed: $(FLOW)/equiv/inputs.sha256
+	@echo "== equivalence of the placed netlist with the RTL"
+	@rm -f $@
+	@start=$$(date +%s); \
+	if ! $(EQUIV_STEP) $(FLOW)/equiv $(FILE_LIST) $(FLOW)/global_place/natural_prd.v $(FLOW)/synth/stages $(SLOW_LIBS) \
+	        > $(FLOW)/equiv.log 2>&1; then \
+	    tail -n 20 $(FLOW)/equiv.log; echo "equivalence failed, see $(FLOW)/equiv.log"; exit 1; \
+	fi; \
+	grep -h '$(EQUIV_VERDICT)' $(FLOW)/equiv.log | sed 's/^.*$(EQUIV_VERDICT)/   $(EQUIV_VERDICT)/' | cut -c1-160; \
+	echo "   equiv: $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+equiv: $(FLOW)/equiv/passed
+
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CHECK_STAGE ?= detail_place
+
+check-floorplan:
+	@$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/$(CHECK_STAGE)/natural_prd.def \
+	    --config flow/config.tcl $(addprefix --lef ,$(CHECK_LEFS)) $(if $(filter global_place,$(CHECK_STAGE)),--global)
+
+# ---------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------
+
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(FLOW)/global_place/natural_prd.odb && \
+	$(MAKE) --no-print-directory equiv && \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place && \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s"
+
+EARLY_STAGE ?= detail_place
+
+early: $(FLOW)/$(EARLY_STAGE)/natural_prd.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW)/$(EARLY_STAGE)/natural_prd.def --out $(FLOW)/early -j $(THREADS)
+
+# CI places no further than global placement, so its early run reads
+# that layout.
+ci: ci-flow
+	$(MAKE) --no-print-directory early EARLY_STAGE=global_place
+
+# ---------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------
+
+picture: $(FLOW)/detail_place/natural_prd.odb
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/detail_place/natural_prd.def IMAGE=$(abspath $(FLOW))/placement_full.png \
+	    $(OPENROAD) -no_init -gui flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -n 20 $(FLOW)/picture.log; exit 1; }
+	test -s $(FLOW)/placement_full.png
+	$(PYTHON) scripts/shrink_png.py $(FLOW)/placement_full.png doc/placement.png
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:
