@@ -54,7 +54,6 @@
   "bench": {
     "top": "natural_prd_tb",
     "files": [
-      "tb/models/fakeram_256x128.sv",
       "tb/prd_tb_pkg.sv",
       "tb/natural_prd_tb.sv"
     ],
@@ -63,8 +62,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=multiuser",
+      "+test=doppler",
+      "+test=channel",
+      "+test=fullscale",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=commit",
+      "+test=roots"
     ]
   },
   "spec": "doc/specification.rst",

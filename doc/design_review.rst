@@ -11,19 +11,22 @@ Natural-PRD design review
 
 The plan was worked through case by case before the RTL was written. Each
 finding that held is listed below with the failing case, its severity, the
-fix now in the specification and the test or run that covers it. The runs
+fix now in the specification and the test or run that covers it. Items
+are numbered F1 to F16 for reference from the test documents. The runs
 are those of the self-checking testbench (``tb/README.rst``) and of the
 flow (``runs/README.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 30 28
+   :widths: 5 32 8 28 27
 
-   * - Failing case
+   * - Item
+     - Failing case
      - Severity
      - Fix
      - Covered by
-   * - Back-to-back one-root occasions at four lanes: the second occasion
+   * - F1
+     - Back-to-back one-root occasions at four lanes: the second occasion
        finished arriving at cycle 13,789 but could start only at 27,060, so
        its latency was 31,231 cycles against 17,960 from idle (spread
        13,271). At two lanes a one-root occasion reached about 43,500
@@ -34,14 +37,16 @@ flow (``runs/README.rst``).
        engine is idle, so an occasion never waits for the engine.
      - bench runs ``latency`` and ``workload`` (full rate and gaps in
        ``s_axis_tvalid``, spread 0, figures printed)
-   * - One second-order phase recurrence cannot follow the bit-reversed
+   * - F2
+     - One second-order phase recurrence cannot follow the bit-reversed
        read order: for u = 1 the correlator needs points 0, 512, 256, 768
        for word 0, and the recurrence gave 32 for the fourth point.
      - high
      - Four interleaved recurrences, one for each m in k = r + 256m.
      - correlator unit test against the model over all 1,024 points for
        u = 1, 129, 370 and 838, and the two-root case runs on those roots
-   * - u = 370 gives an alias offset of 196.50 bins. Rounded to 197, the
+   * - F3
+     - u = 370 gives an alias offset of 196.50 bins. Rounded to 197, the
        half-bin error at 625 Hz leaves 44% of the alias energy after
        subtraction, which is reported as a ghost second user.
      - high
@@ -49,14 +54,16 @@ flow (``runs/README.rst``).
        template; the rounded value only marks the decision's alias bins.
      - model cases u = 370 at 625 Hz alone (no ghost) and with a second
        user 6 dB weaker (detected), bit-exact in the case runs
-   * - Full-scale input (I = Q = 32,767 at a product angle of 0) gives a
+   * - F4
+     - Full-scale input (I = Q = 32,767 at a product angle of 0) gives a
        real part of 46,340, which wraps; (32,767 + 32,768) / 2 rounds to
        32,768 in a transform pass and wraps.
      - high
      - The correlator product is halved and rounded, and every pass
        saturates to plus or minus 32,767 after halving.
      - bench run ``fullscale`` (clipped subcarriers), bit-exact
-   * - A closed clock gate blocked the synchronous reset: with a record
+   * - F5
+     - A closed clock gate blocked the synchronous reset: with a record
        held by ``m_axis_tready`` low, ``rst_n`` reset the sequencer but
        not the output stage, and a record of the dropped occasion left
        after release.
@@ -64,7 +71,8 @@ flow (``runs/README.rst``).
      - Every clock gate is enabled while its domain is in reset.
      - bench run ``core_reset`` (reset while a record is held, in
        mid-transform and mid-cancellation)
-   * - A write issued in the first ``hclk`` cycle after ``hresetn`` rose
+   * - F6
+     - A write issued in the first ``hclk`` cycle after ``hresetn`` rose
        was sampled while the internal reset was still asserted, got OKAY
        and was dropped.
      - high
@@ -72,7 +80,8 @@ flow (``runs/README.rst``).
        starts during the internal reset gets wait states.
      - bench run ``ahb_reset`` (write and read in the first cycle after
        ``hresetn`` rises, read back)
-   * - An AHB reset during a pending commit reset the staging registers
+   * - F7
+     - An AHB reset during a pending commit reset the staging registers
        while the core copied them, so the core could take reset values or
        a mixture.
      - medium
@@ -81,7 +90,8 @@ flow (``runs/README.rst``).
        AHB reset until the acknowledge is low.
      - bench run ``ahb_reset`` (``hresetn`` pulses at several offsets
        around a pending commit, configuration tag checked)
-   * - Window sums taken only on the first sweep judged a second user in
+   * - F8
+     - Window sums taken only on the first sweep judged a second user in
        the same preamble against the first user's energy: noise 2.48
        instead of about 1, so a user with SumWinD 25 failed.
      - medium
@@ -89,13 +99,15 @@ flow (``runs/README.rst``).
        sums of the residual.
      - model case of two colliding users with the second 6 dB weaker,
        both detected, bit-exact in the case runs
-   * - A 14-bin sliding sum belongs to a 2,048-point transform; at 1,024
+   * - F9
+     - A 14-bin sliding sum belongs to a 2,048-point transform; at 1,024
        points the ETU spread is 6.4 bins, so 14 bins sum twice the noise.
      - medium
      - The sliding-sum length is a register with reset value 7.
      - model ETU-like cases at lengths 7 and 14, bit-exact in the case
        runs
-   * - Two lanes and the pair's wrapper registers need 1,202 um2 but a
+   * - F10
+     - Two lanes and the pair's wrapper registers need 1,202 um2 but a
        12 um channel offers 1,008 um2; the 2,660 wrapper flops were not
        in the estimate; at FF every SRAM input is short of hold without a
        delay cell.
@@ -105,12 +117,14 @@ flow (``runs/README.rst``).
        cell per SRAM input.
      - first placement run (channel density and congestion), first routed
        timing at FF (not yet run)
-   * - M5 straps joining the SRAM supply stripes put supply metal on a
+   * - F11
+     - M5 straps joining the SRAM supply stripes put supply metal on a
        signal layer against the grid on M8 and M9.
      - medium
      - M9 straps cross each SRAM and reach its M4 stripes by stacked vias.
      - floorplan check of supply layers; static IR run (not yet run)
-   * - Unrestricted set, N_CS = 13, u = 355 (d_u = 26, two cyclic shifts):
+   * - F12
+     - Unrestricted set, N_CS = 13, u = 355 (d_u = 26, two cyclic shifts):
        users at shifts 0 and 26 with equal delay. Fitting and subtracting
        the aliases of the stronger user removed the other user entirely.
      - high
@@ -119,7 +133,8 @@ flow (``runs/README.rst``).
        alias windows are left out of the decision.
      - model case u = 355 with users at shifts 0 and 26, both detected,
        bit-exact in the case runs
-   * - An AHB slave whose address-phase registers load on every cycle
+   * - F13
+     - An AHB slave whose address-phase registers load on every cycle
        lost a transfer held in wait states: the pipelined next address
        overwrote it, and a transfer held by another slave was taken
        twice.
@@ -128,7 +143,8 @@ flow (``runs/README.rst``).
        a data phase pending when the AHB reset is entered is cleared.
      - bench run ``ahb_reset`` (address phase during ``ahb_hready`` low,
        pipelined transfer during wait states)
-   * - After a core reset in mid-occasion, the rest of the front end's
+   * - F14
+     - After a core reset in mid-occasion, the rest of the front end's
        occasion was taken as a new one, shifted by 400 subcarriers.
      - high
      - ``s_axis_tlast`` always ends a frame; a frame of any length other
@@ -136,7 +152,8 @@ flow (``runs/README.rst``).
        subcarrier 0.
      - bench runs ``malformed`` (short and long frames) and
        ``core_reset`` (reset during input)
-   * - With the output FIFO full, raising ``s_axis_tready`` early let a
+   * - F15
+     - With the output FIFO full, raising ``s_axis_tready`` early let a
        new occasion arrive while the engine was held, so its fixed start
        could not be met.
      - high
@@ -144,7 +161,8 @@ flow (``runs/README.rst``).
        ended, so no occasion waits for a held engine.
      - bench run ``backpressure`` (``s_axis_tready`` checked low while
        the occasion is held)
-   * - The reset synchronizer's asynchronous assertion reached thousands
+   * - F16
+     - The reset synchronizer's asynchronous assertion reached thousands
        of synchronous resets and clock-gate enables untimed, so an output
        could be corrupted at the assertion edge.
      - medium

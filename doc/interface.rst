@@ -69,8 +69,8 @@ dropped until ``s_axis_tlast``.
 ===================
 
 Each cancellation iteration sends one record of three beats, whether or
-not a preamble was detected, so an occasion of R roots sends 24 R records
-in a fixed order: root slot 0 to R-1, iteration 0 to 7 within a root.
+not a preamble was detected, so an occasion of R roots sends 8 R records
+(24 R beats) in a fixed order: root slot 0 to R-1, iteration 0 to 7 within a root.
 ``m_axis_tlast`` is high on the third beat of every record.
 
 The record is laid out as follows.

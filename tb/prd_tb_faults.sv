@@ -1,0 +1,200 @@
+// =====================================================================
+// prd_tb_faults.sv   Port faults for the testbench self-test
+// =====================================================================
+
+`timescale 1ns/1ps
+
+// Stands in for natural_prd around the design renamed natural_prd_core,
+// and changes its ports as +fault=NAME selects. Every fault must make a
+// run of natural_prd_tb fail. It is never part of the sign-off bench.
+module natural_prd (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         hclk,
+  input  logic         hresetn,
+  input  logic [127:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic         s_axis_tlast,
+  output logic [63:0]  m_axis_tdata,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         m_axis_tlast,
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [2:0]   ahb_hburst,
+  input  logic [3:0]   ahb_hprot,
+  input  logic         ahb_hmastlock,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hresp,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [8:0]   scan_in,
+  output logic [8:0]   scan_out
+);
+
+  string fault = "none";
+
+  initial
+    void'($value$plusargs("fault=%s", fault));
+
+  // ===================================================================
+  // Design
+  // ===================================================================
+
+  logic        core_s_tvalid;
+  logic        core_s_tready;
+  logic [63:0] core_m_tdata;
+  logic        core_m_tvalid;
+  logic        core_m_tready;
+  logic        core_m_tlast;
+  logic        core_hreadyout;
+  logic [31:0] core_hrdata;
+  logic        core_hresp;
+
+  natural_prd_core core (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (core_s_tvalid),
+    .s_axis_tready (core_s_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tdata  (core_m_tdata),
+    .m_axis_tvalid (core_m_tvalid),
+    .m_axis_tready (core_m_tready),
+    .m_axis_tlast  (core_m_tlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (core_hreadyout),
+    .ahb_hrdata    (core_hrdata),
+    .ahb_hresp     (core_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ===================================================================
+  // Port history
+  // ===================================================================
+
+  int          beats_out      = 0;
+  int          tlasts_in      = 0;
+  int          frame_beat     = 0;
+  int          reset_cycles   = 0;
+  int          held_cycles    = 0;
+  logic        ready_delayed  = 1'b0;
+  logic        bad_frame_end  = 1'b0;
+  logic        second_offered = 1'b0;
+  logic [11:0] data_addr      = '0;
+  logic        data_read      = 1'b0;
+
+  always @(posedge clk) begin
+    if (m_axis_tvalid && m_axis_tready)
+      beats_out <= beats_out + 1;
+    if (s_axis_tvalid && s_axis_tready) begin
+      frame_beat <= s_axis_tlast ? 0 : frame_beat + 1;
+      if (s_axis_tlast)
+        tlasts_in <= tlasts_in + 1;
+    end
+    bad_frame_end  <= s_axis_tvalid && s_axis_tready && s_axis_tlast && frame_beat != 838;
+    reset_cycles   <= rst_n ? 0 : reset_cycles + 1;
+    held_cycles    <= m_axis_tvalid && !m_axis_tready ? held_cycles + 1 : 0;
+    ready_delayed  <= core_s_tready;
+    if (tlasts_in == 2 && core_m_tvalid)
+      second_offered <= 1'b1;
+  end
+
+  always @(posedge hclk)
+    if (ahb_hready) begin
+      data_addr <= ahb_haddr;
+      data_read <= ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+    end
+
+  // ===================================================================
+  // Faults
+  // ===================================================================
+
+  always_comb begin
+    s_axis_tready = core_s_tready;
+    core_s_tvalid = s_axis_tvalid;
+    m_axis_tdata  = core_m_tdata;
+    m_axis_tvalid = core_m_tvalid;
+    m_axis_tlast  = core_m_tlast;
+    core_m_tready = m_axis_tready;
+    ahb_hreadyout = core_hreadyout;
+    ahb_hrdata    = core_hrdata;
+    ahb_hresp     = core_hresp;
+    case (fault)
+      "record_bit":
+        if (beats_out == 9)
+          m_axis_tdata = core_m_tdata ^ 64'h20;
+      "slot_field":
+        if (beats_out == 30)
+          m_axis_tdata = core_m_tdata ^ (64'h1 << 56);
+      "tlast":
+        if (beats_out == 3)
+          m_axis_tlast = !core_m_tlast;
+      "drop_beat":
+        if (beats_out == 6) begin
+          m_axis_tvalid = 1'b0;
+          core_m_tready = 1'b1;
+        end
+      "unstable":
+        if (held_cycles >= 1)
+          m_axis_tdata = core_m_tdata ^ 64'(held_cycles[0]);
+      "ready_late": begin
+        s_axis_tready = core_s_tready | ready_delayed;
+        core_s_tvalid = s_axis_tvalid & core_s_tready;
+      end
+      "bad_frame_stall":
+        if (bad_frame_end) begin
+          s_axis_tready = 1'b0;
+          core_s_tvalid = 1'b0;
+        end
+      "stuck_ready":
+        if (tlasts_in >= 1)
+          s_axis_tready = 1'b0;
+      "valid_in_reset":
+        if (!rst_n && reset_cycles >= 6 && reset_cycles < 10)
+          m_axis_tvalid = 1'b1;
+      "accept_in_reset":
+        if (!rst_n && reset_cycles >= 6) begin
+          s_axis_tready = 1'b1;
+          core_s_tvalid = 1'b0;
+        end
+      "latency_skew":
+        if (tlasts_in == 2 && core_m_tvalid && !second_offered) begin
+          m_axis_tvalid = 1'b0;
+          core_m_tready = 1'b0;
+        end
+      "error_short":
+        if (core_hresp && !core_hreadyout)
+          ahb_hresp = 1'b0;
+      "occasions":
+        if (data_read && data_addr == 12'h00C)
+          ahb_hrdata = core_hrdata + 32'd1;
+      "pending":
+        if (data_read && data_addr == 12'h008)
+          ahb_hrdata = core_hrdata & ~32'h1;
+      default: ;
+    endcase
+  end
+
+endmodule
