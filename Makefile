@@ -27,7 +27,7 @@ STAMP     := scripts/stamp.sh
 SIGNOFF_CONFIG ?= signoff/natural_prd.toml
 
 .PHONY: all synth floorplan global-place repair place ci ci-flow equiv check-floorplan \
-        early picture clean-flow FORCE
+        early picture clean-flow model-test units bench signoff-function FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -192,8 +192,29 @@ early: $(FLOW)/$(EARLY_STAGE)/natural_prd.odb
 
 # CI places no further than global placement, so its early run reads
 # that layout.
-ci: ci-flow
+ci: model-test units signoff-function ci-flow
 	$(MAKE) --no-print-directory early EARLY_STAGE=global_place
+
+# ---------------------------------------------------------------------
+# Model, unit tests and testbench
+# ---------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) tests/test_model.py
+
+units:
+	JOBS=$(THREADS) tb/unit/run_front.sh
+	JOBS=$(THREADS) tb/unit/run_cancel.sh
+
+bench:
+	tools/run_bench.sh
+
+# The function checks of the sign-off command, each group in its own
+# folder because a run empties its folder first.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
 
 # ---------------------------------------------------------------------
 # Pictures

@@ -458,10 +458,11 @@ Figure line                         Meaning                                   Bo
 9.2 Cycle budget
 ----------------
 
-The cycle counts below were measured in simulation of the RTL at
-``CANCEL_LANES`` = 4, counting from the edge that accepts the
-``s_axis_tlast`` beat. At two lanes every sweep takes 2,064 cycles instead
-of 1,040, which adds 9,216 cycles to a root.
+The block is built with ``CANCEL_LANES`` = 2. The cycle counts below count
+from the edge that accepts the ``s_axis_tlast`` beat. The steps up to the
+first sweep were measured in simulation of the RTL, the sweep length of
+2,064 cycles in the unit testbench of the cancellation unit, and the first
+record beat (18,494) by the top-level testbench on every occasion.
 
 ========================================  =========  ==========
 Step                                      Start      Length
@@ -470,13 +471,14 @@ Root 0 set-up                             3          1,609
 Correlate, antenna 0                      1,613      1,031
 Transform, antenna 0                      2,645      2,642
 Antennas 1 to 3                           5,288      3,675 each
-First sweep                               16,313     1,040
-Iteration 0 fit and decision              17,355     113
-Iteration 0 sweep                         17,469     1,040
-Each further iteration                    +1,156     1,156
-Root 1 set-up                             26,602
+First sweep                               16,313     2,064
+Iteration 0 fit and decision              18,379     113
+Iteration 0 sweep                         18,493     2,064
+Each further iteration                    +2,180     2,180
+Root 1 set-up                             35,818
 ========================================  =========  ==========
 
-A root takes 26,599 cycles at four lanes and 35,815 at two, against the
-bound of 40,000. The first record beat leaves 17,470 cycles after the
-``s_axis_tlast`` beat at four lanes (18,494 at two) for every root count.
+A root takes 35,815 cycles, against the bound of 40,000. At four lanes a
+sweep takes 1,040 cycles and a root 26,599. The first record beat leaves
+18,494 cycles after the ``s_axis_tlast`` beat for every root count, so the
+latency per root is at most 18,494.

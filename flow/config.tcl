@@ -59,10 +59,12 @@ set tap_distance       25
 set macro_order        {IB0 IB1 IB2 IB3 WB0 WB1 PB0 PB1 PB2 PB3}
 set macro_pairs        {{IB0 IB1} {IB2 IB3} {WB0 WB1} {PB0 PB1} {PB2 PB3}}
 # Each channel holds its pair's contents at 55% over the 84 um height of
-# the macros, plus a halo on each side. The input pairs hold the two
+# the macros, plus a 2 um halo on each side. The input pairs hold the two
 # wrappers and the correlator mux (266 um2 with scan, 10 um), and are
-# kept at 12 um for the 274 pins that face the channel.
-set channel_width      [dict create IB0 12.0 IB2 12.0 WB0 36.0 PB0 34.0 PB2 34.0]
+# kept at 12 um for the 274 pins that face the channel. The work-bank
+# pair holds the transform (1,486 um2, 36 um). With two lanes each
+# profile pair holds one lane and its two wrappers (836 um2, 23 um).
+set channel_width      [dict create IB0 12.0 IB2 12.0 WB0 36.0 PB0 23.0 PB2 23.0]
 set min_row_width      14.0
 
 set pin_layer_hor      M4

@@ -3,7 +3,7 @@
 // =====================================================================
 
 module natural_prd #(
-  parameter int CANCEL_LANES = 4
+  parameter int CANCEL_LANES = 2
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -9,7 +9,8 @@ Natural-PRD runs
 1. Runs
 =======
 
-Every run below was made on 2026-12-21 from RTL commit 2ba3007 with the
+Every run below was made on 2026-12-21, S1 to E2 from RTL commit 2ba3007
+and S3 and P2 from the commit that sets ``CANCEL_LANES`` to 2, with the
 tools of ``tools/README.rst``, at 6 threads. A run is named by the SHA-256
 prefix of its synthesized netlist (``build/flow/synth/natural_prd.v``),
 and a placement also by that of its DEF. Runs made on earlier, unfinished
@@ -36,8 +37,10 @@ E2     172ed98b169d (DEF)  early sign-off   --       --       --       --       
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 No run has been routed yet, so no DRC count exists. S2 is a scratch copy
-of the RTL with the default of ``CANCEL_LANES`` set to 2, and is not part
-of the design. G1 is the power grid as first planned, which the router's
+of the RTL with the default of ``CANCEL_LANES`` set to 2, which decided the
+lane count; S3 is the same netlist from the committed RTL, and P2 its
+placement with the profile channels narrowed to 23 um. P1 is the
+four-lane placement, kept for reference. G1 is the power grid as first planned, which the router's
 grid generator refused. E1 ran the early sign-off on P1 with port budgets
 on the scan ports in functional mode, E2 with the constraints as
 committed.

@@ -125,7 +125,38 @@ equivalence check and 2 s for the floorplan check. Each run of the same
 inputs gave the same netlist and DEF. ``make early`` takes 65 to 95 s
 more.
 
-7. Not checked
+7. Run P2 at two lanes
+======================
+
+P2 is ``make place`` on netlist f816277d1297, the committed RTL with
+``CANCEL_LANES`` at 2, with the profile-pair channels narrowed from 34 to
+23 um for the one lane that each pair now holds. Its figures are the
+following.
+
+==========================================  =================================
+Figure                                      Value
+==========================================  =================================
+Core                                        298.78 x 135.81 um (2.20:1)
+Die                                         303.10 x 140.13 um
+Synthesized cells and SRAMs                 7,660 + 14,045 um2, sized at 54%
+East margin beside PB3                      25.4 um
+Utilization after detailed placement        56.6 %
+WNS and TNS at global placement             +18.6 ps, 0
+WNS and TNS after detailed placement        +23.5 ps, 0
+Hold slack, ideal clocks                    +21.1 ps
+Global routing                              no overflow, tightest area at 83%
+Cells (taps and SRAMs aside)                53,047, 6.8% SLVT
+==========================================  =================================
+
+The tightest path is now the correlator's Zadoff-Chu product, first stage
+(``u_correlator.sample_i[2]`` to ``product_is[30]``, +23.5 ps), with 20
+levels of which three are full adders. The floorplan check passes on the
+detailed placement, and the placed netlist is equivalent to the RTL. The
+east margin of 25.4 um holds no SRAM and is left to the logic of the
+north strip; the profile channels were sized before this placement and
+their density has not been measured.
+
+8. Not checked
 ==============
 
 The run has no clock tree, so neither skew nor hold nor the SRAM hold

@@ -41,12 +41,16 @@ section 2.
 3. Decision
 ===========
 
-``CANCEL_LANES`` stays at 4. Both netlists lie far under the ceiling of
-100,000 cells, and the four-lane netlist costs 865 um2 of standard cells,
-about 1,600 um2 of core at 54%, which the outline absorbs. Two lanes would
-leave 10% of the cycle bound per root in hand, four lanes leave 33%.
-Every sweep at two lanes takes 2,064 cycles instead of 1,040, so the
-occasion latency also grows.
+``CANCEL_LANES`` is set to 2, because the rule of the specification is to
+come nearest to the planned 50,000 cells, and S2 (50,619 cells) lies 1.2%
+above it against 13.1% for S1. The two-lane design keeps the cycle bound:
+the testbench measured, on the RTL at two lanes (commit of this change,
+``tools/run_bench.sh``), ``root_cycles`` 36,679 in sustained operation and
+a fixed latency of 18,494 cycles from the last input beat to the first
+record for every root count, with a spread of 0. A root takes 35,815
+cycles within an occasion, which leaves 10% of the bound of 40,000 in
+hand. The earlier S1 placement (P1) is kept in the table as the four-lane
+reference.
 
 4. Channel widths
 =================
@@ -67,7 +71,10 @@ IB0, IB1 and IB2, IB3   two wrappers (267 flip-flops each),   266         5.8   
 WB0, WB1                two wrappers, 276 hold cells, the     1,486       32.2     36 um
                         transform (1,136 flip-flops)
 PB0, PB1 and PB2, PB3   two wrappers, 276 hold cells, two     1,365       29.6     34 um
-                        lanes (497 flip-flops each)
+                        lanes (497 flip-flops each), at four
+                        lanes
+PB0, PB1 and PB2, PB3   two wrappers, 276 hold cells, one     836         18.1     23 um
+                        lane, at two lanes
 ======================  ====================================  ==========  =======  =========
 
 A wrapper holds 89.9 um2 of cells besides its SRAM, the transform
