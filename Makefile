@@ -211,7 +211,7 @@ bench:
 
 # The function checks of the sign-off command, each group in its own
 # folder because a run empties its folder first.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
