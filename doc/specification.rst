@@ -410,8 +410,40 @@ the AHB slave under its pins. Sample-stream pins are on the west edge,
 detection-stream pins on the east edge, and AHB, clock, reset and test
 pins on the north edge. The core clock enters at the north edge centre.
 
-The sizes derived from the synthesized netlist are given in the
-floorplan script's report and in the run records.
+7.1 Sizes
+---------
+
+The outline is sized from the first synthesis at two lanes (7,660 um2 of
+standard cells and 14,045 um2 of SRAMs) at 54%, which gives the figures
+below. Each channel holds its pair's contents at 55% density over the
+84 um height of the macros, plus a 2 um halo on each side. Scan
+flip-flops and one hold delay cell per SRAM input are counted.
+
+====================================  ====================================
+Item                                  Size
+====================================  ====================================
+Core                                  298.78 x 135.81 um (2.20:1)
+Die                                   303.10 x 140.13 um
+Input pairs (two wrappers, muxes)     12 um channel, kept for the 274 pins
+Work-bank pair (transform)            36 um channel (1,486 um2)
+Profile pairs (one lane each)         23 um channel (836 um2)
+SRAM row                              167.2 um of macros, 106 um of
+                                      channels, 25.4 um east margin
+Macro halo                            2 um
+====================================  ====================================
+
+7.2 Power grid
+--------------
+
+Rails on M1 and M2 follow the rows. M9 straps 1.6 um wide run north to
+south with VDD and VSS 2.7 um apart, so that both nets cross every row
+piece and every SRAM lies under several straps of each. Each SRAM's M4
+supply stripes rise to the M9 straps by stacked vias. M8 straps run west
+to east, 0.32 um wide and each centred on a rail of its own net (a pitch
+of 11.34 um), and stop 2 um short of the SRAMs, where the SRAM stacks
+would short to them. No supply strap lies on M3 to M7. Stacks are held to
+two cuts across, so that they do not close the signal tracks under the
+straps.
 
 8. Timing plan
 ==============
@@ -429,6 +461,9 @@ registered power. Template, gain and pass-control registers that feed all
 lanes are cloned per lane pair from placed timing.
 
 The port budgets count from the mean clock arrival at the registers. The
+specification gives no budget to the scan, test and reset ports in
+functional mode, so they carry a zero port delay and a maximum delay of
+one period, with no hold check. The
 configuration crossing from ``hclk`` to ``clk`` carries held data
 qualified by a synchronized request, and is bounded by a maximum delay of
 one ``clk`` period.
