@@ -1,0 +1,142 @@
+# =====================================================================
+# cell_models.py   Netlist reader and kit cell models for simulation
+# =====================================================================
+
+import glob
+import os
+import re
+
+FLAVOUR_PATTERN = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+CONNECTION_PATTERN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+DECLARATIONS = {"wire", "input", "output", "inout", "module", "endmodule", "supply0", "supply1", "tri"}
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+# ---------------------------------------------------------------------
+# Netlist
+# ---------------------------------------------------------------------
+
+def read_netlist(path):
+    """Returns the top module of a flat netlist as instances, port names
+    and assigns. Raises ValueError on a statement it cannot read."""
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    if len(re.findall(r"^\s*module\s", text, re.M)) != 1:
+        raise ValueError(f"{path}: expected exactly one module")
+
+    instances = {}
+    ports = {}
+    assigns = []
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        first = statement.split()[0]
+        if first in ("input", "output", "inout"):
+            body = re.sub(r"\[[^\]]*\]", "", statement[len(first):])
+            width = re.search(r"\[(\d+):(\d+)\]", statement)
+            for name in body.replace(",", " ").split():
+                if name in ("wire", "reg", "logic"):
+                    continue
+                if width:
+                    high, low = int(width.group(1)), int(width.group(2))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        ports[f"{name}[{bit}]"] = first
+                else:
+                    ports[name] = first
+            continue
+        if first in DECLARATIONS:
+            continue
+        if first == "assign":
+            match = re.match(r"assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
+            if not match:
+                raise ValueError(f"unread assign: {statement[:80]}")
+            assigns.append((net_name(match.group(1)), net_name(match.group(2))))
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+        if not match:
+            raise ValueError(f"unread statement: {statement[:80]}")
+        master, name, body = match.groups()
+        connections = {pin: net_name(net) for pin, net in CONNECTION_PATTERN.findall(body)}
+        if body.strip() and not connections:
+            raise ValueError(f"unread connections of {name}: {body[:80]}")
+        instances[net_name(name)] = {"master": master, "pins": connections}
+    return {"instances": instances, "ports": ports, "assigns": assigns}
+
+
+# ---------------------------------------------------------------------
+# Kit models
+# ---------------------------------------------------------------------
+
+def kit_model_files(flow_home):
+    folder = os.path.join(flow_home, "platforms", "asap7", "verilog", "stdcell")
+    files = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_RVT_*.v")))
+    files.append(os.path.join(folder, "empty.v"))
+    missing = [path for path in files if not os.path.isfile(path)]
+    if len(files) < 6 or missing:
+        raise FileNotFoundError(f"kit cell models not found in {folder}")
+    return files
+
+
+def read_model_ports(paths):
+    """Port names and directions of every module in the model files."""
+    models = {}
+    for path in paths:
+        text = re.sub(r"//[^\n]*", "", open(path).read())
+        for match in re.finditer(r"^\s*module\s+(\w+)\s*(\(([^)]*)\))?\s*;(.*?)^\s*endmodule", text, re.M | re.S):
+            name, _, port_list, body = match.groups()
+            order = []
+            directions = {}
+            direction = None
+            for item in (port_list or "").split(","):
+                words = re.sub(r"\[[^\]]*\]", " ", item).split()
+                if not words:
+                    continue
+                if words[0] in ("input", "output", "inout"):
+                    direction = words[0]
+                if direction:
+                    directions[words[-1]] = direction
+                order.append(words[-1])
+            for kind, names in re.findall(r"^\s*(input|output)\s+([^;]*);", body, re.M):
+                for port in names.replace(",", " ").split():
+                    directions[port] = kind
+            models[name] = [(port, directions.get(port, "input")) for port in order]
+    return models
+
+
+def write_flavour_models(masters, models, path):
+    """The kit ships RVT models only. Every LVT or SLVT master in use gets
+    a module of its own name around the RVT cell, which has the same
+    function. Returns the masters that have no model at all."""
+    missing = []
+    lines = ["// Generated by scripts/cell_models.py: LVT and SLVT names on the RVT models", ""]
+    for master in sorted(masters):
+        if master in models:
+            continue
+        match = FLAVOUR_PATTERN.match(master)
+        rvt = f"{match.group(1)}_ASAP7_75t_R" if match else None
+        if rvt not in models:
+            missing.append(master)
+            continue
+        ports = models[rvt]
+        lines.append(f"module {master} ({', '.join(port for port, _ in ports)});")
+        for port, direction in ports:
+            lines.append(f"  {direction} {port};")
+        connections = ", ".join(f".{port}({port})" for port, _ in ports)
+        lines.append(f"  {rvt} rvt ({connections});" if ports else f"  {rvt} rvt ();")
+        lines.append("endmodule")
+        lines.append("")
+    with open(path, "w") as out:
+        out.write("\n".join(lines))
+    return missing
+
+
+def output_pins(master, models):
+    match = FLAVOUR_PATTERN.match(master)
+    name = f"{match.group(1)}_ASAP7_75t_R" if match else master
+    return {port for port, direction in models.get(name, []) if direction == "output"}
