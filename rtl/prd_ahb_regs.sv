@@ -193,7 +193,8 @@ module prd_ahb_regs (
   } phase_t;
 
   phase_t     phase;
-  logic [2:0] reset_wait;
+  logic [6:0] reset_wait;
+  logic       taken;
   logic       drop;
   logic       sample;
   logic       complete;
@@ -220,17 +221,20 @@ module prd_ahb_regs (
   // A data phase still open when the reset pipeline starts to assert is
   // dropped one cycle before hrst, so it never completes after the reset
   // with write data from a master that has been reset. Transfers taken
-  // later wait for the reset, at most four cycles. One that has waited
-  // seven cycles in reset is dropped too, which also clears a state left
-  // by power-up. A reset that asserts again within two cycles of its
-  // release counts as the same reset.
-  assign drop = hrst_entry || (hrst && (reset_wait == 3'd7));
+  // later wait for the reset, at most four cycles. A phase that has
+  // waited seven cycles in reset is dropped too, which also clears a
+  // state left by power-up. The wait is a thermometer code that fills
+  // with ones during the reset, so that it becomes known from an unknown
+  // start while the bus is idle. A reset that asserts again within two
+  // cycles of its release counts as the same reset.
+  assign taken = ahb_hready && transfer && ((phase == IDLE) || (phase == ERROR_LAST));
+  assign drop  = hrst_entry || (hrst && reset_wait[6]);
 
   always_ff @(posedge hclk) begin
-    if (phase != ACCESS) begin
-      reset_wait <= 3'd0;
-    end else if (hrst && (reset_wait != 3'd7)) begin
-      reset_wait <= reset_wait + 3'd1;
+    if (taken) begin
+      reset_wait <= 7'd0;
+    end else if (hrst) begin
+      reset_wait <= {reset_wait[5:0], 1'b1};
     end
   end
 
