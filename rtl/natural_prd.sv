@@ -59,6 +59,7 @@ module natural_prd #(
   logic bus_reset_synced_n;
   logic hrst_early;
   logic hrst;
+  logic hrst_late;
   logic hrst_entry;
 
   prd_reset_sync u_core_reset_sync (
@@ -80,12 +81,15 @@ module natural_prd #(
     .synced_n  (bus_reset_synced_n)
   );
 
+  // The entry pulse is taken after hrst, so that hrst_early feeds
+  // nothing but hrst, as the first stage of the test bypass must.
   always_ff @(posedge hclk) begin
     hrst_early <= !bus_reset_synced_n;
     hrst       <= hrst_early;
+    hrst_late  <= hrst;
   end
 
-  assign hrst_entry = hrst_early && !hrst;
+  assign hrst_entry = hrst && !hrst_late;
 
   // -------------------------------------------------------------------
   // Bus side

@@ -218,9 +218,9 @@ module prd_ahb_regs (
   // bits that no field uses read as zero
   assign write_data = {4'd0, wdata_high, 3'd0, wdata_low};
 
-  // A data phase still open when the reset pipeline starts to assert is
-  // dropped one cycle before hrst, so it never completes after the reset
-  // with write data from a master that has been reset. Transfers taken
+  // A data phase still open when the internal reset asserts is dropped
+  // in its first cycle, so it never completes after the reset with write
+  // data from a master that has been reset. Transfers taken
   // later wait for the reset, at most four cycles. A phase that has
   // waited seven cycles in reset is dropped too, which also clears a
   // state left by power-up. The wait is a thermometer code that fills

@@ -48,3 +48,18 @@ Reset from X, netlist                   fail            pass (ID read
 Testbench, both simulators              24 of 24        24 of 24
 Synthesized cells                       50,619          50,333
 ======================================  ==============  ==============
+
+5. Reset entry pulse
+====================
+
+The first whole sign-off run (``build/signoff/whole2``) left one item
+open: ``crossings:reset/hresetn#2``. Through the test bypass of the bus
+reset synchronizer, ``hresetn`` reaches ``hrst_early`` directly, so that
+flip-flop is the first stage of a two-stage reset chain and must feed
+``hrst`` alone. It also fed the reset entry pulse of the AHB slave. The
+pulse is now ``hrst`` and not a third flip-flop ``hrst_late``, one cycle
+later than before. A data phase open at that point cannot complete in
+between, because the slave holds ACCESS while ``hrst`` is asserted, and
+a phase already in CHECK completes into staging registers that are in
+reset. The testbench passed 24 of 24 runs in both simulators and the
+reset check passed on the RTL after the change.
