@@ -57,7 +57,7 @@ open: ``crossings:reset/hresetn#2``. Through the test bypass of the bus
 reset synchronizer, ``hresetn`` reaches ``hrst_early`` directly, so that
 flip-flop is the first stage of a two-stage reset chain and must feed
 ``hrst`` alone. It also fed the reset entry pulse of the AHB slave. The
-pulse is now ``hrst`` and not a third flip-flop ``hrst_late``, one cycle
+pulse is now taken from ``hrst`` and a third flip-flop ``hrst_late``, one cycle
 later than before. A data phase open at that point cannot complete in
 between, because the slave holds ACCESS while ``hrst`` is asserted, and
 a phase already in CHECK completes into staging registers that are in
