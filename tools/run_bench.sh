@@ -40,6 +40,11 @@ FAULTS=(
   "error_short commit"
   "occasions fullscale"
   "pending fullscale"
+  "latency_shift fullscale"
+  "ready_early backpressure"
+  "occasions_early fullscale"
+  "counters_lost ahb_reset"
+  "reset_glitch core_reset"
 )
 
 BUILD=build/bench
