@@ -36,7 +36,8 @@ flow (``runs/README.rst``).
        ``s_axis_tlast``, and ``s_axis_tready`` is high only while the
        engine is idle, so an occasion never waits for the engine.
      - bench runs ``latency`` and ``workload`` (full rate and gaps in
-       ``s_axis_tvalid``, spread 0, figures printed)
+       ``s_axis_tvalid``; every occasion takes exactly 18,494 cycles,
+       spread 0, figures printed)
    * - F2
      - One second-order phase recurrence cannot follow the bit-reversed
        read order: for u = 1 the correlator needs points 0, 512, 256, 768
@@ -53,7 +54,9 @@ flow (``runs/README.rst``).
      - The alias offset carries six fraction bits into the fit and the
        template; the rounded value only marks the decision's alias bins.
      - model cases u = 370 at 625 Hz alone (no ghost) and with a second
-       user 6 dB weaker (detected), bit-exact in the case runs
+       user 6 dB weaker, bit-exact in the case runs; the second case
+       misses its intent in the model (a listed miss of the case
+       document), because the first user's alias lies in no window
    * - F4
      - Full-scale input (I = Q = 32,767 at a product angle of 0) gives a
        real part of 46,340, which wraps; (32,767 + 32,768) / 2 rounds to
@@ -132,7 +135,8 @@ flow (``runs/README.rst``).
        kept but only the peak's own component is subtracted, and the
        alias windows are left out of the decision.
      - model case u = 355 with users at shifts 0 and 26, both detected,
-       bit-exact in the case runs
+       bit-exact in the case runs; bench runs ``multiuser`` and
+       ``malformed`` compare it bit for bit
    * - F13
      - An AHB slave whose address-phase registers load on every cycle
        lost a transfer held in wait states: the pipelined next address
@@ -142,7 +146,11 @@ flow (``runs/README.rst``).
      - The address phase is sampled only when ``ahb_hready`` is high, and
        a data phase pending when the AHB reset is entered is cleared.
      - bench run ``ahb_reset`` (address phase during ``ahb_hready`` low,
-       pipelined transfer during wait states)
+       pipelined transfer during wait states); in ``ahb_reset`` a write
+       whose data phase still waits when a second AHB reset is asserted
+       leaves the register at its reset value, and in ``commit`` a commit
+       write held behind another slave's wait states gets OKAY and is
+       taken once
    * - F14
      - After a core reset in mid-occasion, the rest of the front end's
        occasion was taken as a new one, shifted by 400 subcarriers.
@@ -151,7 +159,10 @@ flow (``runs/README.rst``).
        than 839 is discarded and counted, and the next beat is
        subcarrier 0.
      - bench runs ``malformed`` (short and long frames) and
-       ``core_reset`` (reset during input)
+       ``core_reset`` (reset during input); in ``core_reset`` the rest of
+       the cut frame, with ``s_axis_tlast`` on beat 838, follows the next
+       commit, is discarded with ``FRAME_ERRORS`` 1, and the full occasion
+       behind it is compared bit for bit
    * - F15
      - With the output FIFO full, raising ``s_axis_tready`` early let a
        new occasion arrive while the engine was held, so its fixed start
@@ -160,7 +171,10 @@ flow (``runs/README.rst``).
      - ``s_axis_tready`` rises only after the previous occasion has
        ended, so no occasion waits for a held engine.
      - bench run ``backpressure`` (``s_axis_tready`` checked low while
-       the occasion is held)
+       the occasion is held); the output FIFO is held full before the
+       last iteration for 2,500 cycles while the next occasion is offered,
+       and that occasion's latency is 18,494 cycles from its own
+       ``s_axis_tlast``
    * - F16
      - The reset synchronizer's asynchronous assertion reached thousands
        of synchronous resets and clock-gate enables untimed, so an output
@@ -170,4 +184,7 @@ flow (``runs/README.rst``).
        the free-running clock before any synchronous reset or gate enable,
        so assertion is timed too.
      - static timing of the reset pipeline (all paths from the pipeline
-       flops are timed in ``func``); bench run ``core_reset``
+       flops are timed in ``func``); bench run ``core_reset`` (pulses from
+       under one cycle to 20 cycles, outputs low within four edges of the
+       fall, a held record beat withdrawn but never changed; the bench
+       checks function only, not timing)

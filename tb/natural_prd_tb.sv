@@ -32,15 +32,20 @@ module natural_prd_tb;
   // Timing
   // ===================================================================
 
-  localparam real HCLK_HALF_NS    = 1.0;
   localparam real SETTLE_NS       = 0.02;
   localparam int  RESET_GRACE     = 4;
+  localparam int  RELEASE_EDGES   = 4;
   localparam int  READY_MARGIN    = 64;
   localparam int  MAX_PRINTED     = 30;
+
+  // The last sweep runs for 2,064 cycles after the last record, so a
+  // read that ends this soon after it must still see the occasion busy.
+  localparam int  EARLY_READ_CYCLES = 1800;
 
   real clk_period_ns = 0.941;
   real clk_high_ns;
   real clk_low_ns;
+  real hclk_half_ns  = 1.0;
 
   // ===================================================================
   // Ports
@@ -137,7 +142,7 @@ module natural_prd_tb;
 
   initial begin : bus_clock
     #0.3;
-    forever #(HCLK_HALF_NS) hclk = ~hclk;
+    forever #(hclk_half_ns) hclk = ~hclk;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -265,6 +270,96 @@ module natural_prd_tb;
     return loaded;
   endfunction
 
+  // ===================================================================
+  // Unit dumps
+  // ===================================================================
+
+  int scalars[string];
+
+  function automatic void read_scalars(string path);
+    int    fd;
+    string line;
+    string name;
+    int    value;
+    scalars.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("%s cannot be read", path));
+      return;
+    end
+    while ($fgets(line, fd) > 0)
+      if ($sscanf(line, "%s %d", name, value) == 2)
+        scalars[name] = value;
+      else
+        fail($sformatf("%s: line not of the form 'name value': %s", path, line));
+    $fclose(fd);
+  endfunction
+
+  function automatic int scalar(string path, string name);
+    if (!scalars.exists(name)) begin
+      fail($sformatf("%s has no value %s", path, name));
+      return 0;
+    end
+    return scalars[name];
+  endfunction
+
+  // A unit dump runs as a one-root occasion in slot 0. Its fit files give
+  // the terms of step D for every record, so K_D can be put at the
+  // threshold of any record and the expected flags still follow.
+  function automatic prd_case load_unit_set(string name);
+    string   dir = {case_dir, "/unit/", name};
+    string   path;
+    prd_case loaded;
+    int      k_d;
+    longint  left;
+    if (case_cache.exists(dir))
+      return case_cache[dir];
+    loaded = new({"unit ", name});
+
+    path = {dir, "/config.txt"};
+    read_scalars(path);
+    k_d = scalar(path, "k_d");
+    loaded.write_address = '{ADDR_GLOBAL, ADDR_K_AB, ADDR_K_CD, ADDR_K_E, root_address(0), preamble_address(0)};
+    loaded.write_data.push_back(32'(1 | scalar(path, "slide_len") << 8 | scalar(path, "config_tag") << 16));
+    loaded.write_data.push_back(32'(scalar(path, "k_a") | scalar(path, "k_b") << 16));
+    loaded.write_data.push_back(32'(scalar(path, "k_c") | k_d << 16));
+    loaded.write_data.push_back(32'(scalar(path, "k_e")));
+    loaded.write_data.push_back(32'(scalar(path, "u") | scalar(path, "restricted") << 12 | scalar(path, "n_cs") << 16));
+    loaded.write_data.push_back(32'(scalar(path, "preamble_base")));
+
+    for (int i = 0; i < OCCASION_BEATS; i++)
+      load_in[i] = IN_EMPTY;
+    $readmemh({dir, "/in.hex"}, load_in);
+    if (load_in[0] === IN_EMPTY || load_in[OCCASION_BEATS - 1] === IN_EMPTY)
+      fail($sformatf("%s/in.hex is missing or shorter than %0d beats", dir, OCCASION_BEATS));
+    for (int i = 0; i < OCCASION_BEATS; i++)
+      loaded.beats.push_back(load_in[i]);
+
+    for (int i = 0; i <= BEATS_PER_ROOT; i++)
+      load_out[i] = OUT_EMPTY;
+    $readmemh({dir, "/records.hex"}, load_out);
+    if (load_out[BEATS_PER_ROOT - 1] === OUT_EMPTY || load_out[BEATS_PER_ROOT] !== OUT_EMPTY)
+      fail($sformatf("%s/records.hex does not hold exactly %0d beats", dir, BEATS_PER_ROOT));
+    for (int i = 0; i < BEATS_PER_ROOT; i++)
+      loaded.expected.push_back(load_out[i]);
+
+    for (int record = 0; record < RECORDS_PER_ROOT; record++) begin
+      path = $sformatf("%s/fit%0d.txt", dir, record);
+      read_scalars(path);
+      left = 64'sd16 * scalar(path, "sum_win_d") * scalar(path, "noise_den");
+      loaded.step_d_left.push_back(left);
+      loaded.noise_num.push_back(scalar(path, "noise_num"));
+      loaded.peak_window.push_back(scalar(path, "v_m"));
+      if ((k_d <= loaded.step_d_limit(record)) != (scalar(path, "step_d") != 0)
+          || loaded.expected[record * BEATS_PER_RECORD][61] !== (scalar(path, "step_d") != 0))
+        fail($sformatf("%s: step D of the dump does not follow from its own terms at K_D %0d", path, k_d));
+    end
+
+    note($sformatf("unit dump %s: 1 root, step D terms of %0d records", name, RECORDS_PER_ROOT));
+    case_cache[dir] = loaded;
+    return loaded;
+  endfunction
+
   function automatic bit same_input(prd_case first, prd_case second);
     for (int i = 0; i < OCCASION_BEATS; i++)
       if (first.beats[i] !== second.beats[i])
@@ -277,7 +372,10 @@ module natural_prd_tb;
   // ===================================================================
 
   longint core_reset_cycle   = 0;
+  longint core_release_cycle = 0;
+  bit     core_reset_pending = 1'b0;
   bit     core_reset_settled = 1'b0;
+  int     core_resets        = 0;
   bit     core_unconfigured  = 1'b1;
   bit     checks_armed       = 1'b0;
 
@@ -302,24 +400,15 @@ module natural_prd_tb;
       latency_count[r] = 0;
     end
 
-  // A core reset drops every occasion still in flight once it has had
-  // time to act. Beats accepted before that were compared as usual.
-  always @(posedge clk) begin
-    if (rst_n === 1'b0 && cycle + 1 >= core_reset_cycle + RESET_GRACE) begin
-      if (!core_reset_settled) begin
-        if (outstanding.size() != 0)
-          note($sformatf("core reset drops %0d occasion(s) in flight", outstanding.size()));
-        outstanding.delete();
-        in_progress                   = null;
-        occasions_since_core_reset    = 0;
-        frame_errors_since_core_reset = 0;
-        previous_root_cycle           = -1;
-      end
-      core_reset_settled = 1'b1;
-    end else if (rst_n === 1'b1) begin
-      core_reset_settled = 1'b0;
-    end
-  end
+  function automatic void core_reset_fell();
+    core_reset_cycle   = cycle;
+    core_reset_pending = 1'b1;
+  endfunction
+
+  function automatic void core_reset_rose();
+    core_release_cycle = cycle;
+    core_unconfigured  = 1'b1;
+  endfunction
 
   // ===================================================================
   // Sample stream source
@@ -340,7 +429,12 @@ module natural_prd_tb;
   endfunction
 
   function automatic void frame_ended(prd_frame frame);
-    if (frame.length != OCCASION_BEATS) begin
+    if (frame.cut_beat >= 0) begin
+      frame_errors_since_core_reset++;
+      ready_after_bad = 1'b1;
+      note($sformatf("beats %0d to %0d of a frame cut by a core reset sent, to be discarded",
+                     frame.cut_beat, frame.length - 1));
+    end else if (frame.length != OCCASION_BEATS) begin
       frame_errors_since_core_reset++;
       ready_after_bad = 1'b1;
       note($sformatf("frame of %0d beats sent, to be discarded", frame.length));
@@ -352,8 +446,10 @@ module natural_prd_tb;
     end
   endfunction
 
+  // The last iteration can start only once all but RECORDS_STORED records
+  // have been accepted, and its sweep then takes SWEEP_CYCLES, so the
+  // occasion cannot have ended before that.
   function automatic void check_sample_ready();
-    int records_received;
     if (!checks_armed)
       return;
     if ($isunknown(s_axis_tready)) begin
@@ -362,16 +458,13 @@ module natural_prd_tb;
     end
     if (core_reset_settled && s_axis_tready)
       fail("s_axis_tready is high during a core reset");
-    else if (core_unconfigured && s_axis_tready)
+    else if (core_unconfigured && !core_reset_pending && s_axis_tready)
       fail("s_axis_tready is high before a commit has been written since the core reset");
     if (in_progress != null) begin
-      records_received = in_progress.received / BEATS_PER_RECORD;
-      // The output FIFO and slice may hold the last records after the
-      // engine has finished, so the check ends four records early.
-      if (records_received < in_progress.roots * RECORDS_PER_ROOT - 4) begin
+      if (in_progress.room_cycle < 0 || cycle + 1 < in_progress.room_cycle + SWEEP_CYCLES) begin
         if (s_axis_tready)
           fail($sformatf("s_axis_tready is high while occasion %0d is in progress (%0d records out)",
-                         in_progress.number, records_received));
+                         in_progress.number, in_progress.received / BEATS_PER_RECORD));
       end else begin
         in_progress = null;
       end
@@ -423,7 +516,7 @@ module natural_prd_tb;
         if (probe_active) begin
           // Beats taken before the internal reset has acted are dropped
           // with the occasion, so only later ones are faults.
-          if (checks_armed && (core_reset_settled || rst_n === 1'b1))
+          if (checks_armed && !core_reset_pending)
             fail("a sample beat was accepted while the core should refuse it");
         end else begin
           frame_beat++;
@@ -447,6 +540,8 @@ module natural_prd_tb;
     occasion = new(label, occasion_counter, configuration);
     if (!same_input(source, configuration.source))
       fail($sformatf("configuration %s is sent the input of %s", configuration.label(), source.name));
+    if (configuration.k_d >= 0 && !configuration.source.has_step_d_terms())
+      fail($sformatf("configuration %s sets K_D, but its case has no step D terms", configuration.label()));
     frame = new(source, OCCASION_BEATS, occasion, gap_percent);
     frame_queue.push_back(frame);
     return occasion;
@@ -464,6 +559,30 @@ module natural_prd_tb;
     frame_queue.push_back(frame);
   endfunction
 
+  // The internal reset acts within RESET_GRACE edges of the fall, however
+  // short the pulse, and is released RELEASE_EDGES edges after the rise.
+  // Occasions still in flight are dropped when it acts, and a frame cut
+  // there is sent on from where it stopped, as a front end would.
+  always @(posedge clk) begin
+    if (core_reset_pending && cycle + 1 >= core_reset_cycle + RESET_GRACE) begin
+      if (outstanding.size() != 0)
+        note($sformatf("core reset drops %0d occasion(s) in flight", outstanding.size()));
+      outstanding.delete();
+      in_progress                   = null;
+      occasions_since_core_reset    = 0;
+      frame_errors_since_core_reset = 0;
+      previous_root_cycle           = -1;
+      if (current_frame != null)
+        if (frame_beat != 0 && current_frame.cut_beat < 0)
+          current_frame.cut_beat = frame_beat;
+      core_reset_pending = 1'b0;
+      core_reset_settled = 1'b1;
+      core_resets++;
+    end
+    if (core_reset_settled && rst_n === 1'b1 && cycle + 1 >= core_release_cycle + RELEASE_EDGES)
+      core_reset_settled = 1'b0;
+  end
+
   // ===================================================================
   // Detection stream sink and scoreboard
   // ===================================================================
@@ -471,6 +590,9 @@ module natural_prd_tb;
   typedef enum {SINK_READY, SINK_STALL, SINK_RANDOM} sink_mode_t;
 
   sink_mode_t  sink_mode             = SINK_READY;
+  bit          counters_due          = 1'b0;
+  longint      completed_cycle       = 0;
+  bit          completed_steady      = 1'b0;
   int          sink_low_max          = 1;
   int          sink_high_max         = 1;
   int          sink_run              = 0;
@@ -522,6 +644,9 @@ module natural_prd_tb;
       end
     end
     if (occasion.latency_valid) begin
+      if (occasion.latency != LATENCY_CYCLES)
+        fail($sformatf("occasion %0d: first record beat %0d cycles after s_axis_tlast, the schedule gives %0d",
+                       occasion.number, occasion.latency, LATENCY_CYCLES));
       if (latency_count[roots] == 0 || occasion.latency < latency_min[roots])
         latency_min[roots] = occasion.latency;
       if (latency_count[roots] == 0 || occasion.latency > latency_max[roots])
@@ -567,6 +692,8 @@ module natural_prd_tb;
                      occasion.number, record, beat_in_record, last));
 
     occasion.received++;
+    if (occasion.received == (occasion.records() - RECORDS_STORED) * BEATS_PER_RECORD)
+      occasion.room_cycle = accepted;
     if (occasion.received == occasion.beats()) begin
       string result = "all match";
       if (occasion.mismatches != 0)
@@ -576,6 +703,9 @@ module natural_prd_tb;
       void'(outstanding.pop_front());
       occasions_completed++;
       occasions_since_core_reset++;
+      counters_due     = 1'b1;
+      completed_cycle  = accepted;
+      completed_steady = last_tready_low_cycle < occasion.tlast_cycle - READY_MARGIN;
       note($sformatf("occasion %0d (%s): %0d records, latency %0d cycles, %s", occasion.number,
                      configuration.label(), occasion.roots * RECORDS_PER_ROOT, occasion.latency, result));
     end
@@ -598,11 +728,14 @@ module natural_prd_tb;
       else if (outstanding.size() != 0 && outstanding[0].first_offer_cycle < 0)
         outstanding[0].first_offer_cycle = cycle + 1;
     end
-    if (held_valid && rst_n === 1'b1) begin
-      if (m_axis_tvalid !== 1'b1)
-        fail("m_axis_tvalid fell before its beat was accepted");
-      else if (m_axis_tdata !== held_data || m_axis_tlast !== held_last)
+    // At a core reset a held beat may only be withdrawn, never changed.
+    if (held_valid) begin
+      if (m_axis_tvalid !== 1'b1) begin
+        if (!core_reset_pending && !core_reset_settled && rst_n === 1'b1)
+          fail("m_axis_tvalid fell before its beat was accepted");
+      end else if (m_axis_tdata !== held_data || m_axis_tlast !== held_last) begin
         fail($sformatf("m_axis beat changed before it was accepted: %h to %h", held_data, m_axis_tdata));
+      end
     end
   endfunction
 
@@ -962,6 +1095,78 @@ module natural_prd_tb;
   endtask
 
   // ===================================================================
+  // Status counters
+  // ===================================================================
+
+  bit counter_watch = 1'b1;
+  int early_reads   = 0;
+
+  function automatic int counter_value(bit [11:0] addr);
+    return addr == ADDR_OCCASIONS ? occasions_since_core_reset : frame_errors_since_core_reset;
+  endfunction
+
+  // The expected count is taken afresh on every read, since it moves
+  // with the streams. A core reset ends the wait.
+  task automatic poll_counter(bit [11:0] addr, string what, int limit_hcycles = 4000);
+    bit [31:0] data;
+    bit        resp;
+    int        resets = core_resets;
+    longint    start  = hcycle;
+    forever begin
+      ahb_read(addr, data, resp);
+      if (core_resets != resets || core_reset_pending || core_reset_settled)
+        return;
+      if (resp === 1'b0 && data === 32'(counter_value(addr)))
+        return;
+      if (hcycle - start > limit_hcycles) begin
+        fail($sformatf("%s: 0x%03h reads 0x%08h after %0d hclk cycles, expected %0d", what, addr, data,
+                       limit_hcycles, counter_value(addr)));
+        return;
+      end
+      repeat (4) @(posedge hclk);
+    end
+  endtask
+
+  task automatic check_counters(string what);
+    poll_counter(ADDR_OCCASIONS, {"OCCASIONS ", what});
+    poll_counter(ADDR_FRAME_ERRORS, {"FRAME_ERRORS ", what});
+  endtask
+
+  // BUSY and OCCASIONS change only when the last sweep has ended, which
+  // with m_axis_tready high is 2,064 cycles after the last record.
+  task automatic early_counter_read();
+    int     resets   = core_resets;
+    longint done     = completed_cycle;
+    bit     steady   = completed_steady;
+    int     previous = occasions_since_core_reset - 1;
+    ahb_lock();
+    ahb_add(1'b0, ADDR_STATUS);
+    ahb_add(1'b0, ADDR_OCCASIONS);
+    ahb_execute();
+    if (steady && core_resets == resets && !core_reset_pending && cycle < done + EARLY_READ_CYCLES) begin
+      early_reads++;
+      if (ahb_list[0].rdata[STATUS_BUSY] !== 1'b1)
+        fail($sformatf("STATUS reads 0x%08h %0d cycles after the last record, before the last sweep can have ended",
+                       ahb_list[0].rdata, cycle - done));
+      if (ahb_list[1].rdata !== 32'(previous))
+        fail($sformatf("OCCASIONS reads %0d %0d cycles after the last record, expected %0d until the last sweep has ended",
+                       ahb_list[1].rdata, cycle - done, previous));
+    end
+    ahb_unlock();
+  endtask
+
+  initial begin : counter_watch_process
+    forever begin
+      @(posedge hclk);
+      if (counters_due && counter_watch && checks_armed) begin
+        counters_due = 1'b0;
+        early_counter_read();
+        check_counters("after an occasion");
+      end
+    end
+  end
+
+  // ===================================================================
   // Waiting
   // ===================================================================
 
@@ -1033,36 +1238,49 @@ module natural_prd_tb;
 
   // Asserted and released in the first half of a cycle, so that the
   // next sample of the outputs already sees the new level. The AHB side
-  // is read while the core is held in reset.
-  task automatic core_reset_pulse(int hold_cycles, prd_config configuration, string what);
+  // is read while the core is held in reset. A hold_cycles of 0 gives a
+  // pulse across one rising edge and -1 a pulse that ends before the
+  // next rising edge, with no AHB reads. With keep_frame the frame in
+  // progress stays offered and goes on after the next commit; otherwise
+  // the probe beat is offered until then.
+  task automatic core_reset_pulse(int hold_cycles, prd_config configuration, string what,
+                                  bit keep_frame = 1'b0);
     note($sformatf("core reset: %s", what));
     @(posedge clk);
     #(clk_high_ns * (0.1 + 0.08 * random_below(10)));
-    rst_n            = 1'b0;
-    core_reset_cycle = cycle;
-    source_abort     = 1'b1;
-    probe_active     = 1'b1;
-    fork
-      repeat (hold_cycles) @(posedge clk);
-      begin
-        read_expect(ADDR_ID, ID_VALUE, "ID during core reset");
-        read_expect(ADDR_GLOBAL, configuration.register_value(ADDR_GLOBAL) & field_mask(ADDR_GLOBAL),
-                    "GLOBAL during core reset");
-      end
-    join
-    @(posedge clk);
-    #(clk_high_ns * (0.1 + 0.08 * random_below(10)));
-    rst_n             = 1'b1;
-    core_unconfigured = 1'b1;
+    rst_n = 1'b0;
+    core_reset_fell();
+    if (!keep_frame) begin
+      source_abort = 1'b1;
+      probe_active = 1'b1;
+    end
+    if (hold_cycles < 0) begin
+      @(negedge clk);
+      #(clk_low_ns * 0.2);
+    end else begin
+      if (hold_cycles != 0)
+        fork
+          repeat (hold_cycles) @(posedge clk);
+          begin
+            read_expect(ADDR_ID, ID_VALUE, "ID during core reset");
+            read_expect(ADDR_GLOBAL, configuration.register_value(ADDR_GLOBAL) & field_mask(ADDR_GLOBAL),
+                        "GLOBAL during core reset");
+          end
+        join
+      @(posedge clk);
+      #(clk_high_ns * (0.1 + 0.08 * random_below(10)));
+    end
+    rst_n = 1'b1;
+    core_reset_rose();
   endtask
 
   task automatic ahb_reset_pulse(int hold_hcycles, string what);
     note($sformatf("AHB reset: %s", what));
     @(posedge hclk);
-    #(HCLK_HALF_NS * (0.1 + 0.08 * random_below(10)));
+    #(hclk_half_ns * (0.1 + 0.08 * random_below(10)));
     hresetn = 1'b0;
     repeat (hold_hcycles) @(posedge hclk);
-    #(HCLK_HALF_NS * (0.1 + 0.08 * random_below(10)));
+    #(hclk_half_ns * (0.1 + 0.08 * random_below(10)));
     hresetn = 1'b1;
   endtask
 
@@ -1073,14 +1291,16 @@ module natural_prd_tb;
     rst_n        = 1'b0;
     hresetn      = 1'b0;
     probe_active = 1'b1;
+    core_reset_fell();
     repeat (10) @(posedge hclk);
     checks_armed = 1'b1;
     @(posedge hclk);
-    #(HCLK_HALF_NS * 0.3);
+    #(hclk_half_ns * 0.3);
     hresetn = 1'b1;
     repeat (3) @(posedge clk);
     #(clk_high_ns * 0.3);
     rst_n = 1'b1;
+    core_reset_rose();
     repeat (10) @(posedge hclk);
     check_reset_values("after reset");
     probe_active = 1'b0;
@@ -1091,25 +1311,69 @@ module natural_prd_tb;
   // ===================================================================
 
   // Each configuration after the first is committed while the occasion
-  // before it is processed, so the cases follow each other closely.
-  task automatic run_cases(string names[$], int gap_percent);
-    prd_case     source;
-    prd_config   configuration;
+  // before it is processed, so the occasions follow each other closely.
+  task automatic run_configs(prd_config configs[$], int gap_percent);
     prd_occasion occasion;
-    foreach (names[i]) begin
-      source        = load_case(names[i]);
-      configuration = new(source);
+    foreach (configs[i]) begin
       if (i == 0) begin
-        configure(configuration);
+        configure(configs[i]);
       end else begin
         wait_tlast(occasion);
-        stage_config(configuration);
-        commit({"next case ", names[i]});
-        wait_commit_taken({"next case ", names[i]}, 100000);
+        stage_config(configs[i]);
+        commit({"next case ", configs[i].label()});
+        wait_commit_taken({"next case ", configs[i].label()}, 100000);
       end
-      occasion = queue_frame(source, configuration, i % 2 == 1 ? gap_percent : 0);
+      occasion = queue_frame(configs[i].source, configs[i], i % 2 == 1 ? gap_percent : 0);
     end
     wait_drained();
+  endtask
+
+  task automatic run_cases(string names[$], int gap_percent);
+    prd_config configs[$];
+    prd_config configuration;
+    foreach (names[i]) begin
+      configuration = new(load_case(names[i]));
+      configs.push_back(configuration);
+    end
+    run_configs(configs, gap_percent);
+  endtask
+
+  // Step D of every record of the two unit dumps whose peak lies in a
+  // window, with K_D at the threshold on the nearer side: the largest
+  // value that passes or the smallest that fails.
+  task automatic test_channel();
+    string     names[$] = '{CASE_ETU_7, CASE_ETU_14, CASE_NOISE};
+    string     sets[$]  = '{"restricted_u129", "unrestricted_u200"};
+    prd_config configs[$];
+    prd_config configuration;
+    prd_case   source;
+    int        limit;
+    int        tag;
+    longint    above;
+    longint    below;
+    string     outcome;
+    foreach (names[i]) begin
+      configuration = new(load_case(names[i]));
+      configs.push_back(configuration);
+    end
+    foreach (sets[i]) begin
+      source = load_unit_set(sets[i]);
+      for (int record = 0; record < RECORDS_PER_ROOT; record++) begin
+        limit = source.step_d_limit(record);
+        if (source.peak_window[record] < 0 || limit < 0 || limit >= K_D_LARGEST)
+          continue;
+        above = source.step_d_left[record] - longint'(limit) * source.noise_num[record];
+        below = longint'(limit + 1) * source.noise_num[record] - source.step_d_left[record];
+        tag           = next_tag();
+        configuration = new(source, tag);
+        configuration.set_k_d(above <= below ? limit : limit + 1);
+        outcome = above <= below ? "passes" : "fails";
+        note($sformatf("%s iteration %0d, peak in window %0d: step D %s at K_D %0d", source.name, record,
+                       source.peak_window[record], outcome, configuration.k_d));
+        configs.push_back(configuration);
+      end
+    end
+    run_configs(configs, 20);
   endtask
 
   task automatic test_workload();
@@ -1153,6 +1417,8 @@ module natural_prd_tb;
                        latency_count[roots], roots));
   endtask
 
+  // The second occasion waits with s_axis_tvalid high while the first is
+  // held with its output FIFO full before its last iteration.
   task automatic test_backpressure();
     prd_case     two;
     prd_config   two_config;
@@ -1172,13 +1438,23 @@ module natural_prd_tb;
     sink_mode     = SINK_RANDOM;
     sink_low_max  = 900;
     sink_high_max = 8;
-    wait_records(first, 12 * BEATS_PER_RECORD);
+    wait_records(first, (first.records() - RECORDS_STORED - 1) * BEATS_PER_RECORD);
     sink_mode = SINK_STALL;
+    note($sformatf("output FIFO full before the last iteration of occasion %0d", first.number));
     repeat (2500) @(posedge clk);
+    if (second.tlast_cycle >= 0 || frame_beat != 0)
+      fail("the next occasion was taken while the held one was in progress");
+
+    // next occasion with m_axis_tready high, so its latency is exact
+    sink_mode = SINK_READY;
+    wait_records(second, second.beats(), 300000);
+    if (!second.latency_valid)
+      fail("the occasion after the held one has no measured latency");
 
     sink_mode     = SINK_RANDOM;
     sink_low_max  = 40;
     sink_high_max = 6;
+    void'(queue_frame(two, two_config, 0));
     wait_drained();
     sink_mode = SINK_READY;
   endtask
@@ -1201,39 +1477,62 @@ module natural_prd_tb;
     wait_drained();
   endtask
 
+  task automatic wait_after_tlast(prd_occasion occasion, int cycles);
+    wait_tlast(occasion);
+    while (cycle + 1 < occasion.tlast_cycle + cycles)
+      @(posedge clk);
+  endtask
+
   task automatic test_core_reset();
     prd_case     source;
     prd_config   configuration;
     prd_occasion occasion;
-    longint      offer_latency;
     source        = load_case(CASE_RESTRICTED);
     configuration = new(source);
 
     configure(configuration);
 
-    // during input
+    // during input; the rest of the frame follows the commit
     occasion = queue_frame(source, configuration, 10);
     wait_source_beats(400);
-    core_reset_pulse(12, configuration, "during input, beat 400");
+    core_reset_pulse(12, configuration, "during input, beat 400", 1'b1);
+    occasion = queue_frame(source, configuration, 0);
     recover_core_reset(configuration);
+    wait_tlast(occasion);
+    read_expect(ADDR_FRAME_ERRORS, 32'd1, "FRAME_ERRORS after the rest of the cut frame");
+    wait_drained();
 
     // record held
     sink_mode = SINK_STALL;
     occasion  = queue_frame(source, configuration, 0);
     wait_offer(occasion);
-    offer_latency = occasion.first_offer_cycle - occasion.tlast_cycle;
     repeat (400) @(posedge clk);
     core_reset_pulse(20, configuration, "record held by m_axis_tready low");
     sink_mode = SINK_READY;
     recover_core_reset(configuration);
 
-    // mid-transform, a third of the way to the first record
+    // mid-transform, pass 7 of antenna 0
     occasion = queue_frame(source, configuration, 0);
-    wait_tlast(occasion);
-    repeat (int'(offer_latency / 3)) @(posedge clk);
-    core_reset_pulse(8, configuration,
-                     $sformatf("mid-transform, %0d cycles after s_axis_tlast", offer_latency / 3));
+    wait_after_tlast(occasion, 4300);
+    core_reset_pulse(8, configuration, "mid-transform, 4,300 cycles after s_axis_tlast");
     recover_core_reset(configuration);
+
+    // Short pulses leave the internal reset on for two or three cycles,
+    // less than the transform pipeline, and the next occasion follows at
+    // once. Passes 2 and 4 write WB0, which pass 1 of that occasion reads.
+    occasion = queue_frame(source, configuration, 0);
+    wait_after_tlast(occasion, 3560);
+    core_reset_pulse(0, configuration, "one cycle, mid-transform, 3,560 cycles after s_axis_tlast");
+    occasion = queue_frame(source, configuration, 0);
+    recover_core_reset(configuration);
+    wait_records(occasion, occasion.beats());
+
+    occasion = queue_frame(source, configuration, 0);
+    wait_after_tlast(occasion, 3060);
+    core_reset_pulse(-1, configuration, "under one cycle, mid-transform, 3,060 cycles after s_axis_tlast");
+    occasion = queue_frame(source, configuration, 0);
+    recover_core_reset(configuration);
+    wait_records(occasion, occasion.beats());
 
     // mid-cancellation, after two records
     occasion = queue_frame(source, configuration, 0);
@@ -1270,6 +1569,10 @@ module natural_prd_tb;
     new_case   = load_case(CASE_ETU_14);
     configs[0] = new(old_case);
     configs[1] = new(new_case);
+
+    // The resets here are timed against the run's own transfers, so the
+    // counters are read at fixed points instead.
+    counter_watch = 1'b0;
 
     configure(configs[0]);
     occasion = queue_frame(old_case, configs[0], 0);
@@ -1329,7 +1632,9 @@ module natural_prd_tb;
                      ahb_list[2].rdata, ahb_list[3].rdata));
     ahb_unlock();
 
+    abandoned_write();
     wait_idle("occasion across the AHB reset");
+    check_counters("after the occasion across the AHB resets");
 
     // AHB reset around a pending commit: either configuration, in full
     foreach (offsets[i]) begin
@@ -1338,15 +1643,58 @@ module natural_prd_tb;
       repeat (offsets[i]) @(posedge hclk);
       ahb_reset_pulse(2, $sformatf("%0d hclk cycles after a commit write", offsets[i]));
       poll_register(ADDR_STATUS, 32'h1, 32'h0, 200, "COMMIT_PENDING after the AHB reset");
+      check_counters($sformatf("after an AHB reset, %0d occasion(s) since the core reset",
+                               occasions_since_core_reset));
       repeat (20) @(posedge hclk);
       occasion = queue_frame(old_case, configs[current], 0);
       add_candidate(occasion, configs[1 - current]);
       wait_drained();
+      check_counters("after an occasion");
       note($sformatf("AHB reset %0d hclk cycles after the commit write: the core used %s", offsets[i],
                      occasion.candidate[occasion.chosen].label()));
       if (occasion.chosen == 1)
         current = 1 - current;
     end
+  endtask
+
+  // A write whose data phase waits for the end of one AHB reset is
+  // abandoned by a second reset, and must leave nothing behind. ahb_hready
+  // must stay low from the write's data phase until the second reset.
+  task automatic abandoned_write();
+    bit taken          = 1'b0;
+    int edges_in_reset = 0;
+    ahb_lock();
+    ahb_reset_pulse(3, "before a write that the next reset abandons");
+    @(negedge hclk);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hburst = HBURST_SINGLE;
+    ahb_haddr  = ADDR_K_E;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    #(SETTLE_NS);
+    if (ahb_hready !== 1'b1)
+      fail("the address phase of the write to be abandoned was not taken, so the check is void");
+    @(negedge hclk);
+    drive_address_idle();
+    ahb_hwdata = 32'h0000_0077;
+    fork
+      ahb_reset_pulse(3, "during the wait states of a write");
+      while (edges_in_reset < 3) begin
+        #(SETTLE_NS);
+        if (ahb_hready === 1'b1)
+          taken = 1'b1;
+        @(negedge hclk);
+        if (hresetn === 1'b0)
+          edges_in_reset++;
+      end
+    join
+    if (taken)
+      fail("the write after the AHB reset completed before the second reset, so the check is void");
+    ahb_unlock();
+    repeat (40) @(posedge hclk);
+    read_expect(ADDR_K_E, reset_value(ADDR_K_E), "K_E after its write was abandoned by an AHB reset");
+    check_counters("after two AHB resets");
   endtask
 
   // Eight slots of one occasion, each running one of the two roots of a
@@ -1404,6 +1752,22 @@ module natural_prd_tb;
     // field ranges, sizes and unmapped addresses
     range_checks();
     check_staging(second, "staging after refused writes");
+
+    // A commit write held behind another slave's wait states, with that
+    // slave's write data on ahb_hwdata meanwhile. Taken twice, the second
+    // copy would get ERROR as a commit while one is pending.
+    ahb_lock();
+    ahb_add_other(32'h0000_0001, 4);
+    ahb_add(1'b1, ADDR_CTRL, 32'h1);
+    ahb_add(1'b0, ADDR_STATUS);
+    ahb_execute();
+    if (ahb_list[1].resp !== 1'b0)
+      fail("a commit write held behind another slave's wait states got ERROR");
+    if (ahb_list[2].rdata[STATUS_COMMIT_PENDING] !== 1'b1)
+      fail($sformatf("STATUS reads 0x%08h after a commit write held by another slave, COMMIT_PENDING expected",
+                     ahb_list[2].rdata));
+    ahb_unlock();
+    wait_commit_taken("commit behind another slave's wait states");
 
     // commit during reception
     occasion = queue_frame(second_case, second, 0);
@@ -1532,7 +1896,8 @@ module natural_prd_tb;
     if (s_axis_tready !== 1'b1)
       fail("s_axis_tready is low with the engine idle and configured");
     report_latency();
-    $display("%s: %0d occasion(s) checked, %0d cycles", test_name, occasions_completed, cycle);
+    $display("%s: %0d occasion(s) checked, %0d read(s) of STATUS and OCCASIONS before the last sweep ended, %0d cycles",
+             test_name, occasions_completed, early_reads, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -1559,11 +1924,19 @@ module natural_prd_tb;
     string names[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+
+    // The clocks are asynchronous, so the crossings must work at every
+    // phase. This run holds one phase for its whole length by running
+    // hclk at exactly four clk periods (3.764 ns at 0.941 ns).
+    if (test_name == "commit")
+      hclk_half_ns = 2.0 * clk_period_ns;
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h2545_F491 ^ 32'(seed);
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = 500000;
-    note($sformatf("run %s, clk period %0.3f ns", test_name, clk_period_ns));
+      watchdog_cycles = test_name == "channel" ? 1000000 : 500000;
+    note($sformatf("run %s, clk period %0.3f ns, hclk period %0.3f ns", test_name, clk_period_ns,
+                   2.0 * hclk_half_ns));
 
     start_up();
     case (test_name)
@@ -1577,10 +1950,7 @@ module natural_prd_tb;
                         names = '{CASE_RESTRICTED, CASE_DOPPLER_625, CASE_DOPPLER_1340, CASE_U370_ALONE};
                         run_cases(names, 20);
                       end
-      "channel":      begin
-                        names = '{CASE_ETU_7, CASE_ETU_14, CASE_NOISE};
-                        run_cases(names, 20);
-                      end
+      "channel":      test_channel();
       "fullscale":    begin
                         names = '{CASE_FULL_SCALE};
                         run_cases(names, 25);

@@ -104,6 +104,9 @@ module natural_prd (
   logic        second_offered = 1'b0;
   logic [11:0] data_addr      = '0;
   logic        data_read      = 1'b0;
+  logic        await_first    = 1'b0;
+  logic        first_delayed  = 1'b0;
+  int          bus_resets     = 0;
 
   always @(posedge clk) begin
     if (m_axis_tvalid && m_axis_tready)
@@ -119,7 +122,15 @@ module natural_prd (
     ready_delayed  <= core_s_tready;
     if (tlasts_in == 2 && core_m_tvalid)
       second_offered <= 1'b1;
+    if (s_axis_tvalid && s_axis_tready && s_axis_tlast)
+      await_first <= 1'b1;
+    else if (await_first && core_m_tvalid && first_delayed)
+      await_first <= 1'b0;
+    first_delayed <= await_first && core_m_tvalid;
   end
+
+  always @(negedge hresetn)
+    bus_resets <= bus_resets + 1;
 
   always @(posedge hclk)
     if (ahb_hready) begin
@@ -193,6 +204,25 @@ module natural_prd (
       "pending":
         if (data_read && data_addr == 12'h008)
           ahb_hrdata = core_hrdata & ~32'h1;
+      "latency_shift":
+        if (await_first && core_m_tvalid && !first_delayed) begin
+          m_axis_tvalid = 1'b0;
+          core_m_tready = 1'b0;
+        end
+      "ready_early":
+        if (held_cycles >= 1000) begin
+          s_axis_tready = 1'b1;
+          core_s_tvalid = 1'b0;
+        end
+      "occasions_early":
+        if (data_read && data_addr == 12'h00C && core_hrdata < 32'(beats_out / 24))
+          ahb_hrdata = 32'(beats_out / 24);
+      "counters_lost":
+        if (data_read && data_addr == 12'h00C && bus_resets >= 2)
+          ahb_hrdata = 32'h0;
+      "reset_glitch":
+        if (!rst_n && core_m_tvalid)
+          m_axis_tdata = core_m_tdata ^ 64'h1;
       default: ;
     endcase
   end

@@ -25,6 +25,7 @@ package prd_tb_pkg;
   localparam bit [31:0] ID_VALUE          = 32'h5052_4431;
 
   localparam int STATUS_COMMIT_PENDING   = 0;
+  localparam int STATUS_BUSY             = 2;
 
   localparam int MAX_ROOTS               = 8;
   localparam int OCCASION_BEATS          = 839;
@@ -32,6 +33,13 @@ package prd_tb_pkg;
   localparam int RECORDS_PER_ROOT        = 8;
   localparam int BEATS_PER_ROOT          = BEATS_PER_RECORD * RECORDS_PER_ROOT;
   localparam int LATENCY_LIMIT_PER_ROOT  = 40000;
+  localparam int LATENCY_CYCLES          = 18494;
+  localparam int SWEEP_CYCLES            = 2064;
+  localparam int K_D_LARGEST             = 4095;
+
+  // Records the block can hold once the engine has moved on: two in the
+  // output FIFO and the one being sent.
+  localparam int RECORDS_STORED          = 3;
 
   localparam bit [1:0] HTRANS_IDLE       = 2'b00;
   localparam bit [1:0] HTRANS_BUSY       = 2'b01;
@@ -127,6 +135,11 @@ package prd_tb_pkg;
     bit   [31:0] write_data[$];
     logic [63:0] expected[$];
 
+    // Step D terms of every record, from a unit dump only
+    longint      step_d_left[$];
+    longint      noise_num[$];
+    int          peak_window[$];
+
     function new(string case_name);
       name  = case_name;
       roots = 1;
@@ -139,6 +152,21 @@ package prd_tb_pkg;
         if (write_address[i] == addr)
           value = write_data[i];
       return value;
+    endfunction
+
+    function bit has_step_d_terms();
+      return step_d_left.size() == expected.size() / BEATS_PER_RECORD;
+    endfunction
+
+    // Largest K_D at which step D of the record passes, -1 if none does.
+    function int step_d_limit(int record);
+      longint left = step_d_left[record];
+      longint right = noise_num[record];
+      if (right == 0)
+        return left > 0 ? K_D_LARGEST : -1;
+      if (left <= 0)
+        return -1;
+      return (left - 1) / right > K_D_LARGEST ? K_D_LARGEST : int'((left - 1) / right);
     endfunction
   endclass
 
@@ -154,6 +182,7 @@ package prd_tb_pkg;
     int        roots;
     int        slot_root  [MAX_ROOTS];
     int        slot_shift [MAX_ROOTS];
+    int        k_d;
 
     function new(prd_case source_case, int config_tag = -1, int shift = 0);
       bit [31:0] global_value = source_case.staged_value(ADDR_GLOBAL);
@@ -161,6 +190,7 @@ package prd_tb_pkg;
       tag            = config_tag < 0 ? global_value[23:16] : 8'(config_tag);
       preamble_shift = shift;
       roots          = source_case.roots;
+      k_d            = -1;
       for (int slot = 0; slot < MAX_ROOTS; slot++) begin
         slot_root[slot]  = slot;
         slot_shift[slot] = 0;
@@ -174,9 +204,17 @@ package prd_tb_pkg;
         roots = slot + 1;
     endfunction
 
+    // K_D other than the case's own, which needs the case's step D terms
+    function void set_k_d(int value);
+      k_d = value;
+    endfunction
+
     function string label();
-      return roots == source.roots ? $sformatf("%s/tag 0x%02h", source.name, tag)
-                                   : $sformatf("%s in %0d slots/tag 0x%02h", source.name, roots, tag);
+      string text = roots == source.roots ? $sformatf("%s/tag 0x%02h", source.name, tag)
+                                          : $sformatf("%s in %0d slots/tag 0x%02h", source.name, roots, tag);
+      if (k_d >= 0)
+        text = {text, $sformatf("/K_D %0d", k_d)};
+      return text;
     endfunction
 
     function bit [31:0] register_value(bit [11:0] addr);
@@ -193,16 +231,23 @@ package prd_tb_pkg;
         value[3:0]   = 4'(roots);
         value[23:16] = tag;
       end
+      if (addr == ADDR_K_CD && k_d >= 0)
+        value[27:16] = 12'(k_d);
       return value;
     endfunction
 
     function logic [63:0] expected_beat(int index);
       int          slot = index / BEATS_PER_ROOT;
       logic [63:0] beat = source.expected[slot_root[slot] * BEATS_PER_ROOT + index % BEATS_PER_ROOT];
+      int          record = (slot_root[slot] * BEATS_PER_ROOT + index % BEATS_PER_ROOT) / BEATS_PER_RECORD;
       if (index % BEATS_PER_RECORD == 0) begin
         beat[58:56] = 3'(slot);
         beat[46:39] = tag;
         beat[52:47] = beat[52:47] + 6'(preamble_shift + slot_shift[slot]);
+        if (k_d >= 0) begin
+          beat[61] = k_d <= source.step_d_limit(record);
+          beat[63] = beat[62] && beat[61] && beat[60] && beat[59];
+        end
       end
       return beat;
     endfunction
@@ -227,6 +272,7 @@ package prd_tb_pkg;
     int        mismatches;
     bit        latency_valid;
     longint    latency;
+    longint    room_cycle;
 
     function new(string occasion_label, int occasion_number, prd_config first_config);
       label             = occasion_label;
@@ -239,11 +285,16 @@ package prd_tb_pkg;
       mismatches        = 0;
       latency_valid     = 1'b0;
       latency           = 0;
+      room_cycle        = -1;
       candidate.push_back(first_config);
     endfunction
 
     function int beats();
       return roots * BEATS_PER_ROOT;
+    endfunction
+
+    function int records();
+      return roots * RECORDS_PER_ROOT;
     endfunction
   endclass
 
@@ -252,6 +303,7 @@ package prd_tb_pkg;
     int          length;
     prd_occasion occasion;
     int          gap_percent;
+    int          cut_beat;
 
     function new(prd_case source_case, int frame_length, prd_occasion frame_occasion,
                  int gaps = 0);
@@ -259,6 +311,7 @@ package prd_tb_pkg;
       length      = frame_length;
       occasion    = frame_occasion;
       gap_percent = gaps;
+      cut_beat    = -1;
     endfunction
   endclass
 
