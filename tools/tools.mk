@@ -2,7 +2,7 @@
 # tools.mk   Tool commands for the Natural-PRD flow
 # =====================================================================
 
-THREADS      ?= 6
+THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS FLOW_HOME PLATFORM_DIR
@@ -44,6 +44,11 @@ PNR_UNMATCHED   = STA-0[0-9]+\] .*(not found|does nothing|names nothing)
 
 # a power grid that shorts to other shapes
 PNR_GRID_SHORT  = PDN-0252
+
+# a global route whose last congestion table (GRT-0096) ends with overflow
+PNR_OVERFLOW    = awk '/GRT-0096/ { table = 1; total = "" } table && /^Total/ { total = $$NF; table = 0 } \
+                       END { if (total == "") print "no congestion table"; else if (total != 0) print "overflow " total; \
+                             exit total != "0" }'
 
 # ---------------------------------------------------------------------
 # Log lines shown after a step
