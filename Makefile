@@ -1,5 +1,5 @@
 # =====================================================================
-# Makefile   Natural-PRD build from RTL to placement
+# Makefile   Natural-PRD build from RTL to GDS and sign-off
 # =====================================================================
 
 include tools/tools.mk
@@ -26,8 +26,11 @@ STAMP     := scripts/stamp.sh
 
 SIGNOFF_CONFIG ?= signoff/natural_prd.toml
 
-.PHONY: all synth floorplan global-place repair place ci ci-flow equiv check-floorplan \
-        early picture clean-flow model-test units bench signoff-function FORCE
+.PHONY: all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
+        route eco-shift eco final gds ci ci-flow equiv check-floorplan early signoff \
+        check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
+        picture layout-picture congestion-picture clean-flow model-test units bench \
+        signoff-function FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -143,6 +146,157 @@ $(FLOW)/detail_place/natural_prd.odb: $(FLOW)/detail_place/inputs.sha256
 place: $(FLOW)/detail_place/natural_prd.odb
 
 # ---------------------------------------------------------------------
+# Register copies per lane pair
+# ---------------------------------------------------------------------
+
+LAYOUT_TCL := $(FLOW_TCL) flow/corners.tcl flow/reports.tcl
+
+CLONE_INPUTS := flow/clone.tcl $(LAYOUT_TCL) $(FUNC_SDC) $(SDC_HELP) $(FLOW)/detail_place/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/clone/inputs.sha256: FORCE | $(FLOW)/detail_place/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(CLONE_INPUTS)
+
+$(FLOW)/clone/natural_prd.odb: $(FLOW)/clone/inputs.sha256
+	$(call run_stage,clone,STAGE_IN=$(FLOW)/detail_place STAGE_OUT=$(FLOW)/clone $(PNR_STEP) flow/clone.tcl)
+	$(call log_faults,clone,$(PNR_UNMATCHED))
+	@sed 's/^/   /' $(FLOW)/clone/clones.rpt
+
+clone: $(FLOW)/clone/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# Clock tree and repair at both corners
+# ---------------------------------------------------------------------
+
+CLOCK_INPUTS := flow/clock_tree.tcl $(LAYOUT_TCL) $(FUNC_SDC) $(SDC_HELP) $(FLOW)/clone/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/clock_tree/inputs.sha256: FORCE | $(FLOW)/clone/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(CLOCK_INPUTS)
+
+$(FLOW)/clock_tree/natural_prd.odb: $(FLOW)/clock_tree/inputs.sha256
+	$(call run_stage,clock_tree,STAGE_IN=$(FLOW)/clone STAGE_OUT=$(FLOW)/clock_tree $(PNR_STEP) flow/clock_tree.tcl)
+	$(call log_faults,clock_tree,$(PNR_UNMATCHED))
+	@sed 's/^/   /' $(FLOW)/clock_tree/timing.rpt
+
+clock-tree: $(FLOW)/clock_tree/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# Hold and removal in scan shift
+# ---------------------------------------------------------------------
+
+SHIFT_SDC ?= constraints/natural_prd_shift.sdc
+export SHIFT_SDC
+
+SHIFT_INPUTS := flow/shift_hold.tcl $(LAYOUT_TCL) $(SHIFT_SDC) $(SDC_HELP) $(FLOW)/clock_tree/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/shift_hold/inputs.sha256: FORCE | $(FLOW)/clock_tree/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(SHIFT_INPUTS)
+
+$(FLOW)/shift_hold/natural_prd.odb: $(FLOW)/shift_hold/inputs.sha256
+	$(call run_stage,shift_hold,STAGE_IN=$(FLOW)/clock_tree STAGE_OUT=$(FLOW)/shift_hold $(PNR_STEP) flow/shift_hold.tcl)
+	$(call log_faults,shift_hold,$(PNR_UNMATCHED))
+	@sed 's/^/   /' $(FLOW)/shift_hold/timing.rpt
+
+shift-hold: $(FLOW)/shift_hold/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# Global routing and repair
+# ---------------------------------------------------------------------
+
+GROUTE_INPUTS := flow/global_route.tcl $(LAYOUT_TCL) $(FUNC_SDC) $(SDC_HELP) $(FLOW)/shift_hold/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/global_route/inputs.sha256: FORCE | $(FLOW)/shift_hold/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(GROUTE_INPUTS)
+
+$(FLOW)/global_route/natural_prd.odb: $(FLOW)/global_route/inputs.sha256
+	$(call run_stage,global_route,STAGE_IN=$(FLOW)/shift_hold STAGE_OUT=$(FLOW)/global_route $(PNR_STEP) flow/global_route.tcl)
+	$(call log_faults,global_route,$(PNR_UNMATCHED))
+	@$(PNR_OVERFLOW) $(FLOW)/global_route/stage.log || { echo "global_route: the last route overflows"; exit 1; }
+	@sed 's/^/   /' $(FLOW)/global_route/timing.rpt
+
+global-route: $(FLOW)/global_route/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------
+
+DROUTE_INPUTS := flow/detail_route.tcl $(LAYOUT_TCL) $(FUNC_SDC) $(SDC_HELP) $(FLOW)/global_route/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/detail_route/inputs.sha256: FORCE | $(FLOW)/global_route/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(DROUTE_INPUTS)
+
+$(FLOW)/detail_route/natural_prd.odb: $(FLOW)/detail_route/inputs.sha256
+	$(call run_stage,detail_route,STAGE_IN=$(FLOW)/global_route STAGE_OUT=$(FLOW)/detail_route $(PNR_STEP) flow/detail_route.tcl)
+	$(call log_faults,detail_route,$(PNR_UNMATCHED))
+	@sed 's/^/   /' $(FLOW)/detail_route/timing.rpt
+
+route: $(FLOW)/detail_route/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# Timing repair on the routed database
+# ---------------------------------------------------------------------
+
+# The same script runs once with the shift constraints and once with the
+# functional ones, each in a session of its own.
+ECO_SHIFT_INPUTS := flow/eco.tcl $(LAYOUT_TCL) $(SHIFT_SDC) $(SDC_HELP) $(FLOW)/detail_route/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/eco_shift/inputs.sha256: FORCE | $(FLOW)/detail_route/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(ECO_SHIFT_INPUTS)
+
+$(FLOW)/eco_shift/natural_prd.odb: $(FLOW)/eco_shift/inputs.sha256
+	$(call run_stage,eco_shift,FUNC_SDC=$(SHIFT_SDC) STAGE_IN=$(FLOW)/detail_route STAGE_OUT=$(FLOW)/eco_shift $(PNR_STEP) flow/eco.tcl)
+	$(call log_faults,eco_shift,$(PNR_UNMATCHED))
+	@sed 's/^/   /' $(FLOW)/eco_shift/eco.rpt | tail -n 4
+
+ECO_INPUTS := flow/eco.tcl $(LAYOUT_TCL) $(FUNC_SDC) $(SDC_HELP) $(FLOW)/eco_shift/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/eco/inputs.sha256: FORCE | $(FLOW)/eco_shift/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(ECO_INPUTS)
+
+$(FLOW)/eco/natural_prd.odb: $(FLOW)/eco/inputs.sha256
+	$(call run_stage,eco,STAGE_IN=$(FLOW)/eco_shift STAGE_OUT=$(FLOW)/eco $(PNR_STEP) flow/eco.tcl)
+	$(call log_faults,eco,$(PNR_UNMATCHED))
+	@sed 's/^/   /' $(FLOW)/eco/eco.rpt | tail -n 4
+
+eco-shift: $(FLOW)/eco_shift/natural_prd.odb
+
+eco: $(FLOW)/eco/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# Fill and final views
+# ---------------------------------------------------------------------
+
+FINAL_INPUTS := flow/final.tcl $(LAYOUT_TCL) $(FUNC_SDC) $(SDC_HELP) $(FLOW)/eco/natural_prd.odb $(VERSIONS)
+
+$(FLOW)/final/inputs.sha256: FORCE | $(FLOW)/eco/natural_prd.odb $(VERSIONS)
+	@$(STAMP) $@ $(FINAL_INPUTS)
+
+$(FLOW)/final/natural_prd.odb: $(FLOW)/final/inputs.sha256
+	$(call run_stage,final,STAGE_IN=$(FLOW)/eco STAGE_OUT=$(FLOW)/final $(PNR_STEP) flow/final.tcl)
+	$(call log_faults,final,$(PNR_UNMATCHED))
+	@sed 's/^/   /' $(FLOW)/final/timing.rpt $(FLOW)/final/cells.rpt
+
+final: $(FLOW)/final/natural_prd.odb
+
+# ---------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------
+
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+GDS_LYT        := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY      := fakeram_256x128
+
+$(FLOW)/final/natural_prd.gds: $(FLOW)/final/natural_prd.odb scripts/stream_gds.py
+	@echo "== gds"
+	@rm -f $@
+	@$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(FLOW)/final/natural_prd.def --lyt $(GDS_LYT) \
+	    --lef $(CHECK_LEFS) --gds $(GDS_CELLS) --empty $(GDS_EMPTY) --out $@ > $(FLOW)/final/gds.log 2>&1 \
+	    || { tail -n 20 $(FLOW)/final/gds.log; exit 1; }
+	@tail -n 1 $(FLOW)/final/gds.log | sed 's/^/   /'
+
+gds: $(FLOW)/final/natural_prd.gds
+
+# ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
 
@@ -217,14 +371,65 @@ signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
 
 # ---------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------
+
+# The project's own sign-off checks, as make targets run after the
+# sign-off command. Every one runs, and any failure fails the target.
+OWN_CHECKS   ?= check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization
+OWN_BUILD    := build/own
+SIGNOFF_OUT  ?= build/signoff/natural_prd
+SIGNOFF_JOBS ?= $(THREADS)
+
+check-floorplan-final: $(FLOW)/final/natural_prd.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final
+
+check-scan-shift: $(FLOW)/final/natural_prd.odb
+	$(PYTHON) scripts/check_scan_shift.py $(FLOW)/final/natural_prd.v --chains $(FLOW)/global_place/scan_chains.rpt \
+	    --build $(OWN_BUILD)/scan_shift
+
+check-reset-x: $(FLOW)/final/natural_prd.odb
+	$(PYTHON) scripts/check_reset_x.py --netlist $(FLOW)/final/natural_prd.v --build $(OWN_BUILD)/reset_x
+
+check-slvt: $(FLOW)/final/natural_prd.odb
+	$(PYTHON) scripts/check_slvt.py $(FLOW)/final/natural_prd.def
+
+check-utilization: $(FLOW)/final/natural_prd.odb
+	$(PYTHON) scripts/check_utilization.py --floorplan $(FLOW)/floorplan/natural_prd.def \
+	    --routed $(FLOW)/final/natural_prd.def $(addprefix --lef ,$(CHECK_LEFS))
+
+signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------
 
 picture: $(FLOW)/detail_place/natural_prd.odb
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/detail_place/natural_prd.def IMAGE=$(abspath $(FLOW))/placement_full.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/detail_place/natural_prd.def IMAGE=$(abspath $(FLOW))/placement_full.png \
 	    $(OPENROAD) -no_init -gui flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -n 20 $(FLOW)/picture.log; exit 1; }
 	test -s $(FLOW)/placement_full.png
 	$(PYTHON) scripts/shrink_png.py $(FLOW)/placement_full.png doc/placement.png
+
+# The routed layout from the final DEF, and the guide occupancy of the
+# global routing of the same run.
+layout-picture: $(FLOW)/final/natural_prd.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/final/natural_prd.def IMAGE=$(abspath $(FLOW))/layout_full.png \
+	    $(OPENROAD) -no_init -gui flow/picture.tcl > $(FLOW)/layout_picture.log 2>&1 || { tail -n 20 $(FLOW)/layout_picture.log; exit 1; }
+	test -s $(FLOW)/layout_full.png
+	$(PYTHON) scripts/shrink_png.py $(FLOW)/layout_full.png doc/layout.png 3
+
+LAYER_ADJUSTMENT := $(shell sed -n 's/^set layer_adjustment *//p' flow/config.tcl)
+
+congestion-picture: $(FLOW)/global_route/natural_prd.odb
+	$(PYTHON) scripts/congestion_map.py $(FLOW)/global_route/natural_prd.guide $(FLOW)/global_route/stage.log \
+	    doc/congestion.png $(LAYER_ADJUSTMENT)
 
 clean-flow:
 	rm -rf $(FLOW)

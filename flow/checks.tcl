@@ -64,12 +64,38 @@ proc check_supplies {{stage placed}} {
 }
 
 # check_setup finds no unconstrained endpoint, unclocked register, loop
-# or port without a delay.
+# or port without a delay. Once the port delays count from a register of
+# the tree, the router also lists input ports that drive nothing (the
+# unused AHB-Lite fields) as unconstrained endpoints. Those alone are
+# let pass, and named in the report.
 proc check_constraints {report} {
     check_setup -verbose > $report
     set handle [open $report]
-    set text [read $handle]
+    set lines [split [read $handle] "\n"]
     close $handle
-    if {[regexp -line {^Warning: .*} $text line]} { error "constraints incomplete: $line (see $report)" }
-    puts "constraint check: check_setup clean"
+    set faults {}
+    set unread {}
+    set warning ""
+    foreach line $lines {
+        if {[regexp {^Warning: (.*)} $line -> warning]} {
+            if {![string match "*unconstrained endpoints*" $warning]} { lappend faults $line }
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq "" || ![string match "*unconstrained endpoints*" $warning]} continue
+        set port [get_ports -quiet $name]
+        if {$port ne "" && [get_property $port direction] eq "input" && \
+                [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+            lappend unread $name
+        } else {
+            lappend faults "unconstrained endpoint $name"
+        }
+    }
+    if {[llength $faults]} { error "constraints incomplete: [lindex $faults 0] (see $report)" }
+    if {[llength $unread]} {
+        set handle [open $report a]
+        puts $handle "accepted: [llength $unread] input ports that drive nothing: [join $unread]"
+        close $handle
+    }
+    puts "constraint check: check_setup clean, [llength $unread] unread input ports"
 }

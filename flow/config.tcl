@@ -28,7 +28,14 @@ foreach vt {R L SL} {
 }
 lappend slow_libs $sram_lib
 
+# FF libraries of the same releases, for hold from the clock tree on. The
+# SRAM's typical view serves both corners.
+set fast_libs {}
+foreach lib [lrange $slow_libs 0 end-1] { lappend fast_libs [string map {_SS_ _FF_} $lib] }
+lappend fast_libs $sram_lib
+
 set rc_script          $platform_dir/setRC.tcl
+set rcx_rules          $platform_dir/rcx_patterns.rules
 set tracks_script      $platform_dir/openRoad/make_tracks.tcl
 
 # ---------------------------------------------------------------------
@@ -36,6 +43,7 @@ set tracks_script      $platform_dir/openRoad/make_tracks.tcl
 # ---------------------------------------------------------------------
 
 set func_sdc           [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/natural_prd_func.sdc"}]
+set shift_sdc          [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/natural_prd_shift.sdc"}]
 
 # Scan cells are placed by the scan swap alone, DFFHQx4 has no scan twin,
 # and the fractional drives stay barred as in the platform.
@@ -54,8 +62,10 @@ set max_utilization    0.70
 set aspect_ratio       2.2
 set core_margin        2.16
 set macro_halo         2.0
+set macro_gap          0.072
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
+set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set macro_order        {IB0 IB1 IB2 IB3 WB0 WB1 PB0 PB1 PB2 PB3}
 set macro_pairs        {{IB0 IB1} {IB2 IB3} {WB0 WB1} {PB0 PB1} {PB2 PB3}}
 # Each channel holds its pair's contents at 55% over the 84 um height of
@@ -94,8 +104,21 @@ set supply_layers      {M1 M2 M8 M9}
 # ---------------------------------------------------------------------
 
 set signal_layers      M2-M7
-set clock_layers       M4-M7
+set clock_layers       M6-M7
 set layer_adjustment   0.25
+set top_signal_layer   M7
+
+# M6 and M7 hold no pins or rails, and the grid's stacks on them are
+# counted as blockages on top of the adjustment (33% of their tracks go,
+# against 25 to 29% below). Their adjustment is eased for routing, where
+# two M6 edges ended one track over the adjusted capacity (run R4).
+set upper_layers           M6-M7
+set upper_layer_adjustment 0.20
+set route_iterations       100
+
+# Detailed routing stops after 45 minutes with what it has left, so that
+# a run that does not converge ends and is judged.
+set route_time_limit   2700
 
 # ---------------------------------------------------------------------
 # Placement
@@ -104,6 +127,64 @@ set layer_adjustment   0.25
 set place_density      0.62
 set place_seed         1
 set repair_utilization 80
+
+# ---------------------------------------------------------------------
+# Register copies
+# ---------------------------------------------------------------------
+
+# Registers of the cancellation unit that feed both lanes: the kernel
+# table index, the template component and phase, and the sample token
+# at the lanes. Gains and kernel values are held per lane already.
+# Names keep the escaped brackets of the netlist.
+set clone_registers    {^u_cancel\.(kernel_index|template_phase|template_component|token_slot\\\[4\\\]|token_phase\\\[4\\\])}
+set clone_least_gain   1.0
+set clone_load_depth   1
+set clone_inverter     INVx2_ASAP7_75t_R
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+
+# M6 and M7 have the lowest resistance of the signal layers (11.9 and
+# 12.5 ohm/um against 19 to 46 on M2 to M5) and carry only the stacks of
+# the grid, so the trunk of each tree is routed there under a rule of
+# double width and spacing, which halves its resistance and keeps
+# neighbours off it. Leaf nets, which reach register clock pins, stay on
+# the signal layers (clock_layers above binds only the trunk). Wires of
+# the tree are estimated at M5, between the trunk and the leaves.
+set clock_rc_layer     M5
+set clock_ndr_width    {M6:M7 *2}
+set clock_ndr_spacing  {M6:M7 *2}
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     35
+set clock_max_slew     55
+set sram_clock_buffer  BUFx8_ASAP7_75t_L
+
+# ---------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------
+
+set setup_margin       10
+set hold_margin        8
+set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Delay cells for SRAM inputs, each with its least FF delay in ps (light
+# load, from the library). An input gets the smallest that covers its miss.
+set sram_hold_cells    {HB1xp67_ASAP7_75t_R 11 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 25 HB4xp67_ASAP7_75t_R 33}
+
+# Routed wires only shift hold a little. A margin just under 0 has the
+# repair on them pad only the ends that miss, where a margin of 0 still
+# strung 2,395 delay cells onto ends that met (run R1).
+set routed_hold_margin -1
+
+# On the routed database a hold end under 5 ps gets a delay cell, which
+# covers the few ps by which this extraction reads hold better than the
+# sign-off's (shift hold at SS: +0.6 ps here against -3.1 ps there, run
+# R3). A cell is left out where setup at SS has less than 2.5 times its
+# FF delay to spare, since the delay cells are about twice as slow at SS.
+set eco_hold_margin    5
+set eco_setup_price    2.5
 
 # ---------------------------------------------------------------------
 # Scan

@@ -112,11 +112,15 @@ source $tracks_script
 # Left of a pair in MY (pins east), right in R0 (pins west), so that the
 # pin edges of a pair face one channel. The south edge is flush with the
 # core, where rows, M4 tracks and the macro's pins line up.
+# Pairs that stand back to back keep the wide-metal spacing of the SRAMs'
+# M1 to M4 obstructions apart, which the site grid would otherwise cut to
+# as little as 0.02 um.
 set x $core_llx
 set placed {}
 foreach pair $macro_pairs {
     lassign $pair left right
     set channel [expr {[dict get $channel_width $left] + $channel_extra}]
+    if {[llength $placed]} { set x [expr {$x + $macro_gap}] }
     set left_x  [expr {$core_llx + [snap_up [expr {$x - $core_llx}] 0.054]}]
     set right_x [expr {$core_llx + [snap_up [expr {$left_x + $sram_width + $channel - $core_llx}] 0.054]}]
     place_macro -macro_name [[dict get $sram_by_role $left] getName] \

@@ -1,14 +1,14 @@
 # =====================================================================
-# picture.tcl   Placement picture for the documents
+# picture.tcl   Layout picture for the documents
 # =====================================================================
 
-# Run by openroad with its GUI off screen, from the placed DEF.
+# Run by openroad with its GUI off screen, from a placed or routed DEF.
 source flow/config.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $sram_lef
-read_def $::env(PLACED_DEF)
+read_def $::env(LAYOUT_DEF)
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false

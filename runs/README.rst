@@ -9,19 +9,27 @@ Natural-PRD runs
 1. Runs
 =======
 
-Every run below was made on 2026-12-21, S1 to E2 from RTL commit 2ba3007
-and S3 and P2 from the commit that sets ``CANCEL_LANES`` to 2, with the
-tools of ``tools/README.rst``, at 6 threads. A run is named by the SHA-256
-prefix of its synthesized netlist (``build/flow/synth/natural_prd.v``),
-and a placement also by that of its DEF. Runs made on earlier, unfinished
-RTL decided nothing that is kept and are left out.
+Every run below was made on 2026-12-21 with the tools of
+``tools/README.rst``: S1 to E2 from RTL commit 2ba3007, S3 and P2 from the
+commit that sets ``CANCEL_LANES`` to 2, at 6 threads, and P3 on from the
+same RTL at 8 threads (P5 to W3 from commit 00285a4, which changed the
+AHB slave's reset wait, and P6 on from commit 42de97c). A run is named by
+the SHA-256 prefix of its synthesized netlist
+(``build/flow/synth/natural_prd.v``), and a layout also by that of its
+DEF. Runs made on earlier, unfinished RTL decided nothing that is kept
+and are left out.
 
 The following table gives the figures of each run. Timing is at SS in
 functional mode with the scan flip-flops and clock gates in place, 5%
-derates and 30 ps of setup uncertainty, under ideal clocks. Synthesis
-slack is the synthesis tool's estimate of the layout. Areas count the
-standard cells and the SRAMs (by their Liberty area in synthesis, by
-their LEF area in layout), and the cell counts leave out taps and SRAMs.
+derates and 30 ps of setup uncertainty, under ideal clocks up to
+placement. From R1 on the clocks are propagated, the WNS is the setup
+slack at SS and the hold the worst of SS and FF, on the router's own
+extraction of the final layout. For the W and F runs both are sign-off's
+figures, and the hold is the worst hold or removal slack of either mode.
+Synthesis slack is the synthesis tool's estimate of the layout. Areas
+count the standard cells and the SRAMs (by their Liberty area in
+synthesis, by their LEF area in layout), and the cell counts leave out
+taps and SRAMs.
 
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 Run    Netlist / DEF       Stage reached    WNS ps   TNS ps   Hold ps  Overflow  DRC   Area um2   Cells   Record
@@ -34,16 +42,55 @@ P1     c63d07def065        repair           +44.8    0        --       --       
 P1     172ed98b169d (DEF)  detailed place   +43.2    0        +21.2    0         --    23,946     59,278  ``placement.rst``
 E1     172ed98b169d (DEF)  early sign-off   --       --       --       --        --    --         --      ``constraints.rst``
 E2     172ed98b169d (DEF)  early sign-off   --       --       --       --        --    --         --      ``constraints.rst``
+P3     aa7ec4c2aa25 (DEF)  detailed place   +15.1    0        +20.9    0         --    22,961     52,790  ``routing.rst``
+R1     c85d5ff36f95 (DEF)  GDS              +22.1    0        +4.3     0         4     23,252     56,118  ``routing.rst``
+W1     c85d5ff36f95 (DEF)  whole sign-off   +28.8    0        -74.1    --        0     23,095     56,118  ``signoff_first.rst``
+R2     not kept            GDS              +30.4    0        +3.9     0         4     --         55,915  ``signoff_first.rst``
+P4     5bdf7bb55c05 (DEF)  detailed place   +20.7    0        +20.6    0         --    22,960     52,736  ``signoff_first.rst``
+R3     0a1592f7b201 (DEF)  GDS              +26.1    0        +3.6     0         0     23,320     57,268  ``signoff_first.rst``
+F1     0a1592f7b201 (DEF)  sign-off, part   +33.7    0        -3.4     --        --    --         --      ``signoff_first.rst``
+X1     0a1592f7b201 (DEF)  ECO at 895 ps    +0.3     0        +3.6     --        0     --         --      ``signoff_first.rst``
+P5     bf1a2dbc7387 (DEF)  detailed place   +20.4    0        +20.4    0         --    22,930     52,455  ``signoff_first.rst``
+R4     739a694e7395 (DEF)  GDS              +29.1    0        +5.3     2         0     23,223     55,775  ``signoff_first.rst``
+W2     739a694e7395 (DEF)  whole sign-off   +35.6    0        +4.1     --        0     23,066     55,775  ``signoff_first.rst``
+R5     9e465f0bc4fa (DEF)  GDS              +25.9    0        +5.6     0         0     23,227     55,891  ``signoff_first.rst``
+W3     9e465f0bc4fa (DEF)  whole sign-off   +31.7    0        +4.4     --        0     23,070     55,891  ``signoff_first.rst``
+P6     261234dd409b (DEF)  detailed place   +35.7    0        +20.5    0         --    22,922     52,178  ``signoff_first.rst``
+R6     f00aca3f01c9 (DEF)  GDS              +24.3    0        +5.7     0         0     23,239     56,045  ``signoff_first.rst``
+W4     f00aca3f01c9 (DEF)  whole sign-off   +28.2    0        +5.1     --        0     23,082     56,045  ``signoff_first.rst``
+W5     f00aca3f01c9 (DEF)  whole sign-off   +28.2    0        +5.1     --        0     23,082     56,045  ``signoff_first.rst``
+F2     f00aca3f01c9 (DEF)  sign-off, part   --       --       --       --        0     --         --      ``signoff_first.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
-No run has been routed yet, so no DRC count exists. S2 is a scratch copy
-of the RTL with the default of ``CANCEL_LANES`` set to 2, which decided the
-lane count; S3 is the same netlist from the committed RTL, and P2 its
-placement with the profile channels narrowed to 23 um. P1 is the
-four-lane placement, kept for reference. G1 is the power grid as first planned, which the router's
-grid generator refused. E1 ran the early sign-off on P1 with port budgets
-on the scan ports in functional mode, E2 with the constraints as
-committed.
+S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
+to 2, which decided the lane count; S3 is the same netlist from the
+committed RTL, and P2 its placement with the profile channels narrowed
+to 23 um. P1 is the four-lane placement, kept for reference. G1 is the
+power grid as first planned, which the router's grid generator refused.
+E1 ran the early sign-off on P1 with port budgets on the scan ports in
+functional mode, E2 with the constraints as committed.
+
+P3 is P2's flow at 8 threads, which places differently (+15.1 ps against
++23.5 ps). R1 took P3 through the clock trees, routing and the GDS, and
+W1 is the first whole sign-off, on R1. R2 added port buffers, the repair
+of the scan_en port net and the shift-mode hold stage, and was not kept.
+P4 and R3 add the spacing of back-to-back SRAMs, and F1 is the sign-off
+of structure, crossings, slack, electrical and clocks alone on R3. X1
+ran the routed-database repair on R3 under a clock of 895 ps, as a trial
+of that stage only: 98 setup ends at -19.9 ps became +0.3 ps with no
+router marker. P5, R4 and W2 are the same flow on the RTL of commit
+00285a4 with that repair in place, and R5 and W3 add the routing
+adjustment of M6 and M7 that removed R4's overflow. P6, R6, W4 and W5
+are the same flow on commit 42de97c, whose bus reset entry pulse cleared
+the last open crossing. The verdicts were FAIL for W1, OPEN for W2, FAIL
+for W3 (rtl, because the RTL changed during the run) and W4 (a pending
+row under which nothing failed), and PASS for W5. F2 ran drc and lvs
+alone on R6's GDS as it is now streamed, without time stamps.
+``signoff.csv`` beside this file holds the figures of W4, as ``signoff
+run --record`` wrote them. The DRC column counts the router's markers
+for the R runs and sign-off's DRC items for the W runs, and the W areas
+are sign-off's (standard cells and SRAMs, fill and taps aside). From R1
+on, the overflow is that of the last global route of the run.
 
 2. Records
 ==========
@@ -62,4 +109,10 @@ Record                 Decision
                        functional mode instead of a port budget
 ``placement.rst``      the placement meets the functional clock before the
                        tree, and the tightest paths are listed by unit
+``routing.rst``        each SRAM is clocked by a buffer of its own from the
+                       net ahead of its wrapper's input gate, and the
+                       repair on routed wires pads only ends that miss
+``signoff_first.rst``  port buffers, the scan_en port net, shift-mode hold
+                       repair, the SRAM pair spacing and the M6 and M7
+                       routing adjustment, up to SIGNOFF PASS on R6
 =====================  ====================================================
