@@ -56,3 +56,6 @@ PNR_OVERFLOW    = awk '/GRT-0096/ { table = 1; total = "" } table && /^Total/ { 
 
 SYNTH_SUMMARY = FLOW-040
 EQUIV_VERDICT = Verdict
+
+# a timing model that leaves out -to and -through exceptions
+PNR_MODEL_TIGHT = LPN-0006
