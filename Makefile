@@ -435,3 +435,97 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# ---------------------------------------------------------------------
+# Views for the SoC integrator
+# ---------------------------------------------------------------------
+
+HANDOFF      := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+VIEW_SDC     := $(HANDOFF_WORK)/natural_prd_views.sdc
+MODE_SDCS    := $(FUNC_SDC) $(SHIFT_SDC)
+VIEW_FILES   := natural_prd.gds natural_prd.lef natural_prd.v natural_prd_ss.lib natural_prd_ff.lib \
+                natural_prd_ss.spef natural_prd_ff.spef $(notdir $(MODE_SDCS))
+VIEW_INPUTS  := flow/views_out.tcl flow/config.tcl $(FUNC_SDC) $(SDC_HELP) $(FLOW)/final/natural_prd.odb \
+                $(FLOW)/final/natural_prd.v $(VERSIONS)
+
+.PHONY: handoff
+
+# The timing models are written without the input drivers, because
+# write_timing_model counts the driving cell into every arc (25 ps at
+# ASAP7) and the integrator's own drivers come on top.
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@sed '/^set_driving_cell/d' $< > $@
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1 || { echo "$@: expected one set_driving_cell line in $<"; rm -f $@; exit 1; }
+
+$(HANDOFF)/natural_prd.gds: $(FLOW)/final/natural_prd.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/natural_prd_%.spef: $(FLOW)/final/natural_prd.odb
+	@mkdir -p $(@D)
+	cp $(FLOW)/final/natural_prd.spef $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# run_view CORNER writes one corner's views in a session of its own.
+define run_view
+	@echo "== views $(1)"
+	@start=$$(date +%s); \
+	if ! VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC) STAGE_IN=$(FLOW)/final STAGE_OUT=$(HANDOFF) \
+	        $(PNR_STEP) flow/views_out.tcl > $(HANDOFF_WORK)/views_$(1).log 2>&1; then \
+	    tail -n 20 $(HANDOFF_WORK)/views_$(1).log; echo "views $(1) failed, see $(HANDOFF_WORK)/views_$(1).log"; exit 1; \
+	fi; \
+	if grep -Eq '$(PNR_UNMATCHED)' $(HANDOFF_WORK)/views_$(1).log; then \
+	    grep -E '$(PNR_UNMATCHED)' $(HANDOFF_WORK)/views_$(1).log | head -n 20; echo "views $(1): stopped on the log lines above"; exit 1; \
+	fi; \
+	grep -E 'worst slack|$(PNR_MODEL_TIGHT)' $(HANDOFF_WORK)/views_$(1).log | sed 's/^/   /'; \
+	echo "   views $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+$(HANDOFF)/natural_prd_ss.lib $(HANDOFF)/natural_prd.lef $(HANDOFF)/natural_prd.v &: $(VIEW_INPUTS) $(VIEW_SDC) $(HANDOFF)/natural_prd_ss.spef
+	@rm -f $(HANDOFF)/natural_prd_ss.lib $(HANDOFF)/natural_prd.lef $(HANDOFF)/natural_prd.v
+	$(call run_view,ss)
+	@cmp -s $(HANDOFF)/natural_prd.v $(FLOW)/final/natural_prd.v || \
+	    { echo "the netlist of the final database differs from $(FLOW)/final/natural_prd.v"; rm -f $(HANDOFF)/natural_prd.v; exit 1; }
+
+$(HANDOFF)/natural_prd_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC) $(HANDOFF)/natural_prd_ff.spef
+	@rm -f $@
+	$(call run_view,ff)
+
+# Every view must be there and not empty, and the abstract and both
+# models are read back in a fresh session of the open tool.
+DIE_SIZE = $(shell awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { printf "%s %s", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' $(FLOW)/final/natural_prd.def)
+DEF_PINS = $(shell awk '/^PINS/ { print $$2; exit }' $(FLOW)/final/natural_prd.def)
+
+$(HANDOFF_WORK)/views_check.rpt: $(addprefix $(HANDOFF)/,$(VIEW_FILES)) flow/views_check.tcl
+	@echo "== views check"
+	@for file in $(addprefix $(HANDOFF)/,$(VIEW_FILES)); do \
+	    test -s $$file || { echo "missing or empty: $$file"; exit 1; }; \
+	done
+	@test -n "$(DEF_PINS)" -a -n "$(DIE_SIZE)" || { echo "no PINS or DIEAREA in $(FLOW)/final/natural_prd.def"; exit 1; }
+	@rm -f $@ $(HANDOFF)/MANIFEST
+	@VIEW_DIR=$(HANDOFF) VIEW_REPORT=$@.new EXPECTED_PINS=$(DEF_PINS) \
+	    DIE_WIDTH=$(word 1,$(DIE_SIZE)) DIE_HEIGHT=$(word 2,$(DIE_SIZE)) \
+	    $(OPENROAD) -no_init -exit flow/views_check.tcl > $(HANDOFF_WORK)/views_check.log 2>&1 \
+	    || { tail -n 5 $(HANDOFF_WORK)/views_check.log; rm -f $@.new; echo "views check failed, see $(HANDOFF_WORK)/views_check.log"; exit 1; }
+	@mv $@.new $@
+	@sed 's/^/   /' $@
+
+# The run is named by the synthesized netlist and the layout by its DEF,
+# as in the run table.
+$(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/views_check.rpt $(FLOW)/synth/natural_prd.v
+	@{ echo "natural_prd views, written by make handoff"; \
+	   echo "run     $$(sha256sum $(FLOW)/synth/natural_prd.v | cut -c1-12) (synthesized netlist)"; \
+	   echo "layout  $$(sha256sum $(FLOW)/final/natural_prd.def | cut -c1-12) (final DEF)"; \
+	   echo; \
+	   cd $(HANDOFF) && for file in $(VIEW_FILES); do \
+	       printf '%-22s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	   done; } > $@.new
+	@mv $@.new $@
+
+handoff: $(HANDOFF)/MANIFEST
+	@sed 's/^/   /' $(HANDOFF)/MANIFEST
