@@ -52,8 +52,8 @@ Closed: the specification, interface and review documents, the bit-exact
 reference model with fifteen cases, the whole RTL (frozen at `42de97c`),
 the self-checking testbench, constraints for the functional and
 scan-shift modes, synthesis, floorplan, power grid, scan insertion of nine
-chains, clock trees, routing, the GDS, and a whole sign-off run with
-SIGNOFF PASS together with the project's own checks.
+chains, clock trees, routing, the GDS, a whole sign-off run with SIGNOFF
+PASS together with the project's own checks, and the hand-off views.
 
 The RTL was frozen at commit `42de97c`. Any later RTL change needs a
 reason from a report, a review or a failing test, and is recorded in
@@ -61,8 +61,9 @@ reason from a report, a review or a failing test, and is recorded in
 
 Open:
 
-- the hand-off views (LEF, SS and FF Liberty models, sign-off netlist and
-  SPEF written by the Makefile) are not built yet;
+- the hand-off views of `make handoff` cover the functional mode only,
+  the SS and FF SPEF are one extraction (the kit has one RC corner), and
+  the LEF carries no antenna data (`doc/integration.rst`);
 - the restricted set uses a uniform grid of windows of N_CS subcarriers,
   not the group structure of restricted set type A, so a Doppler shift
   above half a subcarrier can report the alias window; four model cases
@@ -88,7 +89,9 @@ through global placement with the equivalence check and the floorplan
 check, and the early sign-off of the constraints on the placed layout.
 `make signoff` rebuilds everything from a clean checkout to the GDS and
 runs the whole sign-off and the project's own checks
-(`doc/own_checks.rst`). `make bench` runs the testbench in both
+(`doc/own_checks.rst`). `make handoff` writes the views for the SoC
+integrator (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) into
+`build/handoff/`. `make bench` runs the testbench in both
 simulators.
 
 Required tools: the sign-off command `signoff`, the synthesis, place and
