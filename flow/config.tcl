@@ -58,6 +58,10 @@ set dont_use_cells     {DFFHQx4_ASAP7_75t_* DFFLQ* DHLx* DLLx* SDF* *x1p*_ASAP7_
 # edge lie on tracks.
 set site_name          asap7sc7p5t
 set target_utilization 0.54
+# Locked outline: the core that 0.54 gave at the RTL freeze (W5), inside
+# a die of 302.346 x 140.13 um
+set locked_core_width  298.026
+set locked_core_height 135.81
 set max_utilization    0.70
 set aspect_ratio       2.2
 set core_margin        2.16

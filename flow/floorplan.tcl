@@ -20,7 +20,7 @@ proc um {value} { expr {round($value * $::dbu)} }
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 
 # ---------------------------------------------------------------------
-# Size from the synthesized netlist
+# Cell and macro areas
 # ---------------------------------------------------------------------
 
 set cell_area  0.0
@@ -37,18 +37,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The taps are counted from the rows that the outline will have, so the
-# size is found in a few passes.
-set tap_cell [[ord::get_db] findMaster $tap_master]
-set tap_master_area [expr {[$tap_cell getWidth] * [$tap_cell getHeight] / double($dbu * $dbu)}]
-set tap_area 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
-    set core_height [snap_up [expr {sqrt($core_area / $aspect_ratio)}] 0.27]
-    set core_width  [snap_up [expr {$core_area / $core_height}] 0.054]
-    set rows [expr {round($core_height / 0.27)}]
-    set tap_area [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_master_area}]
-}
+# The outline is locked at the size that the frozen synthesis gave at
+# the starting utilization, so logic added later raises the utilization.
+set core_width  $locked_core_width
+set core_height $locked_core_height
 
 # ---------------------------------------------------------------------
 # SRAM roles
@@ -85,7 +77,7 @@ set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}
 set row_width 0.0
 dict for {role width} $channel_width { set row_width [expr {$row_width + $width}] }
 set row_width [expr {$row_width + [llength $macro_order] * $sram_width}]
-if {$core_width < $row_width} { set core_width [snap_up $row_width 0.054] }
+if {$core_width < $row_width} { error "SRAM row of $row_width um is wider than the core" }
 set east_margin [expr {$core_width - $row_width}]
 set channel_extra 0.0
 if {$east_margin < $min_row_width} {

@@ -221,6 +221,9 @@ def check_outline(design, masters, config, report, core):
     ratio = core_width / core_height
     report.line(ASPECT_RATIO[0] <= ratio <= ASPECT_RATIO[1], "outline",
                 f"core {core_width:.2f} x {core_height:.2f} um, {ratio:.2f}:1 west to east")
+    locked = (config["locked_core_width"], config["locked_core_height"])
+    report.line(abs(core_width - locked[0]) < 1e-3 and abs(core_height - locked[1]) < 1e-3, "locked outline",
+                f"core {core_width:.3f} x {core_height:.3f} um, locked {locked[0]:.3f} x {locked[1]:.3f} um")
 
     area = 0.0
     for component in design["components"].values():

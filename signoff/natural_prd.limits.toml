@@ -111,3 +111,8 @@ max    = 0
 [[goal]]
 figure = "macro_area_um2"
 min    = 14044
+
+# outline at RTL freeze: 54% starting utilization, about 2.2:1
+[[goal]]
+figure = "die_area_um2"
+max    = 42400
