@@ -95,6 +95,17 @@ Beat      Bits           Field
 2         47:32, 63:48   gain g of antenna 3, component 0, I and Q
 ========  =============  ================================================
 
+The preamble index, the window flag (bit 59) and the timing advance
+follow the windows of the root's cyclic shifts, which for a restricted
+root are those of restricted set type A (Natural-PRD block
+specification, sections 5.3 and 5.6). A peak in an alias window is
+reported for the preamble that the alias belongs to, with the timing
+advance counted from the start of that alias window. A restricted root
+for which the standard defines no cyclic shift (for example u = 129 with
+N_CS = 46, where d_u = 13 is below N_CS) has no window, so every one of
+its records has the window flag and the detected flag low. Its records
+keep their place and timing in the stream.
+
 The output FIFO holds two records. Before each iteration the engine
 checks that the FIFO has room for one record, and holds at that
 iteration boundary until it has. With ``m_axis_tready`` held high the

@@ -150,7 +150,8 @@ of the RTL at ``CANCEL_LANES`` = 4 and are measured by the testbench.
 Step                    Work                                              Cycles
 ======================  ================================================  ==========
 Root set-up             inverse of u mod 839 by an 838-step search,
-                        then the Zadoff-Chu phase recurrence to k = 768   see 9.2
+                        then the Zadoff-Chu phase recurrence to k = 768
+                        and the cyclic shifts of the root                 see 9.2
 Correlate, per antenna  1,024 points, one a cycle, zero padding included  see 9.2
 Transform, per antenna  10 radix-2 passes of 256 word reads and 256 word
                         writes, each followed by the pipeline drain       see 9.2
@@ -214,8 +215,44 @@ Dr            (D_q + 32) >> 6, alias offset in whole bins          9
 W_q           floor((N_CS * 65536 + 419) / 839), window length in
               1/64 bin                                             17
 Wb            (W_q + 32) >> 6, window length in whole bins         11
-Nwin          min(64, floor(839 / N_CS)), number of windows        7
+Nwin          number of preambles, below                           7
 ============  ===================================================  ======
+
+The cyclic shifts are those of TS 38.211, section 6.3.3.1. For an
+unrestricted root the preambles are C_v = v N_CS for v = 0 to Nwin - 1,
+with Nwin = min(64, floor(839 / N_CS)). For a restricted root (set type
+A) the set-up derives the following values from d_u and N_CS.
+
+======================================  =======================================================
+Range of d_u                            Values
+======================================  =======================================================
+N_CS <= d_u < 839/3                     n_shift = floor(d_u / N_CS),
+                                        d_start = 2 d_u + n_shift N_CS,
+                                        n_group = floor(839 / d_start),
+                                        n_bar = max(floor((839 - 2 d_u - n_group d_start) / N_CS), 0)
+839/3 <= d_u <= (839 - N_CS)/2          n_shift = floor((839 - 2 d_u) / N_CS),
+                                        d_start = 839 - 2 d_u + n_shift N_CS,
+                                        n_group = floor(d_u / d_start),
+                                        n_bar = min(max(floor((d_u - n_group d_start) / N_CS), 0), n_shift)
+any other d_u                           no restricted cyclic shift, Nwin = 0
+======================================  =======================================================
+
+The preambles are C_v = d_start floor(v / n_shift) + (v mod n_shift) N_CS
+for v = 0 to Nwin - 1, with Nwin = min(21, n_shift n_group + n_bar). The
+limit of 21 keeps the three windows of every preamble within the 64
+window sums of a sweep (5.6). The restricted N_CS values of TS 38.211
+(15 and up) give at most 18 preambles, so the limit only cuts
+configurations with N_CS below 15. For example u = 500 with N_CS = 46
+gives d_u = 99, n_shift = 2, d_start = 290, n_group = 2 and n_bar = 1,
+so five preambles at 0, 46, 290, 336 and 580.
+
+The shifts are derived in the set-up, which already finds d_u and holds
+a divider, rather than written by software, so that a root register
+(u, N_CS and the set) fully defines the root and no configuration can
+hold shifts that do not belong to it. In 1/64 bin the preamble position
+is S_v = floor(v / n_shift) DS_q + (v mod n_shift) W_q, with
+DS_q = floor((d_start * 65536 + 419) / 839), and S_v = v W_q for an
+unrestricted root.
 
 The Zadoff-Chu phase index of subcarrier k is
 phi(k) = (420 * (inv * k^2 + k)) mod 839, since 420 is the inverse of 2
@@ -284,13 +321,24 @@ PeakVal         P(Peak)
 Mean            (sum of P(n)) >> 10
 SlideMax        the largest sum of P over L consecutive bins n-L+1 .. n,
                 for n = L-1 to 1023 (no wrap), L from ``SLIDE_LEN``
-WS(v)           (sum of P(n) over window v) >> 5, for v = 0 to Nwin-1
+Runs            one sum (sum of P(n) over the run) >> 5 for each run of
+                consecutive bins that lie in one window, in bin order,
+                each with the preamble v of its window
+Peak window     the window that holds Peak, if any
 ==============  =========================================================
 
-Bin n lies in window 0 when 64n < W_q. Otherwise it lies in window
-v = ceil((65536 - 64n) / W_q) when v < Nwin, and in no window when
-v >= Nwin. Window v >= 1 thus covers bins from 1024 - v W where the
-preamble with cyclic shift v N_CS appears for a delay of zero.
+Each preamble v has its own window, which starts at
+start(v, 0) = (-S_v) mod 65536 in 1/64 bin, where the preamble appears
+for a delay of zero. A restricted root's preamble also has the windows of
+its two Doppler aliases, at cyclic shifts C_v - d_u and C_v + d_u, which
+lie D bins above and below it: start(v, o) = (o D_q - S_v) mod 65536 for
+the offset o = +1 or -1. Every window is W_q long. Bin n lies in the
+window that starts at s when s <= 64n < s + W_q, so a window does not
+wrap past bin 1023. Where windows overlap, which happens only at a bin
+of their edges by rounding, the preamble's own window is taken first,
+then the window at +D, then the window at -D. A bin in no window belongs
+to no preamble. A root with Nwin = 0 has no window at all. A sweep has at
+most 64 runs.
 
 5.7 Fit
 -------
@@ -303,8 +351,12 @@ mod 1024, are computed as in 5.6.
   delta = 0 when den = 0, and otherwise
   delta = sign(num) floor((32 abs(num) + den) / (2 den)), in 1/16 bin
   (-8 to 8).
-* tau_0 = (16p + delta) mod 16384, and tau_{-1}, tau_{+1} =
-  (tau_0 -/+ D16) mod 16384 are the two aliases, in 1/16 bin.
+* tau_p = (16p + delta) mod 16384 is the delay of the peak in 1/16 bin.
+  A peak in an alias window of its preamble (offset o, from 5.6) lies D
+  from the preamble's own position, so the components are centred there:
+  tau_c = (tau_p + (c - o) D16) mod 16384 for c = -1, 0, +1, with o = 0
+  for a peak in the preamble's own window, in no window, or of an
+  unrestricted root.
 * n_c = ((tau_c + 8) >> 4) mod 1024 is the nearest bin, and
   f_c = ((tau_c + 8) mod 16) - 8 its offset (-8 to 7), for c = -1, 0, +1.
 * The kernel is K(j) = tab of (1/839) sum over k = 0 .. 838 of
@@ -339,41 +391,46 @@ then taken on the residual. The first sweep of a root subtracts nothing.
 ------------
 
 MaxValue is the PeakVal of the first sweep of the root. For iteration i
-with peak p:
+with peak p in the window of preamble v at offset o (o = 0 when p lies in
+no window):
 
-* Pl = P(p - Dr) and Pr = P(p + Dr), bins mod 1024, from the residual.
+* Pl = P(p - (o + 1) Dr) and Pr = P(p - (o - 1) Dr), bins mod 1024, from
+  the residual. With the peak P(p) they are the powers at the preamble's
+  own position and at its two aliases.
 * SumWinA = PeakVal + max(Pl, Pr), SumWinB = PeakVal + max(Pm, Pp),
   SumWinC = SlideMax.
 * Step 1 passes when 16 SumWinB > K_B Mean, or 16 SumWinC > K_C Mean, or,
   for a restricted root, 16 SumWinA > K_A Mean. The K are unsigned with
   four fraction bits.
-* v_m is the window of p. For a restricted root, v_l and v_r are the
-  windows of p - Dr and p + Dr; a position in no window adds nothing.
-* For a restricted root, SumWinD = PeakVal + Pl + Pr,
-  SumThree = 32 (WS(v_m) + WS(v_l) + WS(v_r)) and NoiseDen = 3 Wb - 3. For
-  an unrestricted root, SumWinD = PeakVal, SumThree = 32 WS(v_m) and
-  NoiseDen = Wb - 1. NoiseNum = max(0, SumThree - SumWinD).
+* SumThree = 32 times the sum of every run of preamble v, which is the
+  preamble's own window for an unrestricted root and its three windows
+  for a restricted root.
+* For a restricted root, SumWinD = PeakVal + Pl + Pr and
+  NoiseDen = 3 Wb - 3. For an unrestricted root, SumWinD = SumWinB and
+  NoiseDen = Wb - 2, because a user between two bins puts its energy into
+  both. NoiseNum = max(0, SumThree - SumWinD).
 * Step D passes when 16 SumWinD NoiseDen > K_D NoiseNum.
 * Step E passes when 256 PeakVal > K_E MaxValue, with K_E unsigned with
   eight fraction bits.
 * The preamble is detected when step 1, step D and step E pass and p lies
   in a window.
 
-The timing advance is TA = 4 tau_0 - start(v_m) in 1/64 bin, with
-start(0) = 0 and start(v) = 65536 - v W_q, taken mod 65536 and set to 0
-when it lies within 64 below 65536. The preamble index is
-(PREAMBLE_BASE + v_m) mod 64. The metric is min(2^23 - 1, SumWinD >> 5).
-When p lies in no window, v_m is taken as 0 for the timing advance and the
-preamble index, and the record's window flag is low. The record carries
-the gains g_{a,0} of the peak's own component. Iteration i takes the
+A peak in an alias window is decided for its preamble v. The timing
+advance is TA = 4 tau_p - start(v, o) in 1/64 bin, from the start of the
+window that holds the peak, taken mod 65536 and set to 0 when it lies
+within 64 below 65536. The preamble index is (PREAMBLE_BASE + v) mod 64.
+The metric is min(2^23 - 1, SumWinD >> 5). When p lies in no window, v
+and start are taken as 0, SumThree is 0, and the record's window flag is
+low. A restricted root with no restricted shift therefore gives records
+with the window flag and the detected flag low in every iteration, and
+still runs every step, so its latency is unchanged. The record carries
+the gains g_{a,0} of the preamble's own component. Iteration i takes the
 statistics of sweep i (sweep 0 being the first sweep) and its template is
 subtracted in sweep i + 1.
 
-The window sums are taken on the fixed grid of section 5.6. The
-reference paper places the alias windows at the main window's start plus
-or minus d_u, which in general lies between grid windows. Here the alias
-windows are the grid windows that hold the alias positions, so the noise
-reference is a slightly different set of 3W - 3 bins.
+The alias windows lie D bins either side of the preamble's own window,
+as the reference paper places them, so the noise reference of a
+restricted root is exactly its 3W - 3 bins outside the three positions.
 
 6. Memories
 ===========

@@ -34,10 +34,11 @@ class Expected:
     n_cs: int
     preamble_base: int
     check_gain: bool = True
+    restricted: bool = False
 
     @property
     def window(self):
-        return self.user.cyclic_shift // self.n_cs
+        return self.user.preamble
 
 
 @dataclass
@@ -60,8 +61,27 @@ def single_root(u, n_cs, restricted, tag, base=0, slide_len=7, thresholds=None):
                   slide_len=slide_len, config_tag=tag, **values)
 
 
-def user_at(u, window, n_cs, **settings):
-    return User(u=u, cyclic_shift=window * n_cs, **settings)
+def cyclic_shift(u, v, n_cs, restricted):
+    # C_v of TS 38.211, section 6.3.3.1
+    if not restricted:
+        return v * n_cs
+    d_u = prd_model.root_setup(u, n_cs).d_u
+    n_shift, d_start, n_group, n_bar = prd_model.restricted_shifts(d_u, n_cs)
+    assert v < n_shift * n_group + n_bar, "no restricted cyclic shift %d for u = %d, N_CS = %d" % (v, u, n_cs)
+    return d_start * (v // n_shift) + (v % n_shift) * n_cs
+
+
+def user_at(u, window, n_cs, restricted=False, **settings):
+    user = User(u=u, cyclic_shift=cyclic_shift(u, window, n_cs, restricted), **settings)
+    user.preamble = window
+    return user
+
+
+def user_on_shift(u, shift, **settings):
+    # A user on a shift that is not a preamble of its root
+    user = User(u=u, cyclic_shift=shift, **settings)
+    user.preamble = None
+    return user
 
 
 def cases():
@@ -74,43 +94,64 @@ def cases():
                       Occasion([a], snr_db=-5.0, seed=21),
                       [Expected(0, a, 26, 0)]))
 
-    a = user_at(129, 3, 46, delay=7.3, doppler=300.0)
-    table.append(Case("restricted_one_user", "one user, restricted root, reset thresholds",
-                      single_root(129, 46, True, 0x22, base=8, thresholds=defaults),
+    a = user_at(700, 2, 46, True, delay=7.3, doppler=300.0)
+    table.append(Case("restricted_one_user", "one user, restricted root u = 700 (C_2 = 92), reset thresholds",
+                      single_root(700, 46, True, 0x22, base=8, thresholds=defaults),
                       Occasion([a], snr_db=-5.0, seed=22),
-                      [Expected(0, a, 46, 8, check_gain=False)]))
+                      [Expected(0, a, 46, 8, check_gain=False, restricted=True)]))
 
-    a = user_at(129, 7, 46, delay=4.0)
-    b = user_at(129, 7, 46, delay=25.0, power_db=-6.0)
-    table.append(Case("restricted_collision", "two users on one preamble, second 6 dB weaker",
-                      single_root(129, 46, True, 0x23, base=0),
+    a = user_at(500, 3, 46, True, delay=4.0)
+    b = user_at(500, 3, 46, True, delay=25.0, power_db=-6.0)
+    table.append(Case("restricted_collision", "two users on C_3 = 336 of u = 500, second 6 dB weaker",
+                      single_root(500, 46, True, 0x23, base=0),
                       Occasion([a, b], snr_db=-5.0, seed=23),
-                      [Expected(0, a, 46, 0), Expected(0, b, 46, 0)]))
+                      [Expected(0, a, 46, 0, restricted=True), Expected(0, b, 46, 0, restricted=True)]))
 
-    a = user_at(500, 4, 46, delay=5.5, doppler=625.0)
-    table.append(Case("restricted_doppler_625", "one user at 625 Hz, restricted root",
+    a = user_at(500, 2, 46, True, delay=6.5)
+    b = user_at(500, 4, 46, True, delay=20.0, power_db=-2.0)
+    table.append(Case("restricted_u500_groups", "u = 500, N_CS 46, users on C_2 = 290 and C_4 = 580",
+                      single_root(500, 46, True, 0x30, base=2),
+                      Occasion([a, b], snr_db=-5.0, seed=36),
+                      [Expected(0, a, 46, 2, restricted=True), Expected(0, b, 46, 2, restricted=True)]))
+
+    a = user_at(9, 4, 26, True, delay=9.0)
+    b = user_at(9, 6, 26, True, delay=3.0, power_db=-3.0)
+    table.append(Case("restricted_second_range", "u = 9 (d_u = 373), N_CS 26, users on C_4 = 197 and C_6 = 342",
+                      single_root(9, 26, True, 0x31, base=40),
+                      Occasion([a, b], snr_db=-5.0, seed=37),
+                      [Expected(0, a, 26, 40, restricted=True), Expected(0, b, 26, 40, restricted=True)]))
+
+    a = user_on_shift(129, 138, delay=7.3)
+    table.append(Case("restricted_no_shift", "u = 129 (d_u = 13 < N_CS 46) has no restricted shift",
+                      single_root(129, 46, True, 0x32, base=8),
+                      Occasion([a], snr_db=-5.0, seed=38),
+                      []))
+
+    a = user_at(500, 4, 46, True, delay=5.5, doppler=625.0)
+    table.append(Case("restricted_doppler_625", "one user at 625 Hz on C_4 = 580 of u = 500",
                       single_root(500, 46, True, 0x24, base=16),
                       Occasion([a], snr_db=-5.0, seed=24),
-                      [Expected(0, a, 46, 16, check_gain=False)]))
+                      [Expected(0, a, 46, 16, check_gain=False, restricted=True)]))
 
-    a = user_at(500, 4, 46, delay=5.5, doppler=1340.0)
-    table.append(Case("restricted_doppler_1340", "one user at 1,340 Hz, restricted root",
+    a = user_at(500, 4, 46, True, delay=5.5, doppler=1340.0)
+    table.append(Case("restricted_doppler_1340", "one user at 1,340 Hz on C_4 = 580 of u = 500",
                       single_root(500, 46, True, 0x25, base=16),
                       Occasion([a], snr_db=-5.0, seed=25),
-                      [Expected(0, a, 46, 16, check_gain=False)]))
+                      [Expected(0, a, 46, 16, check_gain=False, restricted=True)]))
 
-    a = user_at(370, 2, 55, delay=10.2, doppler=625.0)
-    table.append(Case("u370_625_one_user", "u = 370 at 625 Hz, alias offset of 196.5 bins, no ghost",
+    a = user_at(370, 2, 55, True, delay=10.2, doppler=625.0)
+    table.append(Case("u370_625_one_user", "u = 370 at 625 Hz on C_2 = 432, alias offset of 196.5 bins, no ghost",
                       single_root(370, 55, True, 0x26, base=0),
                       Occasion([a], snr_db=-5.0, seed=26),
-                      [Expected(0, a, 55, 0, check_gain=False)]))
+                      [Expected(0, a, 55, 0, check_gain=False, restricted=True)]))
 
-    a = user_at(370, 2, 55, delay=10.2, doppler=625.0)
-    b = user_at(370, 2, 55, delay=30.0, doppler=625.0, power_db=-6.0)
-    table.append(Case("u370_625_collision", "u = 370 at 625 Hz, second user 6 dB weaker",
+    a = user_at(370, 2, 55, True, delay=10.2, doppler=625.0)
+    b = user_at(370, 2, 55, True, delay=30.0, doppler=625.0, power_db=-6.0)
+    table.append(Case("u370_625_collision", "u = 370 at 625 Hz on C_2 = 432, second user 6 dB weaker",
                       single_root(370, 55, True, 0x27, base=0),
                       Occasion([a, b], snr_db=-5.0, seed=27),
-                      [Expected(0, a, 55, 0, check_gain=False), Expected(0, b, 55, 0, check_gain=False)]))
+                      [Expected(0, a, 55, 0, check_gain=False, restricted=True),
+                       Expected(0, b, 55, 0, check_gain=False, restricted=True)]))
 
     a = user_at(300, 9, 38, delay=12.0)
     table.append(Case("clipped_full_scale", "input clipped to 32,767 and -32,768",
@@ -122,15 +163,15 @@ def cases():
     # rests on the sliding sum, which makes SLIDE_LEN visible in the records.
     sliding = dict(THRESHOLDS, k_c=256)
     for slide_len in (7, 14):
-        a = user_at(700, 6, 46, delay=2.0, doppler=270.0, etu=True)
+        a = user_at(700, 2, 46, True, delay=2.0, doppler=270.0, etu=True)
         table.append(Case("etu_slide%d" % slide_len, "ETU multipath, SLIDE_LEN %d" % slide_len,
                           single_root(700, 46, True, 0x29 + slide_len // 7 - 1, base=20, slide_len=slide_len,
                                       thresholds=sliding),
                           Occasion([a], amplitude=2500.0, snr_db=-10.0, seed=29),
-                          [Expected(0, a, 46, 20, check_gain=False)], multipath=True))
+                          [Expected(0, a, 46, 20, check_gain=False, restricted=True)], multipath=True))
 
     table.append(Case("noise_only", "noise only, reset thresholds",
-                      single_root(129, 46, True, 0x2B, base=0, thresholds=defaults),
+                      single_root(500, 46, True, 0x2B, base=0, thresholds=defaults),
                       Occasion([], snr_db=-5.0, seed=31),
                       []))
 
@@ -141,32 +182,32 @@ def cases():
                       Occasion([a, b], snr_db=-5.0, seed=32),
                       [Expected(0, a, 13, 0), Expected(0, b, 13, 0)]))
 
-    a = user_at(1, 10, 15, delay=3.0)
-    b = user_at(129, 5, 46, delay=12.0)
-    config = Config(roots=[RootConfig(u=1, n_cs=15, restricted=True, preamble_base=0),
-                           RootConfig(u=129, n_cs=46, restricted=True, preamble_base=32)],
+    a = user_at(700, 1, 46, True, delay=3.0)
+    b = user_at(500, 4, 46, True, delay=12.0)
+    config = Config(roots=[RootConfig(u=700, n_cs=46, restricted=True, preamble_base=0),
+                           RootConfig(u=500, n_cs=46, restricted=True, preamble_base=32)],
                     config_tag=0x2D, **THRESHOLDS)
-    table.append(Case("two_roots_u1_u129", "two roots, one user on each",
+    table.append(Case("two_roots_u700_u500", "two restricted roots, one user on each",
                       config, Occasion([a, b], snr_db=-5.0, seed=33),
-                      [Expected(0, a, 15, 0), Expected(1, b, 46, 32)]))
+                      [Expected(0, a, 46, 0, restricted=True), Expected(1, b, 46, 32, restricted=True)]))
 
     a = user_at(1, 10, 15, delay=3.0)
-    b = user_at(129, 5, 46, delay=12.0)
+    b = user_at(500, 2, 46, True, delay=12.0)
     config = Config(roots=[RootConfig(u=1, n_cs=15, restricted=False, preamble_base=0),
-                           RootConfig(u=129, n_cs=46, restricted=True, preamble_base=32)],
+                           RootConfig(u=500, n_cs=46, restricted=True, preamble_base=32)],
                     config_tag=0x2E, **THRESHOLDS)
-    table.append(Case("two_roots_u1_unrestricted_u129", "two roots, u = 1 unrestricted, one user on each",
+    table.append(Case("two_roots_u1_unrestricted_u500", "two roots, u = 1 unrestricted, one user on each",
                       config, Occasion([a, b], snr_db=-5.0, seed=35),
-                      [Expected(0, a, 15, 0), Expected(1, b, 46, 32)]))
+                      [Expected(0, a, 15, 0), Expected(1, b, 46, 32, restricted=True)]))
 
-    a = user_at(370, 3, 55, delay=6.0, doppler=200.0)
+    a = user_at(370, 1, 55, True, delay=6.0, doppler=200.0)
     b = user_at(838, 20, 13, delay=1.5)
     config = Config(roots=[RootConfig(u=370, n_cs=55, restricted=True, preamble_base=48),
                            RootConfig(u=838, n_cs=13, restricted=False, preamble_base=0)],
                     config_tag=0x2F, **THRESHOLDS)
-    table.append(Case("two_roots_u370_u838", "two roots, one user on each",
+    table.append(Case("two_roots_u370_u838", "two roots, one user on each, the u = 838 user at half a bin",
                       config, Occasion([a, b], snr_db=-5.0, seed=34),
-                      [Expected(0, a, 55, 48, check_gain=False), Expected(1, b, 13, 0)]))
+                      [Expected(0, a, 55, 48, check_gain=False, restricted=True), Expected(1, b, 13, 0)]))
 
     return table
 
@@ -176,11 +217,12 @@ def cases():
 # ---------------------------------------------------------------------
 
 def expected_timing_advance(expected):
-    setup = prd_model.root_setup(expected.user.u, expected.n_cs)
+    # From the start of the preamble's own window
+    setup = prd_model.root_setup(expected.user.u, expected.n_cs, expected.restricted)
     v = expected.window
-    bins = (expected.user.delay - v * expected.n_cs) * 1024 / 839
+    bins = (expected.user.delay - expected.user.cyclic_shift) * 1024 / 839
     position = (64 * bins) % 65536
-    return (position - prd_model.window_start(v, setup)) % 65536
+    return (position + setup.shift_q[v]) % 65536
 
 
 def root_factor(u):

@@ -24,11 +24,12 @@ COMPONENT_NAMES = {-1: "m1", 0: "0", 1: "p1"}
 def dump_sets():
     sets = []
 
-    config = prd_model.Config(roots=[prd_model.RootConfig(u=129, n_cs=46, restricted=True, preamble_base=8)],
+    # C_2 = 290 of u = 500, N_CS 46
+    config = prd_model.Config(roots=[prd_model.RootConfig(u=500, n_cs=46, restricted=True, preamble_base=8)],
                               config_tag=0xA1, k_e=42)
-    occasion = prd_signal.Occasion(users=[prd_signal.User(u=129, cyclic_shift=3 * 46, delay=7.3, doppler=300.0)],
+    occasion = prd_signal.Occasion(users=[prd_signal.User(u=500, cyclic_shift=290, delay=7.3, doppler=300.0)],
                                    snr_db=-5.0, seed=129)
-    sets.append(("restricted_u129", config, occasion, True))
+    sets.append(("restricted_u500", config, occasion, True))
 
     config = prd_model.Config(roots=[prd_model.RootConfig(u=200, n_cs=26, restricted=False, preamble_base=40)],
                               config_tag=0xA2, slide_len=9, k_e=42)
@@ -37,7 +38,7 @@ def dump_sets():
     sets.append(("unrestricted_u200", config, occasion, True))
 
     for u in (1, 129, 370, 838):
-        config = prd_model.Config(roots=[prd_model.RootConfig(u=u, n_cs=46, restricted=True)],
+        config = prd_model.Config(roots=[prd_model.RootConfig(u=u, n_cs=46, restricted=False)],
                                   config_tag=0xB0 + u % 16, k_e=42)
         occasion = prd_signal.Occasion(users=[prd_signal.User(u=u, cyclic_shift=2 * 46, delay=4.4)],
                                        snr_db=0.0, seed=1000 + u)
@@ -61,7 +62,7 @@ def saturation_profiles():
         real[499] = -round(template[0] * scale)
         imag[499] = -round(template[1] * scale)
         profiles.append((real, imag))
-    config = prd_model.Config(roots=[prd_model.RootConfig(u=129, n_cs=46, restricted=True)],
+    config = prd_model.Config(roots=[prd_model.RootConfig(u=500, n_cs=46, restricted=True)],
                               config_tag=0xC1, k_e=42)
     return config, profiles
 
@@ -96,13 +97,20 @@ def setup_pairs(setup):
 def sweep_text(statistics):
     pairs = [("peak", statistics.peak), ("peak_value", statistics.peak_value),
              ("mean", statistics.mean), ("slide_max", statistics.slide_max)]
-    pairs += [("ws_%d" % v, value) for v, value in enumerate(statistics.window_sums)]
+    label = statistics.label
+    pairs += [("peak_window", -1 if label is None else label.v),
+              ("peak_offset", 0 if label is None else label.offset),
+              ("peak_start", 0 if label is None else label.start),
+              ("runs", len(statistics.runs))]
+    for r, (v, total) in enumerate(statistics.runs):
+        pairs += [("run_%d_window" % r, v), ("run_%d_sum" % r, total)]
     return scalar_lines(pairs)
 
 
 def fit_text(fit, decision):
     pairs = [("peak", fit.peak), ("pm", fit.pm), ("pp", fit.pp), ("pl", decision.pl),
-             ("pr", decision.pr), ("num", fit.num), ("den", fit.den), ("delta", fit.delta)]
+             ("pr", decision.pr), ("num", fit.num), ("den", fit.den), ("delta", fit.delta),
+             ("tau_peak", fit.tau_peak), ("centre", fit.centre)]
     for c in prd_model.COMPONENTS:
         name = COMPONENT_NAMES[c]
         pairs += [("tau_" + name, fit.tau[c]), ("n_" + name, fit.n[c]), ("f_" + name, fit.f[c])]
@@ -115,8 +123,7 @@ def fit_text(fit, decision):
     pairs += [
         ("sum_win_a", decision.sum_win_a), ("sum_win_b", decision.sum_win_b),
         ("sum_win_c", decision.sum_win_c), ("sum_win_d", decision.sum_win_d),
-        ("v_m", window_number(decision.v_m)), ("v_l", window_number(decision.v_l)),
-        ("v_r", window_number(decision.v_r)), ("sum_three", decision.sum_three),
+        ("v_m", window_number(decision.v_m)), ("sum_three", decision.sum_three),
         ("noise_num", decision.noise_num), ("noise_den", decision.noise_den),
         ("step_1", int(decision.step_1)), ("step_d", int(decision.step_d)),
         ("step_e", int(decision.step_e)), ("in_window", int(decision.in_window)),
@@ -164,7 +171,7 @@ def write_set(writer, name, config, occasion, full):
 def write_saturation_set(writer):
     config, profiles = saturation_profiles()
     result = prd_model.cancel(profiles, 0, config.roots[0], config)
-    folder = "saturation_u129/"
+    folder = "saturation_u500/"
     writer.put(folder + "config.txt", config_text(config))
     writer.put(folder + "setup.txt", scalar_lines(setup_pairs(result.setup)))
     for a in range(4):
@@ -187,6 +194,42 @@ def setup_tables():
     return roots, "".join(lines)
 
 
+# Restricted N_CS of TS 38.211, table 6.3.3.1-5, and a few below it
+RESTRICTED_N_CS = (2, 13, 15, 18, 22, 26, 32, 38, 46, 55, 68, 82, 100, 128, 158, 202, 237)
+
+
+def window_runs(u, n_cs, restricted):
+    # Runs of bins with one label: first bin, last bin, v, offset, start
+    setup = prd_model.root_setup(u, n_cs, restricted)
+    runs = []
+    for n in range(prd_model.SIZE):
+        label = prd_model.label_of(n, setup)
+        key = None if label is None else (label.v, label.offset, label.start)
+        if runs and tuple(runs[-1][2:]) == key and runs[-1][1] == n - 1:
+            runs[-1][1] = n
+        elif key is not None:
+            runs.append([n, n, *key])
+    fields = [u, n_cs, int(restricted), setup.nwin, setup.n_shift, setup.d_start, setup.n_group,
+              setup.n_bar, len(runs)]
+    for run in runs:
+        fields += run
+    return " ".join(str(value) for value in fields) + "\n"
+
+
+def window_tables():
+    lines = ["# u n_cs restricted nwin n_shift d_start n_group n_bar runs, then for each run:\n",
+             "# first_bin last_bin v offset start\n"]
+    for n_cs in RESTRICTED_N_CS:
+        for u in range(1, 839, 7):
+            lines.append(window_runs(u, n_cs, True))
+    for u in (1, 9, 16, 129, 370, 500, 700, 838):
+        for n_cs in (15, 26, 46, 55):
+            lines.append(window_runs(u, n_cs, True))
+    for n_cs in (2, 13, 46, 839):
+        lines.append(window_runs(1, n_cs, False))
+    return "".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write or check the unit test dumps.")
     parser.add_argument("--output-dir", default=os.path.join(REPOSITORY, "tests", "cases", "unit"))
@@ -198,6 +241,7 @@ def main():
     roots, windows = setup_tables()
     writer.put("setup_roots.txt", roots)
     writer.put("setup_windows.txt", windows)
+    writer.put("window_runs.txt", window_tables())
     for name, config, occasion, full in dump_sets():
         write_set(writer, name, config, occasion, full)
     write_saturation_set(writer)

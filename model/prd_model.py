@@ -138,13 +138,45 @@ class RootSetup:
     nwin: int
     phase_init: list
     delta_init: list
+    n_shift: int = 0
+    d_start: int = 0
+    n_group: int = 0
+    n_bar: int = 0
+    ds_q: int = 0
+    shift_q: list = field(default_factory=list)
+    windows: list = field(default_factory=list)
 
 
-def root_setup(u, n_cs):
+RESTRICTED_LIMIT = 21
+UNRESTRICTED_LIMIT = 64
+
+
+def to_q6(samples):
+    return (samples * 65536 + 419) // ROOT_LENGTH
+
+
+def restricted_shifts(d_u, n_cs):
+    # Restricted set type A of TS 38.211, section 6.3.3.1
+    if n_cs <= d_u and 3 * d_u < ROOT_LENGTH:
+        n_shift = d_u // n_cs
+        d_start = 2 * d_u + n_shift * n_cs
+        n_group = ROOT_LENGTH // d_start
+        n_bar = max((ROOT_LENGTH - 2 * d_u - n_group * d_start) // n_cs, 0)
+    elif 3 * d_u >= ROOT_LENGTH and 2 * d_u + n_cs <= ROOT_LENGTH:
+        n_shift = (ROOT_LENGTH - 2 * d_u) // n_cs
+        d_start = ROOT_LENGTH - 2 * d_u + n_shift * n_cs
+        n_group = d_u // d_start
+        n_bar = min(max((d_u - n_group * d_start) // n_cs, 0), n_shift)
+    else:
+        return 0, 0, 0, 0
+    return n_shift, d_start, n_group, n_bar
+
+
+def root_setup(u, n_cs, restricted=False):
     inv = next(p for p in range(1, ROOT_LENGTH) if (p * u) % ROOT_LENGTH == 1)
     d_u = inv if inv < 420 else ROOT_LENGTH - inv
-    d_q = (d_u * 65536 + 419) // ROOT_LENGTH
-    w_q = (n_cs * 65536 + 419) // ROOT_LENGTH
+    d_q = to_q6(d_u)
+    w_q = to_q6(n_cs)
 
     # Phase recurrence, kept at k = 256 m
     phase_init = []
@@ -158,20 +190,49 @@ def root_setup(u, n_cs):
         phase = (phase + delta) % ROOT_LENGTH
         delta = (delta + inv) % ROOT_LENGTH
 
+    # Window positions C_v in 1/64 bin, and the windows of each preamble
+    # as (start, v, bin offset of the window from the preamble's own)
+    if restricted:
+        n_shift, d_start, n_group, n_bar = restricted_shifts(d_u, n_cs)
+        count = min(RESTRICTED_LIMIT, n_shift * n_group + n_bar)
+        ds_q = to_q6(d_start)
+        shift_q = [(v // n_shift) * ds_q + (v % n_shift) * w_q for v in range(count)]
+        offsets = (0, 1, -1)
+    else:
+        n_shift, d_start, n_group, n_bar = 0, 0, 0, 0
+        count = min(UNRESTRICTED_LIMIT, ROOT_LENGTH // n_cs)
+        ds_q = 0
+        shift_q = [v * w_q for v in range(count)]
+        offsets = (0,)
+    windows = [((offset * d_q - c_q) % 65536, v, offset) for offset in offsets for v, c_q in enumerate(shift_q)]
+
     return RootSetup(inv=inv, d_u=d_u, d_q=d_q, d16=(d_q + 2) >> 2, dr=(d_q + 32) >> 6,
-                     w_q=w_q, wb=(w_q + 32) >> 6, nwin=min(64, ROOT_LENGTH // n_cs),
-                     phase_init=phase_init, delta_init=delta_init)
+                     w_q=w_q, wb=(w_q + 32) >> 6, nwin=count,
+                     phase_init=phase_init, delta_init=delta_init,
+                     n_shift=n_shift, d_start=d_start, n_group=n_group, n_bar=n_bar,
+                     ds_q=ds_q, shift_q=shift_q, windows=windows)
+
+
+@dataclass
+class Label:
+    v: int
+    offset: int
+    start: int
+
+
+def label_of(n, setup):
+    # A window does not wrap past bin 1023. Where windows overlap, the
+    # preamble's own window wins, then the one at +D, then the one at -D.
+    position = 64 * n
+    for start, v, offset in setup.windows:
+        if start <= position < start + setup.w_q:
+            return Label(v=v, offset=offset, start=start)
+    return None
 
 
 def window_of(n, setup):
-    if 64 * n < setup.w_q:
-        return 0
-    v = (65536 - 64 * n + setup.w_q - 1) // setup.w_q
-    return v if v < setup.nwin else None
-
-
-def window_start(v, setup):
-    return 0 if v == 0 else 65536 - v * setup.w_q
+    label = label_of(n, setup)
+    return None if label is None else label.v
 
 
 # ---------------------------------------------------------------------
@@ -285,7 +346,11 @@ class SweepStatistics:
     peak_value: int
     mean: int
     slide_max: int
-    window_sums: list
+    runs: list
+    label: object
+
+    def window_total(self, v):
+        return sum(total for run_v, total in self.runs if run_v == v)
 
 
 def sweep_statistics(power, slide_len, setup):
@@ -299,14 +364,26 @@ def sweep_statistics(power, slide_len, setup):
         running += values[n] - values[n - slide_len]
         slide_max = max(slide_max, running)
 
-    sums = [0] * setup.nwin
+    # One sum for each run of bins in one window, in bin order
+    runs = []
+    open_label = None
+    open_total = 0
     for n in range(SIZE):
-        v = window_of(n, setup)
-        if v is not None:
-            sums[v] += values[n]
+        label = label_of(n, setup)
+        key = None if label is None else (label.v, label.offset)
+        if open_label is not None and key != open_label:
+            runs.append((open_label[0], open_total >> 5))
+        if key is not None and key == open_label:
+            open_total += values[n]
+        elif key is not None:
+            open_total = values[n]
+        open_label = key
+    if open_label is not None:
+        runs.append((open_label[0], open_total >> 5))
+    assert len(runs) <= 64
 
     return SweepStatistics(peak=peak, peak_value=values[peak], mean=total >> 10,
-                           slide_max=slide_max, window_sums=[value >> 5 for value in sums])
+                           slide_max=slide_max, runs=runs, label=label_of(peak, setup))
 
 
 # ---------------------------------------------------------------------
@@ -321,6 +398,8 @@ class Fit:
     num: int
     den: int
     delta: int
+    tau_peak: int
+    centre: int
     tau: dict
     n: dict
     f: dict
@@ -345,11 +424,16 @@ def fit(profiles, power, statistics, setup):
         magnitude = (32 * abs(num) + den) // (2 * den)
         delta = magnitude if num >= 0 else -magnitude
 
+    # A peak in a window at +D or -D from its preamble's own window is a
+    # Doppler alias, so the components are centred on the preamble's own
+    # position, D back from the peak.
     tau0 = (16 * p + delta) % 16384
-    tau = {-1: (tau0 - setup.d16) % 16384, 0: tau0, 1: (tau0 + setup.d16) % 16384}
+    centre = 0 if statistics.label is None else statistics.label.offset
+    tau = {c: (tau0 + (c - centre) * setup.d16) % 16384 for c in COMPONENTS}
     n = {c: ((tau[c] + 8) >> 4) % SIZE for c in COMPONENTS}
     f = {c: ((tau[c] + 8) % 16) - 8 for c in COMPONENTS}
-    result = Fit(peak=p, pm=pm, pp=pp, num=num, den=den, delta=delta, tau=tau, n=n, f=f)
+    result = Fit(peak=p, pm=pm, pp=pp, num=num, den=den, delta=delta, tau_peak=tau0, centre=centre,
+                 tau=tau, n=n, f=f)
 
     for a, profile in enumerate(profiles):
         for c in COMPONENTS:
@@ -420,8 +504,6 @@ class Decision:
     sum_win_c: int
     sum_win_d: int
     v_m: object
-    v_l: object
-    v_r: object
     sum_three: int
     noise_num: int
     noise_den: int
@@ -438,8 +520,13 @@ class Decision:
 def decide(power, statistics, fit_result, max_value, setup, root, config):
     p = statistics.peak
     peak_value = statistics.peak_value
-    pl = int(power[(p - setup.dr) % SIZE])
-    pr = int(power[(p + setup.dr) % SIZE])
+    label = statistics.label
+    centre = fit_result.centre
+
+    # Powers at the preamble's own position and its aliases, other than
+    # the peak itself
+    pl = int(power[(p - (centre + 1) * setup.dr) % SIZE])
+    pr = int(power[(p - (centre - 1) * setup.dr) % SIZE])
     sum_win_a = peak_value + max(pl, pr)
     sum_win_b = peak_value + max(fit_result.pm, fit_result.pp)
     sum_win_c = statistics.slide_max
@@ -449,38 +536,34 @@ def decide(power, statistics, fit_result, max_value, setup, root, config):
     if root.restricted:
         step_1 = step_1 or 16 * sum_win_a > config.k_a * mean
 
-    v_m = window_of(p, setup)
-    v_l = window_of((p - setup.dr) % SIZE, setup)
-    v_r = window_of((p + setup.dr) % SIZE, setup)
-
-    def window_sum(v):
-        return 0 if v is None else statistics.window_sums[v]
-
+    in_window = label is not None
+    v_m = label.v if in_window else None
+    window_total = statistics.window_total(v_m) if in_window else 0
+    sum_three = 32 * window_total
     if root.restricted:
         sum_win_d = peak_value + pl + pr
-        sum_three = 32 * (window_sum(v_m) + window_sum(v_l) + window_sum(v_r))
         noise_den = 3 * setup.wb - 3
     else:
-        sum_win_d = peak_value
-        sum_three = 32 * window_sum(v_m)
-        noise_den = setup.wb - 1
+        sum_win_d = sum_win_b
+        noise_den = setup.wb - 2
     noise_num = max(0, sum_three - sum_win_d)
 
     step_d = 16 * sum_win_d * noise_den > config.k_d * noise_num
     step_e = 256 * peak_value > config.k_e * max_value
-    in_window = v_m is not None
     detected = step_1 and step_d and step_e and in_window
 
-    # A peak outside every window reports against window 0
+    # A peak outside every window reports against window 0, and a peak in
+    # an alias window takes its timing advance from that window's start
     v_report = v_m if in_window else 0
-    timing_advance = (4 * fit_result.tau[0] - window_start(v_report, setup)) % 65536
+    start = label.start if in_window else 0
+    timing_advance = (4 * fit_result.tau_peak - start) % 65536
     if timing_advance >= 65536 - 64:
         timing_advance = 0
     preamble_index = (root.preamble_base + v_report) % 64
     metric = min((1 << 23) - 1, sum_win_d >> 5)
 
     return Decision(pl=pl, pr=pr, sum_win_a=sum_win_a, sum_win_b=sum_win_b, sum_win_c=sum_win_c,
-                    sum_win_d=sum_win_d, v_m=v_m, v_l=v_l, v_r=v_r, sum_three=sum_three,
+                    sum_win_d=sum_win_d, v_m=v_m, sum_three=sum_three,
                     noise_num=noise_num, noise_den=noise_den, step_1=step_1, step_d=step_d,
                     step_e=step_e, in_window=in_window, detected=detected,
                     timing_advance=timing_advance, preamble_index=preamble_index, metric=metric)
@@ -527,7 +610,7 @@ class RootResult:
 
 
 def run_root(buffers, slot, root, config):
-    setup = root_setup(root.u, root.n_cs)
+    setup = root_setup(root.u, root.n_cs, root.restricted)
 
     correlated = [correlate(buffer, setup) for buffer in buffers]
     profiles = []
@@ -545,7 +628,7 @@ def run_root(buffers, slot, root, config):
 
 
 def cancel(profiles, slot, root, config):
-    setup = root_setup(root.u, root.n_cs)
+    setup = root_setup(root.u, root.n_cs, root.restricted)
     power = combined_power(profiles)
     sweeps = [sweep_statistics(power, config.slide_len, setup)]
     max_value = sweeps[0].peak_value

@@ -151,6 +151,43 @@ def test_windows():
     check("window of 967", prd_model.window_of(967, setup) == 2)
 
 
+def test_restricted_shifts():
+    # Figures of TS 38.211, section 6.3.3.1, worked by hand
+    cases = [(500, 46, 99, (2, 290, 2, 1), [0, 46, 290, 336, 580]),
+             (370, 55, 161, (2, 432, 1, 1), [0, 55, 432]),
+             (9, 26, 373, (3, 171, 2, 1), [0, 26, 52, 171, 197, 223, 342]),
+             (700, 46, 169, (3, 476, 1, 0), [0, 46, 92]),
+             (129, 46, 13, (0, 0, 0, 0), []),
+             (1, 15, 1, (0, 0, 0, 0), [])]
+    for u, n_cs, d_u, parameters, shifts in cases:
+        setup = prd_model.root_setup(u, n_cs, True)
+        name = "restricted u=%d N_CS=%d" % (u, n_cs)
+        check(name + " d_u", setup.d_u == d_u, "got %d" % setup.d_u)
+        got = (setup.n_shift, setup.d_start, setup.n_group, setup.n_bar)
+        check(name + " parameters", got == parameters, "got %s" % (got,))
+        check(name + " count", setup.nwin == len(shifts), "got %d" % setup.nwin)
+        wanted = [prd_model.to_q6(shift) for shift in shifts]
+        # C_v in 1/64 bin is built from rounded steps, so it may differ
+        # from the rounded C_v by one step of rounding per term
+        close = all(abs(a - b) <= 2 for a, b in zip(setup.shift_q, wanted))
+        check(name + " positions", close and len(setup.shift_q) == len(wanted), "got %s" % setup.shift_q)
+
+    # u = 500: window v = 2 starts at -290 samples, its aliases D either side
+    setup = prd_model.root_setup(500, 46, True)
+    main = prd_model.label_of(((65536 - setup.shift_q[2]) // 64) + 1, setup)
+    check("u=500 C_2 window", main is not None and main.v == 2 and main.offset == 0)
+    alias = prd_model.label_of(((65536 - setup.shift_q[2] + setup.d_q) // 64) + 1, setup)
+    check("u=500 C_2 alias at +D", alias is not None and alias.v == 2 and alias.offset == 1)
+    alias = prd_model.label_of(((65536 - setup.shift_q[2] - setup.d_q) // 64) + 1, setup)
+    check("u=500 C_2 alias at -D", alias is not None and alias.v == 2 and alias.offset == -1)
+    grid = prd_model.label_of(((65536 - 92 * 65536 // 839) // 64) + 2, setup)
+    # Shift 92, window 2 of a uniform grid, lies in the alias window of C_0
+    check("u=500 shift 92 is no preamble's own window", grid is not None and grid.v == 0 and grid.offset == -1,
+          "labelled %s" % grid)
+    none = prd_model.root_setup(129, 46, True)
+    check("u=129 N_CS=46 has no window", all(prd_model.label_of(n, none) is None for n in range(1024)))
+
+
 def decode_first_beat(beat):
     return {"detected": beat >> 63, "slot": (beat >> 56) & 7, "iteration": (beat >> 53) & 7,
             "preamble": (beat >> 47) & 63, "tag": (beat >> 39) & 255,
@@ -203,7 +240,7 @@ def test_case_files(cases):
 def test_saturation_dump(cases):
     saturated = 0
     for a in range(4):
-        path = os.path.join(cases, "unit", "saturation_u129", "residual1_pb%d.hex" % a)
+        path = os.path.join(cases, "unit", "saturation_u500", "residual1_pb%d.hex" % a)
         for line in open(path).read().split():
             word = int(line, 16)
             saturated += sum(((word >> (16 * half)) & 0xFFFF) in (0x7FFF, 0x8001) for half in range(8))
@@ -228,6 +265,7 @@ def main():
     test_correlator()
     test_transform()
     test_windows()
+    test_restricted_shifts()
     test_case_files(arguments.cases)
     test_saturation_dump(arguments.cases)
     run_script("tables reproduced", "gen_roms.py", "--check", "--output-dir", arguments.rtl)
