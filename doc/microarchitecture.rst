@@ -49,12 +49,13 @@ Module                     Function
                            fit and decision, record assembly
 ``prd_cancel_lane``        one lane: template multiply and subtract, squarer, profile
                            read-modify-write; ``CANCEL_LANES`` instances
-``prd_peak_search``        combined power, running maximum, mean, sliding sum, window sums
+``prd_peak_search``        combined power, running maximum, mean, sliding sum, window
+                           trackers, run sums and the window of the peak
 ``prd_fit``                fractional delay, joint gains at the peak and its aliases
 ``prd_kernel_rom``         generated kernel table of section 5.7
 ``prd_recip_rom``          generated reciprocal table of section 5.7
-``prd_decision``           windows of the peak and aliases, thresholds, record fields
-``prd_divider``            restoring divider shared by fit and decision
+``prd_decision``           window sums of the peak's preamble, thresholds, record fields
+``prd_divider``            restoring divider of the fit's fractional delay
 ``prd_axis_out``           record formatter, output FIFO, register slice
 ``prd_sram_256x128``       SRAM wrapper with registered inputs and read data
 ``prd_clock_gate``         ICG wrapper
@@ -68,12 +69,35 @@ Module                     Function
 3.1 Root set-up
 ---------------
 
-``prd_root_setup`` takes ``start``, ``u[9:0]`` and ``n_cs[9:0]`` and
-returns ``done`` with the registered values of section 5.3 of the
-specification: ``inv[9:0]``, ``alias_q16[12:0]`` (D16), ``alias_bins[8:0]``
-(Dr), ``window_q[16:0]`` (W_q), ``window_bins[10:0]`` (Wb),
-``num_windows[6:0]`` (Nwin), ``phase_init[39:0]`` and ``delta_init[39:0]``
-(phi and delta at k = 256m, m in bits 10m+9 to 10m).
+``prd_root_setup`` takes ``start``, ``u[9:0]``, ``n_cs[9:0]`` and
+``restricted``, and returns ``done`` with the registered values of
+section 5.3 of the specification: ``inv[9:0]``, ``alias_q16[12:0]``
+(D16), ``alias_bins[8:0]`` (Dr), ``window_q[16:0]`` (W_q),
+``window_bins[10:0]`` (Wb), ``num_windows[6:0]`` (Nwin), ``phase_init[39:0]``
+and ``delta_init[39:0]`` (phi and delta at k = 256m, m in bits 10m+9 to
+10m). It also returns what the window trackers of the peak search need
+to step through each family of windows in bin order, which the set-up
+finds by walking v from 0 after its divider has given n_shift, DS_q,
+n_group and n_bar, as listed in the following table.
+
+==============================  ==============================================
+Output                          Meaning
+==============================  ==============================================
+``group_step[16:0]``            start increase from the first preamble of a
+                                group to the last of the group before, in
+                                1/64 bin
+``wrap_step[16:0]``             start increase from preamble 0 to preamble
+                                Nwin - 1 within a family
+``group_last[5:0]``             n_shift - 1, the last index within a group
+``last_index[5:0]``             index within its group of preamble Nwin - 1
+``first_preamble[1:0][5:0]``    first preamble in bin order of the +D and -D
+                                families
+``first_index[1:0][5:0]``       its index within its group
+``first_start[1:0][15:0]``      its window start in 1/64 bin
+==============================  ==============================================
+
+The outputs change only at ``done``, and the set-up takes 1,609 cycles
+for every root register.
 
 3.2 Correlator
 --------------
@@ -110,8 +134,15 @@ takes ``scan_en`` for its own clock gates. ``sweep_done`` ends a sweep.
 record holds until the next ``fit_start``. The fit uses lane 0's template
 multiplier between sweeps. There are two kernel tables, one for each pair
 of profile banks. The unit registers the root values and configuration at
-its boundary, so it needs three cycles of its clock after a set-up before
-the first ``sweep_start``.
+its boundary, so it needs one cycle of its clock after a set-up before
+the first ``sweep_start``. The peak search keeps one window tracker for
+each family of windows (the preambles' own windows, and for a restricted
+root the windows at +D and -D), and pushes one sum and one preamble
+number for each run of bins in a window into a chain of 64 entries. The
+decision rotates the chain once during the fit and adds the fresh entries
+of the peak's preamble. The record carries the gains of the component
+that holds the peak, chosen by the peak's window offset kept at
+``fit_start``.
 
 3.5 Input, output and configuration
 -----------------------------------

@@ -290,7 +290,7 @@ def evaluate(case, results):
             # common angle, so the channel is judged relative to antenna 0.
             fit = detections[match][3]
             references = expected_gains(expected, case.occasion)
-            estimates = [complex(*fit.g[a, 0]) for a in range(4)]
+            estimates = [complex(*fit.g[a, fit.centre]) for a in range(4)]
             magnitude = max(abs(abs(estimates[a]) / abs(references[a]) - 1) for a in range(4))
             common = cmath.phase(estimates[0] / references[0])
             relative = max(abs((estimates[a] / estimates[0]) / (references[a] / references[0]) - 1)

@@ -523,10 +523,11 @@ def decide(power, statistics, fit_result, max_value, setup, root, config):
     label = statistics.label
     centre = fit_result.centre
 
-    # Powers at the preamble's own position and its aliases, other than
-    # the peak itself
-    pl = int(power[(p - (centre + 1) * setup.dr) % SIZE])
-    pr = int(power[(p - (centre - 1) * setup.dr) % SIZE])
+    # Powers at the two of the user's three positions p + (c - o) Dr that
+    # are not the peak, the lower one first
+    lower, upper = [c - centre for c in COMPONENTS if c != centre]
+    pl = int(power[(p + lower * setup.dr) % SIZE])
+    pr = int(power[(p + upper * setup.dr) % SIZE])
     sum_win_a = peak_value + max(pl, pr)
     sum_win_b = peak_value + max(fit_result.pm, fit_result.pp)
     sum_win_c = statistics.slide_max
@@ -545,7 +546,7 @@ def decide(power, statistics, fit_result, max_value, setup, root, config):
         noise_den = 3 * setup.wb - 3
     else:
         sum_win_d = sum_win_b
-        noise_den = setup.wb - 2
+        noise_den = max(1, setup.wb - 2)
     noise_num = max(0, sum_three - sum_win_d)
 
     step_d = 16 * sum_win_d * noise_den > config.k_d * noise_num
@@ -581,9 +582,10 @@ def record_beats(decision, fit_result, slot, iteration, config):
              | config.config_tag << 39
              | decision.timing_advance << 23
              | decision.metric)
+    # The gains of the component that holds the peak
     gains = []
     for a in range(4):
-        real, imag = fit_result.g[a, 0]
+        real, imag = fit_result.g[a, fit_result.centre]
         gains.append((real & 0xFFFF) | ((imag & 0xFFFF) << 16))
     beat1 = gains[0] | (gains[1] << 32)
     beat2 = gains[2] | (gains[3] << 32)

@@ -326,30 +326,45 @@ module natural_prd #(
   // Root set-up
   // -------------------------------------------------------------------
 
-  logic [9:0]  inv;
-  logic [12:0] alias_q16;
-  logic [8:0]  alias_bins;
-  logic [16:0] window_q;
-  logic [10:0] window_bins;
-  logic [6:0]  num_windows;
-  logic [39:0] phase_init;
-  logic [39:0] delta_init;
+  logic [9:0]       inv;
+  logic [12:0]      alias_q16;
+  logic [8:0]       alias_bins;
+  logic [16:0]      window_q;
+  logic [10:0]      window_bins;
+  logic [6:0]       num_windows;
+  logic [16:0]      group_step;
+  logic [16:0]      wrap_step;
+  logic [5:0]       group_last;
+  logic [5:0]       last_index;
+  logic [1:0][5:0]  first_preamble;
+  logic [1:0][5:0]  first_index;
+  logic [1:0][15:0] first_start;
+  logic [39:0]      phase_init;
+  logic [39:0]      delta_init;
 
   prd_root_setup u_root_setup (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (setup_start),
-    .u           (u),
-    .n_cs        (n_cs),
-    .done        (setup_done),
-    .inv         (inv),
-    .alias_q16   (alias_q16),
-    .alias_bins  (alias_bins),
-    .window_q    (window_q),
-    .window_bins (window_bins),
-    .num_windows (num_windows),
-    .phase_init  (phase_init),
-    .delta_init  (delta_init)
+    .clk            (clk),
+    .rst            (rst),
+    .start          (setup_start),
+    .u              (u),
+    .n_cs           (n_cs),
+    .restricted     (restricted),
+    .done           (setup_done),
+    .inv            (inv),
+    .alias_q16      (alias_q16),
+    .alias_bins     (alias_bins),
+    .window_q       (window_q),
+    .window_bins    (window_bins),
+    .num_windows    (num_windows),
+    .group_step     (group_step),
+    .wrap_step      (wrap_step),
+    .group_last     (group_last),
+    .last_index     (last_index),
+    .first_preamble (first_preamble),
+    .first_index    (first_index),
+    .first_start    (first_start),
+    .phase_init     (phase_init),
+    .delta_init     (delta_init)
   );
 
   // -------------------------------------------------------------------
@@ -437,37 +452,44 @@ module natural_prd #(
   prd_cancel #(
     .CANCEL_LANES (CANCEL_LANES)
   ) u_cancel (
-    .clk           (cancel_clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .sweep_start   (sweep_start),
-    .sweep_first   (sweep_first),
-    .sweep_done    (sweep_done),
-    .fit_start     (fit_start),
-    .iteration     (iteration),
-    .fit_done      (fit_done),
-    .alias_q16     (alias_q16),
-    .alias_bins    (alias_bins),
-    .window_q      (window_q),
-    .window_bins   (window_bins),
-    .num_windows   (num_windows),
-    .restricted    (restricted),
-    .slide_len     (slide_len),
-    .k_a           (k_a),
-    .k_b           (k_b),
-    .k_c           (k_c),
-    .k_d           (k_d),
-    .k_e           (k_e),
-    .root_slot     (root_slot),
-    .preamble_base (preamble_base),
-    .config_tag    (config_tag),
-    .pb_req        (cancel_pb_req),
-    .pb_we         (cancel_pb_we),
-    .pb_addr       (cancel_pb_addr),
-    .pb_wdata      (cancel_pb_wdata),
-    .pb_rdata      (pb_rdata),
-    .record_valid  (record_valid),
-    .record        (record)
+    .clk            (cancel_clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .sweep_start    (sweep_start),
+    .sweep_first    (sweep_first),
+    .sweep_done     (sweep_done),
+    .fit_start      (fit_start),
+    .iteration      (iteration),
+    .fit_done       (fit_done),
+    .alias_q16      (alias_q16),
+    .alias_bins     (alias_bins),
+    .window_q       (window_q),
+    .window_bins    (window_bins),
+    .num_windows    (num_windows),
+    .group_step     (group_step),
+    .wrap_step      (wrap_step),
+    .group_last     (group_last),
+    .last_index     (last_index),
+    .first_preamble (first_preamble),
+    .first_index    (first_index),
+    .first_start    (first_start),
+    .restricted     (restricted),
+    .slide_len      (slide_len),
+    .k_a            (k_a),
+    .k_b            (k_b),
+    .k_c            (k_c),
+    .k_d            (k_d),
+    .k_e            (k_e),
+    .root_slot      (root_slot),
+    .preamble_base  (preamble_base),
+    .config_tag     (config_tag),
+    .pb_req         (cancel_pb_req),
+    .pb_we          (cancel_pb_we),
+    .pb_addr        (cancel_pb_addr),
+    .pb_wdata       (cancel_pb_wdata),
+    .pb_rdata       (pb_rdata),
+    .record_valid   (record_valid),
+    .record         (record)
   );
 
   // -------------------------------------------------------------------

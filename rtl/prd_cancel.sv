@@ -21,6 +21,13 @@ module prd_cancel #(
   input  logic [16:0]           window_q,
   input  logic [10:0]           window_bins,
   input  logic [6:0]            num_windows,
+  input  logic [16:0]           group_step,
+  input  logic [16:0]           wrap_step,
+  input  logic [5:0]            group_last,
+  input  logic [5:0]            last_index,
+  input  logic [1:0][5:0]       first_preamble,
+  input  logic [1:0][5:0]       first_index,
+  input  logic [1:0][15:0]      first_start,
   input  logic                  restricted,
   input  logic [3:0]            slide_len,
   input  logic [11:0]           k_a,
@@ -57,26 +64,39 @@ module prd_cancel #(
   // -------------------------------------------------------------------
   // The root's values and configuration are static while the root runs
   // and reach deep logic, so they are taken into local registers first.
-  // With the first window start of the peak search they need three
-  // clock cycles of the unit, with the values stable, before the first
-  // sweep_start.
+  // They need one clock cycle of the unit, with the values stable,
+  // before the first sweep_start.
 
-  logic [12:0] alias_q16_held;
-  logic [8:0]  alias_bins_held;
-  logic [16:0] window_q_held;
-  logic [10:0] window_bins_held;
-  logic [6:0]  num_windows_held;
-  logic        restricted_held;
-  logic [3:0]  slide_len_held;
+  logic [12:0]      alias_q16_held;
+  logic [8:0]       alias_bins_held;
+  logic [16:0]      window_q_held;
+  logic [10:0]      window_bins_held;
+  logic [6:0]       num_windows_held;
+  logic [16:0]      group_step_held;
+  logic [16:0]      wrap_step_held;
+  logic [5:0]       group_last_held;
+  logic [5:0]       last_index_held;
+  logic [1:0][5:0]  first_preamble_held;
+  logic [1:0][5:0]  first_index_held;
+  logic [1:0][15:0] first_start_held;
+  logic             restricted_held;
+  logic [3:0]       slide_len_held;
 
   always_ff @(posedge clk) begin
-    alias_q16_held   <= alias_q16;
-    alias_bins_held  <= alias_bins;
-    window_q_held    <= window_q;
-    window_bins_held <= window_bins;
-    num_windows_held <= num_windows;
-    restricted_held  <= restricted;
-    slide_len_held   <= slide_len;
+    alias_q16_held      <= alias_q16;
+    alias_bins_held     <= alias_bins;
+    window_q_held       <= window_q;
+    window_bins_held    <= window_bins;
+    num_windows_held    <= num_windows;
+    group_step_held     <= group_step;
+    wrap_step_held      <= wrap_step;
+    group_last_held     <= group_last;
+    last_index_held     <= last_index;
+    first_preamble_held <= first_preamble;
+    first_index_held    <= first_index;
+    first_start_held    <= first_start;
+    restricted_held     <= restricted;
+    slide_len_held      <= slide_len;
   end
 
   // -------------------------------------------------------------------
@@ -219,9 +239,15 @@ module prd_cancel #(
   // Statistics of the last sweep
   logic [9:0]                     peak;
   logic [26:0]                    peak_value;
+  logic                           peak_labelled;
+  logic [5:0]                     peak_preamble;
+  logic [1:0]                     peak_offset;
+  logic [15:0]                    peak_start;
   logic [26:0]                    mean;
   logic [30:0]                    slide_max;
-  logic [31:0]                    window_head;
+  logic [6:0]                     run_count;
+  logic [31:0]                    run_head_sum;
+  logic [5:0]                     run_head_preamble;
   logic                           rotate;
   logic [26:0]                    max_value;
 
@@ -233,8 +259,7 @@ module prd_cancel #(
   logic                           fit_divide_start;
   logic [32:0]                    fit_dividend;
   logic [30:0]                    fit_divisor;
-  logic [8:0]                     quotient;
-  logic [33:0]                    remainder;
+  logic [3:0]                     quotient;
   logic [CANCEL_LANES-1:0][31:0]  lane_samples;
   logic [CANCEL_LANES-1:0][31:0]  lane_products;
   logic [26:0]                    combined_power;
@@ -260,6 +285,7 @@ module prd_cancel #(
     .step              (fit_step),
     .peak              (peak),
     .peak_value        (peak_value),
+    .centre            (peak_offset),
     .alias_q16         (alias_q16_held),
     .alias_bins        (alias_bins_held),
     .issue_valid       (fit_issue),
@@ -292,9 +318,6 @@ module prd_cancel #(
   // Decision
   // -------------------------------------------------------------------
 
-  logic        decision_divide_start;
-  logic [32:0] decision_dividend;
-  logic [30:0] decision_divisor;
   logic        detected;
   logic        step_1;
   logic        step_d;
@@ -307,61 +330,53 @@ module prd_cancel #(
   prd_decision #(
     .RECORD_STEP (FIT_LAST)
   ) u_decision (
-    .clk              (clk),
-    .step             (fit_step),
-    .peak             (peak),
-    .peak_value       (peak_value),
-    .mean             (mean),
-    .slide_max        (slide_max),
-    .max_value        (max_value),
-    .window_head      (window_head),
-    .rotate           (rotate),
-    .power_minus      (power_minus),
-    .power_plus       (power_plus),
-    .power_left       (power_left),
-    .power_right      (power_right),
-    .delay            (delay),
-    .restricted       (restricted_held),
-    .alias_bins       (alias_bins_held),
-    .window_q         (window_q_held),
-    .window_bins      (window_bins_held),
-    .num_windows      (num_windows_held),
-    .k_a              (k_a),
-    .k_b              (k_b),
-    .k_c              (k_c),
-    .k_d              (k_d),
-    .k_e              (k_e),
-    .preamble_base    (preamble_base),
-    .divide_start     (decision_divide_start),
-    .divide_dividend  (decision_dividend),
-    .divide_divisor   (decision_divisor),
-    .divide_quotient  (quotient),
-    .divide_remainder (remainder[16:0]),
-    .detected         (detected),
-    .step_1           (step_1),
-    .step_d           (step_d),
-    .step_e           (step_e),
-    .in_window        (in_window),
-    .preamble_index   (preamble_index),
-    .timing_advance   (timing_advance),
-    .metric           (metric)
+    .clk               (clk),
+    .step              (fit_step),
+    .peak_value        (peak_value),
+    .peak_labelled     (peak_labelled),
+    .peak_preamble     (peak_preamble),
+    .peak_start        (peak_start),
+    .mean              (mean),
+    .slide_max         (slide_max),
+    .max_value         (max_value),
+    .run_count         (run_count),
+    .run_head_sum      (run_head_sum),
+    .run_head_preamble (run_head_preamble),
+    .rotate            (rotate),
+    .power_minus       (power_minus),
+    .power_plus        (power_plus),
+    .power_left        (power_left),
+    .power_right       (power_right),
+    .delay             (delay),
+    .restricted        (restricted_held),
+    .window_bins       (window_bins_held),
+    .k_a               (k_a),
+    .k_b               (k_b),
+    .k_c               (k_c),
+    .k_d               (k_d),
+    .k_e               (k_e),
+    .preamble_base     (preamble_base),
+    .detected          (detected),
+    .step_1            (step_1),
+    .step_d            (step_d),
+    .step_e            (step_e),
+    .in_window         (in_window),
+    .preamble_index    (preamble_index),
+    .timing_advance    (timing_advance),
+    .metric            (metric)
   );
 
   // -------------------------------------------------------------------
   // Divider
   // -------------------------------------------------------------------
-  // The decision divides at fit steps 0, 10 and 20 and the fit at step
-  // 30, so the two never start together.
 
   prd_divider u_divider (
     .clk            (clk),
     .rst            (rst),
-    .start          (fit_divide_start || decision_divide_start),
-    .short_quotient (fit_divide_start),
-    .dividend       (fit_divide_start ? fit_dividend : decision_dividend),
-    .divisor        (fit_divide_start ? fit_divisor : decision_divisor),
-    .quotient       (quotient),
-    .remainder      (remainder)
+    .start          (fit_divide_start),
+    .dividend       (fit_dividend),
+    .divisor        (fit_divisor),
+    .quotient       (quotient)
   );
 
   // -------------------------------------------------------------------
@@ -558,22 +573,36 @@ module prd_cancel #(
   end
 
   prd_peak_search u_peak_search (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .start       (statistics_clear),
-    .power_valid (combined_valid),
-    .power       (combined_power),
-    .finish      (finish),
-    .slide_len   (slide_len_held),
-    .window_q    (window_q_held),
-    .num_windows (num_windows_held),
-    .rotate      (rotate),
-    .peak        (peak),
-    .peak_value  (peak_value),
-    .mean        (mean),
-    .slide_max   (slide_max),
-    .window_head (window_head)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .start             (statistics_clear),
+    .power_valid       (combined_valid),
+    .power             (combined_power),
+    .finish            (finish),
+    .slide_len         (slide_len_held),
+    .restricted        (restricted_held),
+    .window_q          (window_q_held),
+    .group_step        (group_step_held),
+    .wrap_step         (wrap_step_held),
+    .group_last        (group_last_held),
+    .last_index        (last_index_held),
+    .num_windows       (num_windows_held),
+    .first_preamble    (first_preamble_held),
+    .first_index       (first_index_held),
+    .first_start       (first_start_held),
+    .rotate            (rotate),
+    .peak              (peak),
+    .peak_value        (peak_value),
+    .peak_labelled     (peak_labelled),
+    .peak_preamble     (peak_preamble),
+    .peak_offset       (peak_offset),
+    .peak_start        (peak_start),
+    .mean              (mean),
+    .slide_max         (slide_max),
+    .run_count         (run_count),
+    .run_head_sum      (run_head_sum),
+    .run_head_preamble (run_head_preamble)
   );
 
   always_ff @(posedge clk) begin
@@ -638,14 +667,35 @@ module prd_cancel #(
   // Record
   // -------------------------------------------------------------------
 
-  logic [63:0] beat_0;
-  logic [63:0] beat_1;
-  logic [63:0] beat_2;
+  logic [63:0]      beat_0;
+  logic [63:0]      beat_1;
+  logic [63:0]      beat_2;
+  logic [1:0]       record_centre;
+  logic [3:0][31:0] record_gains;
+
+  // The record carries the gains of the component that holds the peak.
+  // The peak's offset is kept from the fit's start, because the next
+  // sweep may clear it before the record is taken.
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      record_centre <= peak_offset;
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      case (record_centre)
+        2'b01:   record_gains[a] = gains[a][2];
+        2'b11:   record_gains[a] = gains[a][0];
+        default: record_gains[a] = gains[a][1];
+      endcase
+    end
+  end
 
   assign beat_0 = {detected, step_1, step_d, step_e, in_window, root_slot, fit_iteration,
                    preamble_index, config_tag, timing_advance, metric};
-  assign beat_1 = {gains[1][1], gains[0][1]};
-  assign beat_2 = {gains[3][1], gains[2][1]};
+  assign beat_1 = {record_gains[1], record_gains[0]};
+  assign beat_2 = {record_gains[3], record_gains[2]};
 
   always_ff @(posedge clk) begin
     if (rst) begin

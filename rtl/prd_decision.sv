@@ -1,5 +1,5 @@
 // =====================================================================
-// prd_decision.sv   Windows, thresholds and record fields
+// prd_decision.sv   Window totals, thresholds and record fields
 // =====================================================================
 
 module prd_decision #(
@@ -7,12 +7,16 @@ module prd_decision #(
 ) (
   input  logic        clk,
   input  logic [7:0]  step,
-  input  logic [9:0]  peak,
   input  logic [26:0] peak_value,
+  input  logic        peak_labelled,
+  input  logic [5:0]  peak_preamble,
+  input  logic [15:0] peak_start,
   input  logic [26:0] mean,
   input  logic [30:0] slide_max,
   input  logic [26:0] max_value,
-  input  logic [31:0] window_head,
+  input  logic [6:0]  run_count,
+  input  logic [31:0] run_head_sum,
+  input  logic [5:0]  run_head_preamble,
   output logic        rotate,
   input  logic [26:0] power_minus,
   input  logic [26:0] power_plus,
@@ -20,21 +24,13 @@ module prd_decision #(
   input  logic [26:0] power_right,
   input  logic [13:0] delay,
   input  logic        restricted,
-  input  logic [8:0]  alias_bins,
-  input  logic [16:0] window_q,
   input  logic [10:0] window_bins,
-  input  logic [6:0]  num_windows,
   input  logic [11:0] k_a,
   input  logic [11:0] k_b,
   input  logic [11:0] k_c,
   input  logic [11:0] k_d,
   input  logic [7:0]  k_e,
   input  logic [5:0]  preamble_base,
-  output logic        divide_start,
-  output logic [32:0] divide_dividend,
-  output logic [30:0] divide_divisor,
-  input  logic [8:0]  divide_quotient,
-  input  logic [16:0] divide_remainder,
   output logic        detected,
   output logic        step_1,
   output logic        step_d,
@@ -49,10 +45,8 @@ module prd_decision #(
   // Schedule
   // -------------------------------------------------------------------
   // Steps count from the cycle after fit_start, like the fit's, and rest
-  // at 255 between fits. The divider is free until the fit's delta
-  // division at step 30.
+  // at 255 between fits.
 
-  localparam logic [7:0] START_BASE    = 8'd1;
   localparam logic [7:0] SUMS_READY    = 8'd24;
   localparam logic [7:0] ROTATE_FIRST  = 8'd31;
   localparam logic [7:0] NOISE_TOTAL   = 8'd95;
@@ -66,95 +60,25 @@ module prd_decision #(
   localparam logic [7:0] PRODUCT_DELAY = 8'd13;
 
   // -------------------------------------------------------------------
-  // Window of the peak and its aliases
+  // Window total
   // -------------------------------------------------------------------
-  // Position k = 0, 1, 2 is p, p - Dr, p + Dr, divided at steps 0, 10
-  // and 20. Outside window 0 a bin lies in window q + 1 with
-  // q = floor((65535 - 64 n) / W_q), and the remainder gives the window
-  // start 64 n + 1 + rem - W_q, of which all but the remainder is formed
-  // early.
-
-  logic [2:0][9:0] position;
-  logic            window_divide_step;
-  logic            window_ready_step;
-  logic [1:0]      divide_position;
-  logic [1:0]      ready_position;
-  logic [15:0]     position_scaled;
-  logic [15:0]     position_rest;
-
-  assign position[0] = peak;
-  assign position[1] = peak - 10'(alias_bins);
-  assign position[2] = peak + 10'(alias_bins);
-
-  assign window_divide_step = (step == 8'd0) || (step == 8'd10) || (step == 8'd20);
-  assign window_ready_step  = (step == 8'd10) || (step == 8'd20) || (step == 8'd30);
-  assign divide_position    = (step < 8'd10) ? 2'd0 : ((step < 8'd20) ? 2'd1 : 2'd2);
-  assign ready_position     = (step == 8'd10) ? 2'd0 : ((step == 8'd20) ? 2'd1 : 2'd2);
-
-  assign position_scaled = {position[divide_position], 6'd0};
-  assign position_rest   = ~position_scaled;
-  assign divide_start    = window_divide_step;
-  assign divide_dividend = 33'(position_rest);
-  assign divide_divisor  = 31'(window_q);
-
-  logic [2:0]  zero_window;
-  logic [2:0]  labelled;
-  logic [6:0]  window_index [3];
-  logic [9:0]  quotient_next;
-
-  assign quotient_next = 10'(divide_quotient) + 10'd1;
-
-  logic [17:0] window_start;
-
-  always_ff @(posedge clk) begin
-    if (step == START_BASE) begin
-      window_start <= 18'({peak, 6'd0}) + 18'd1 - 18'(window_q);
-    end
-    if (window_divide_step) begin
-      zero_window[divide_position] <= (17'(position_scaled) < window_q);
-    end
-    if (window_ready_step) begin
-      if (zero_window[ready_position]) begin
-        labelled[ready_position]     <= 1'b1;
-        window_index[ready_position] <= 7'd0;
-      end else begin
-        labelled[ready_position]     <= (quotient_next < 10'(num_windows));
-        window_index[ready_position] <= quotient_next[6:0];
-      end
-      if (ready_position == 2'd0) begin
-        if (zero_window[0] || (quotient_next >= 10'(num_windows))) begin
-          window_start <= 18'd0;
-        end else begin
-          window_start <= window_start + 18'(divide_remainder);
-        end
-      end
-    end
-  end
-
-  // -------------------------------------------------------------------
-  // Window sums
-  // -------------------------------------------------------------------
-  // The chain holds window 0 at position 64 - num_windows and windows
-  // num_windows - 1 down to 1 after it, so rotation step r shows window
-  // 64 - r, or window 0 at r = 64 - num_windows.
+  // Rotation step r shows chain entry r, and the entries this sweep
+  // pushed are the last run_count of the 64. Every one of them whose
+  // preamble is that of the peak adds to the total.
 
   logic [7:0]  rotate_count;
-  logic [5:0]  rotate_position;
-  logic [6:0]  rotate_label;
-  logic [31:0] window_sum [3];
+  logic        fresh;
+  logic [31:0] window_total;
 
-  assign rotate_count    = step - ROTATE_FIRST;
-  assign rotate          = (step >= ROTATE_FIRST) && (rotate_count < 8'd64);
-  assign rotate_position = rotate_count[5:0];
-  assign rotate_label    = (7'(rotate_position) == 7'd64 - num_windows) ? 7'd0 : 7'd64 - 7'(rotate_position);
+  assign rotate_count = step - ROTATE_FIRST;
+  assign rotate       = (step >= ROTATE_FIRST) && (rotate_count < 8'd64);
+  assign fresh        = (7'(rotate_count[5:0]) + run_count) >= 7'd64;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (step == ROTATE_FIRST - 8'd1) begin
-        window_sum[k] <= 32'd0;
-      end else if (rotate && labelled[k] && (rotate_label == window_index[k])) begin
-        window_sum[k] <= window_head;
-      end
+    if (step == ROTATE_FIRST - 8'd1) begin
+      window_total <= 32'd0;
+    end else if (rotate && fresh && peak_labelled && (run_head_preamble == peak_preamble)) begin
+      window_total <= window_total + run_head_sum;
     end
   end
 
@@ -172,7 +96,6 @@ module prd_decision #(
   logic [28:0] sum_win_d;
   logic [27:0] compare_sum;
   logic [11:0] noise_den;
-  logic [33:0] window_total;
   logic [38:0] sum_three;
   logic [38:0] noise_num;
   logic [38:0] multiplicand_held;
@@ -184,22 +107,20 @@ module prd_decision #(
 
   always_comb begin
     if (restricted) begin
-      noise_den    = 12'(window_bins) + 12'(window_bins) + 12'(window_bins) - 12'd3;
-      window_total = 34'(window_sum[0]) + 34'(window_sum[1]) + 34'(window_sum[2]);
+      noise_den = 12'(window_bins) + 12'(window_bins) + 12'(window_bins) - 12'd3;
     end else begin
-      noise_den    = 12'(window_bins) - 12'd1;
-      window_total = 34'(window_sum[0]);
+      noise_den = (window_bins > 11'd2) ? 12'(window_bins) - 12'd2 : 12'd1;
     end
   end
 
-  assign sum_three = {window_total, 5'd0};
+  assign sum_three = 39'({window_total, 5'd0});
 
   always_ff @(posedge clk) begin
     if (step == SUMS_READY) begin
       if (restricted) begin
         sum_win_d <= 29'(peak_value) + 29'(power_left) + 29'(power_right);
       end else begin
-        sum_win_d <= 29'(peak_value);
+        sum_win_d <= 29'(sum_win_b);
       end
     end
     if (step == MULTIPLY_B + PRODUCT_DELAY - 8'd1) begin
@@ -324,22 +245,22 @@ module prd_decision #(
   // Record fields
   // -------------------------------------------------------------------
   // The fields are registered at the last step, so the record leaves
-  // the unit straight from flip-flops. A peak outside every window is
-  // reported against window 0.
+  // the unit straight from flip-flops. A peak outside every window
+  // comes with v = 0 and start 0, and is reported against window 0.
 
   logic        step_1_now;
   logic [15:0] advance;
 
   assign step_1_now = pass_b || pass_c || (restricted && pass_a);
-  assign advance    = {delay, 2'd0} - window_start[15:0];
+  assign advance    = {delay, 2'd0} - peak_start;
 
   always_ff @(posedge clk) begin
     if (step == RECORD_STEP) begin
       step_1         <= step_1_now;
-      in_window      <= labelled[0];
-      detected       <= step_1_now && step_d && step_e && labelled[0];
+      in_window      <= peak_labelled;
+      detected       <= step_1_now && step_d && step_e && peak_labelled;
       timing_advance <= (advance[15:6] == 10'h3FF) ? 16'd0 : advance;
-      preamble_index <= preamble_base + (labelled[0] ? window_index[0][5:0] : 6'd0);
+      preamble_index <= preamble_base + peak_preamble;
       metric         <= sum_win_d[28] ? 23'h7FFFFF : sum_win_d[27:5];
     end
   end

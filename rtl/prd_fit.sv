@@ -11,6 +11,7 @@ module prd_fit #(
   input  logic [7:0]                    step,
   input  logic [9:0]                    peak,
   input  logic [26:0]                   peak_value,
+  input  logic [1:0]                    centre,
   input  logic [12:0]                   alias_q16,
   input  logic [8:0]                    alias_bins,
   output logic                          issue_valid,
@@ -28,7 +29,7 @@ module prd_fit #(
   output logic                          divide_start,
   output logic [32:0]                   divide_dividend,
   output logic [30:0]                   divide_divisor,
-  input  logic [8:0]                    divide_quotient,
+  input  logic [3:0]                    divide_quotient,
   output logic [26:0]                   power_minus,
   output logic [26:0]                   power_plus,
   output logic [26:0]                   power_left,
@@ -142,19 +143,39 @@ module prd_fit #(
   // -------------------------------------------------------------------
   // Items
   // -------------------------------------------------------------------
-  // Powers are taken at p - 1, p + 1, p - Dr and p + Dr, one bin every
-  // two steps, with both phases when a lane serves two antennas. Gains
-  // take n_-1, n_0 and n_+1 in the phase of their antenna.
+  // Powers are taken at p - 1, p + 1 and at the two of the user's three
+  // positions p + (c - centre) Dr that are not the peak, lower first, one
+  // bin every two steps, with both phases when a lane serves two
+  // antennas. Gains take n_-1, n_0 and n_+1 in the phase of their
+  // antenna. The centre is the offset of the peak's window from its
+  // preamble's own, as a two-bit signed value.
 
   logic [3:0][9:0] power_bins;
   logic            power_item;
   logic            power_phase;
   logic [1:0]      power_index;
+  logic [9:0]      alias_double;
 
+  assign alias_double  = {alias_bins, 1'b0};
   assign power_bins[0] = peak - 10'd1;
   assign power_bins[1] = peak + 10'd1;
-  assign power_bins[2] = peak - 10'(alias_bins);
-  assign power_bins[3] = peak + 10'(alias_bins);
+
+  always_comb begin
+    case (centre)
+      2'b01: begin
+        power_bins[2] = peak - alias_double;
+        power_bins[3] = peak - 10'(alias_bins);
+      end
+      2'b11: begin
+        power_bins[2] = peak + 10'(alias_bins);
+        power_bins[3] = peak + alias_double;
+      end
+      default: begin
+        power_bins[2] = peak - 10'(alias_bins);
+        power_bins[3] = peak + 10'(alias_bins);
+      end
+    endcase
+  end
 
   assign power_index = step[2:1];
   assign power_phase = step[0];
@@ -246,18 +267,44 @@ module prd_fit #(
   // Components
   // -------------------------------------------------------------------
   // Bin n_c and offset f_c + 8 are the upper ten and lower four bits of
-  // tau_c + 8, all modulo 16384.
+  // tau_c + 8, all modulo 16384, with tau_c = tau_0 + (c - centre) D16.
+  // The delay of the record stays tau_0.
 
-  logic [13:0] delay_rounded;
+  logic [13:0]      delay_rounded;
+  logic [13:0]      alias_single;
+  logic [13:0]      alias_pair;
+  logic [2:0][13:0] component_shift;
 
   assign delay_rounded = {peak, 4'd0} + 14'(delta) + 14'd8;
+  assign alias_single  = 14'(alias_q16);
+  assign alias_pair    = {alias_q16, 1'b0};
+
+  always_comb begin
+    case (centre)
+      2'b01: begin
+        component_shift[0] = -alias_pair;
+        component_shift[1] = -alias_single;
+        component_shift[2] = 14'd0;
+      end
+      2'b11: begin
+        component_shift[0] = 14'd0;
+        component_shift[1] = alias_single;
+        component_shift[2] = alias_pair;
+      end
+      default: begin
+        component_shift[0] = -alias_single;
+        component_shift[1] = 14'd0;
+        component_shift[2] = alias_single;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (step == DELAY_READY) begin
       delay <= {peak, 4'd0} + 14'(delta);
-      {component_bins[0], component_offsets[0]} <= delay_rounded - 14'(alias_q16);
-      {component_bins[1], component_offsets[1]} <= delay_rounded;
-      {component_bins[2], component_offsets[2]} <= delay_rounded + 14'(alias_q16);
+      for (int c = 0; c < 3; c++) begin
+        {component_bins[c], component_offsets[c]} <= delay_rounded + component_shift[c];
+      end
     end
   end
 

@@ -3,22 +3,36 @@
 // =====================================================================
 
 module prd_peak_search (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        scan_en,
-  input  logic        start,
-  input  logic        power_valid,
-  input  logic [26:0] power,
-  input  logic        finish,
-  input  logic [3:0]  slide_len,
-  input  logic [16:0] window_q,
-  input  logic [6:0]  num_windows,
-  input  logic        rotate,
-  output logic [9:0]  peak,
-  output logic [26:0] peak_value,
-  output logic [26:0] mean,
-  output logic [30:0] slide_max,
-  output logic [31:0] window_head
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             start,
+  input  logic             power_valid,
+  input  logic [26:0]      power,
+  input  logic             finish,
+  input  logic [3:0]       slide_len,
+  input  logic             restricted,
+  input  logic [16:0]      window_q,
+  input  logic [16:0]      group_step,
+  input  logic [16:0]      wrap_step,
+  input  logic [5:0]       group_last,
+  input  logic [5:0]       last_index,
+  input  logic [6:0]       num_windows,
+  input  logic [1:0][5:0]  first_preamble,
+  input  logic [1:0][5:0]  first_index,
+  input  logic [1:0][15:0] first_start,
+  input  logic             rotate,
+  output logic [9:0]       peak,
+  output logic [26:0]      peak_value,
+  output logic             peak_labelled,
+  output logic [5:0]       peak_preamble,
+  output logic [1:0]       peak_offset,
+  output logic [15:0]      peak_start,
+  output logic [26:0]      mean,
+  output logic [30:0]      slide_max,
+  output logic [6:0]       run_count,
+  output logic [31:0]      run_head_sum,
+  output logic [5:0]       run_head_preamble
 );
 
   // -------------------------------------------------------------------
@@ -38,7 +52,11 @@ module prd_peak_search (
   // -------------------------------------------------------------------
   // Running maximum
   // -------------------------------------------------------------------
-  // Strictly greater, so the first bin of equal maxima is kept.
+  // Strictly greater, so the first bin of equal maxima is kept. The
+  // label of the peak follows a cycle later, from the registered label
+  // of the bin, so the compare drives only one more flip-flop.
+
+  logic peak_taken;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -48,6 +66,10 @@ module prd_peak_search (
       peak       <= bin;
       peak_value <= power;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    peak_taken <= power_valid && (power > peak_value);
   end
 
   // -------------------------------------------------------------------
@@ -140,76 +162,133 @@ module prd_peak_search (
   end
 
   // -------------------------------------------------------------------
-  // Window of the bin
+  // Window trackers
   // -------------------------------------------------------------------
-  // Windows 1 to num_windows - 1 are met in falling order towards bin
-  // 1023. The next window starts where 64 n reaches next_start, and a
-  // window is at least two bins long, so one comparison a bin is enough.
+  // Family 0 holds the preambles' own windows, family 1 the aliases at
+  // +D and family 2 those at -D, the last two for restricted roots only.
+  // Each tracker holds the first window of its family, in bin order,
+  // that ends after the bin, with its start and its start + W_q - 64.
+  // A window is at least two bins long (W_q >= 156) and the windows of a
+  // family do not overlap, so one step a bin, taken when the next bin
+  // reaches the window end, keeps every tracker ahead of the bins.
 
-  logic [17:0] first_start;
-  logic [17:0] next_start;
-  logic [6:0]  candidate;
-  logic [15:0] position;
-  logic        in_zero;
-  logic        crossing;
-  logic [6:0]  label;
+  logic [15:0]      position;
+  logic [2:0]       family_on;
+  logic [2:0]       holds;
+  logic [2:0][5:0]  track_preamble;
+  logic [2:0][5:0]  track_index;
+  logic [2:0][16:0] track_start;
+  logic [2:0][17:0] track_limit;
+
+  assign position     = {bin, 6'd0};
+  assign family_on[0] = (num_windows != 7'd0);
+  assign family_on[1] = restricted && family_on[0];
+  assign family_on[2] = restricted && family_on[0];
+
+  for (genvar f = 0; f < 3; f++) begin : g_family
+    logic [5:0]  origin_preamble;
+    logic [5:0]  origin_index;
+    logic [16:0] origin_start;
+    logic [16:0] step;
+    logic        passing;
+
+    if (f == 0) begin : g_own
+      assign origin_preamble = 6'd0;
+      assign origin_index    = 6'd0;
+      assign origin_start    = 17'd0;
+    end else begin : g_alias
+      assign origin_preamble = first_preamble[f - 1];
+      assign origin_index    = first_index[f - 1];
+      assign origin_start    = 17'(first_start[f - 1]);
+    end
+
+    // From v to v - 1, or from v = 0 on to v = Nwin - 1
+    always_comb begin
+      if (track_preamble[f] == 6'd0) begin
+        step = wrap_step;
+      end else if (track_index[f] == 6'd0) begin
+        step = group_step;
+      end else begin
+        step = window_q;
+      end
+    end
+
+    assign passing  = (18'(position) >= track_limit[f]);
+    assign holds[f] = family_on[f] && (17'(position) >= track_start[f]);
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        track_preamble[f] <= origin_preamble;
+        track_index[f]    <= origin_index;
+        track_start[f]    <= origin_start;
+        track_limit[f]    <= 18'(origin_start) + 18'(window_q) - 18'd64;
+      end else if (power_valid && passing) begin
+        track_start[f] <= track_start[f] + step;
+        track_limit[f] <= track_limit[f] + 18'(step);
+        if (track_preamble[f] == 6'd0) begin
+          track_preamble[f] <= 6'(num_windows - 7'd1);
+          track_index[f]    <= last_index;
+        end else if (track_index[f] == 6'd0) begin
+          track_preamble[f] <= track_preamble[f] - 6'd1;
+          track_index[f]    <= group_last;
+        end else begin
+          track_preamble[f] <= track_preamble[f] - 6'd1;
+          track_index[f]    <= track_index[f] - 6'd1;
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------
+  // Label of the bin
+  // -------------------------------------------------------------------
+  // The first family in the order 0, +D, -D whose window holds the bin.
+  // The label is (v, offset), with the offset as a two-bit signed value,
+  // and an unlabelled bin reads as v = 0 with start 0.
+
+  logic [7:0]  label;
+  logic [15:0] label_start;
   logic        labelled;
 
-  // 65536 - (num_windows - 1) W_q, in two cycles from static inputs
-  logic [6:0]  windows_before;
-  logic [20:0] offset_low;
-  logic [19:0] offset_high;
-
-  assign windows_before = num_windows - 7'd1;
-
-  always_ff @(posedge clk) begin
-    offset_low  <= 21'(windows_before[3:0]) * 21'(window_q);
-    offset_high <= 20'(windows_before[6:4]) * 20'(window_q);
-    first_start <= 18'd65536 - 18'(offset_low) - 18'({offset_high, 4'd0});
-  end
-
-  assign position = {bin, 6'd0};
-  assign in_zero  = (17'(position) < window_q);
-  assign crossing = (18'(position) >= next_start);
-
   always_comb begin
-    if (in_zero) begin
-      label = 7'd0;
-    end else if (crossing) begin
-      label = candidate - 7'd1;
-    end else begin
-      label = candidate;
+    label       = 8'd0;
+    label_start = 16'd0;
+    if (holds[2]) begin
+      label       = {2'b11, track_preamble[2]};
+      label_start = track_start[2][15:0];
+    end
+    if (holds[1]) begin
+      label       = {2'b01, track_preamble[1]};
+      label_start = track_start[1][15:0];
+    end
+    if (holds[0]) begin
+      label       = {2'b00, track_preamble[0]};
+      label_start = track_start[0][15:0];
     end
   end
 
-  assign labelled = in_zero || (label < num_windows);
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      next_start <= first_start;
-      candidate  <= num_windows;
-    end else if (power_valid && crossing) begin
-      next_start <= next_start + 18'(window_q);
-      candidate  <= candidate - 7'd1;
-    end
-  end
+  assign labelled = |holds;
 
   // -------------------------------------------------------------------
-  // Window sums
+  // Run sums
   // -------------------------------------------------------------------
+  // A run is a stretch of consecutive bins with one label, and each run
+  // pushes its sum and its v into the chain when it ends.
 
   logic        window_step;
   logic [26:0] window_power;
-  logic [6:0]  window_label;
+  logic [7:0]  window_label;
+  logic [15:0] window_start;
   logic        window_labelled;
   logic        open;
-  logic [6:0]  open_label;
+  logic [7:0]  open_label;
   logic [36:0] window_total;
   logic        push;
 
   always_ff @(posedge clk) begin
     window_power    <= power;
     window_label    <= label;
+    window_start    <= label_start;
     window_labelled <= labelled;
   end
 
@@ -248,12 +327,38 @@ module prd_peak_search (
     end
   end
 
-  // The sums form a chain in the order the windows close: window 0,
-  // then num_windows - 1 down to 1. The decision rotates the chain once
-  // to read the three sums it needs. The chain has its own clock gate,
-  // which saves a hold multiplexer on each of its 2,048 flip-flops, and
-  // its odd entries hold the complement, like the power history above.
-  logic [31:0] window_sums [64];
+  always_ff @(posedge clk) begin
+    if (start) begin
+      run_count <= 7'd0;
+    end else if (push) begin
+      run_count <= run_count + 7'd1;
+    end
+  end
+
+  // Before the first bin the peak is bin 0, whose label is v = 0 in
+  // family 0 whenever the root has a window.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      peak_labelled <= family_on[0];
+      peak_preamble <= 6'd0;
+      peak_offset   <= 2'b00;
+      peak_start    <= 16'd0;
+    end else if (peak_taken) begin
+      peak_labelled <= window_labelled;
+      peak_preamble <= window_label[5:0];
+      peak_offset   <= window_label[7:6];
+      peak_start    <= window_start;
+    end
+  end
+
+  // The sums form a chain in the order the runs end, the last at entry
+  // 63, and run_count tells how many of them this sweep pushed. A sweep
+  // ends at most 64 runs, so none is lost. The decision rotates the
+  // chain once to add up the runs it needs. The chain has its own clock
+  // gate, which saves a hold multiplexer on each of its 2,432
+  // flip-flops, and its odd entries hold the complement, like the power
+  // history above.
+  logic [37:0] run_sums [64];
   logic        chain_clk;
 
   prd_clock_gate u_chain_gate (
@@ -264,12 +369,13 @@ module prd_peak_search (
   );
 
   always_ff @(posedge chain_clk) begin
-    for (int v = 0; v < 63; v++) begin
-      window_sums[v] <= ~window_sums[v + 1];
+    for (int r = 0; r < 63; r++) begin
+      run_sums[r] <= ~run_sums[r + 1];
     end
-    window_sums[63] <= rotate ? ~window_sums[0] : ~window_total[36:5];
+    run_sums[63] <= rotate ? ~run_sums[0] : ~{open_label[5:0], window_total[36:5]};
   end
 
-  assign window_head = window_sums[0];
+  assign run_head_sum      = run_sums[0][31:0];
+  assign run_head_preamble = run_sums[0][37:32];
 
 endmodule

@@ -188,6 +188,30 @@ def test_restricted_shifts():
     check("u=129 N_CS=46 has no window", all(prd_model.label_of(n, none) is None for n in range(1024)))
 
 
+def test_alias_positions():
+    # A peak at -D from its preamble (offset -1): the other two positions
+    # of the user are p + Dr (its own) and p + 2 Dr, never the peak itself
+    setup = prd_model.root_setup(500, 46, True)
+    p = 561
+    power = np.zeros(1024, dtype=np.int64)
+    power[p] = 758
+    power[(p + setup.dr) % 1024] = 66
+    power[(p + 2 * setup.dr) % 1024] = 44
+    label = prd_model.Label(v=2, offset=-1, start=0)
+    statistics = prd_model.SweepStatistics(peak=p, peak_value=758, mean=100, slide_max=0,
+                                           runs=[(2, 10)], label=label)
+    fit = prd_model.Fit(peak=p, pm=0, pp=0, num=0, den=0, delta=0, tau_peak=16 * p, centre=-1,
+                        tau={}, n={}, f={})
+    decision = prd_model.decide(power, statistics, fit, 758, setup, RootConfig(u=500, n_cs=46, restricted=True),
+                                Config(roots=[RootConfig(u=500, n_cs=46, restricted=True)]))
+    check("alias peak Pl and Pr", (decision.pl, decision.pr) == (66, 44), "got %d and %d" % (decision.pl, decision.pr))
+    check("alias peak SumWinD", decision.sum_win_d == 758 + 66 + 44, "got %d" % decision.sum_win_d)
+
+    # Unrestricted N_CS = 2 has windows of two bins, and NoiseDen stays 1
+    setup = prd_model.root_setup(1, 2)
+    check("N_CS 2 window bins", setup.wb == 2)
+
+
 def decode_first_beat(beat):
     return {"detected": beat >> 63, "slot": (beat >> 56) & 7, "iteration": (beat >> 53) & 7,
             "preamble": (beat >> 47) & 63, "tag": (beat >> 39) & 255,
@@ -266,6 +290,7 @@ def main():
     test_transform()
     test_windows()
     test_restricted_shifts()
+    test_alias_positions()
     test_case_files(arguments.cases)
     test_saturation_dump(arguments.cases)
     run_script("tables reproduced", "gen_roms.py", "--check", "--output-dir", arguments.rtl)

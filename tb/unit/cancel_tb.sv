@@ -32,6 +32,13 @@ module cancel_tb;
   logic [16:0]          window_q;
   logic [10:0]          window_bins;
   logic [6:0]           num_windows;
+  logic [16:0]          group_step;
+  logic [16:0]          wrap_step;
+  logic [5:0]           group_last;
+  logic [5:0]           last_index;
+  logic [1:0][5:0]      first_preamble;
+  logic [1:0][5:0]      first_index;
+  logic [1:0][15:0]     first_start;
   logic                 restricted;
   logic [3:0]           slide_len;
   logic [11:0]          k_a;
@@ -51,37 +58,78 @@ module cancel_tb;
   prd_cancel #(
     .CANCEL_LANES (CANCEL_LANES)
   ) dut (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (1'b0),
-    .sweep_start   (sweep_start),
-    .sweep_first   (sweep_first),
-    .sweep_done    (sweep_done),
-    .fit_start     (fit_start),
-    .iteration     (iteration),
-    .fit_done      (fit_done),
-    .record_valid  (record_valid),
-    .record        (record),
-    .alias_q16     (alias_q16),
-    .alias_bins    (alias_bins),
-    .window_q      (window_q),
-    .window_bins   (window_bins),
-    .num_windows   (num_windows),
-    .restricted    (restricted),
-    .slide_len     (slide_len),
-    .k_a           (k_a),
-    .k_b           (k_b),
-    .k_c           (k_c),
-    .k_d           (k_d),
-    .k_e           (k_e),
-    .root_slot     (root_slot),
-    .preamble_base (preamble_base),
-    .config_tag    (config_tag),
-    .pb_req        (pb_req),
-    .pb_we         (pb_we),
-    .pb_addr       (pb_addr),
-    .pb_wdata      (pb_wdata),
-    .pb_rdata      (pb_rdata)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (1'b0),
+    .sweep_start    (sweep_start),
+    .sweep_first    (sweep_first),
+    .sweep_done     (sweep_done),
+    .fit_start      (fit_start),
+    .iteration      (iteration),
+    .fit_done       (fit_done),
+    .record_valid   (record_valid),
+    .record         (record),
+    .alias_q16      (alias_q16),
+    .alias_bins     (alias_bins),
+    .window_q       (window_q),
+    .window_bins    (window_bins),
+    .num_windows    (num_windows),
+    .group_step     (group_step),
+    .wrap_step      (wrap_step),
+    .group_last     (group_last),
+    .last_index     (last_index),
+    .first_preamble (first_preamble),
+    .first_index    (first_index),
+    .first_start    (first_start),
+    .restricted     (restricted),
+    .slide_len      (slide_len),
+    .k_a            (k_a),
+    .k_b            (k_b),
+    .k_c            (k_c),
+    .k_d            (k_d),
+    .k_e            (k_e),
+    .root_slot      (root_slot),
+    .preamble_base  (preamble_base),
+    .config_tag     (config_tag),
+    .pb_req         (pb_req),
+    .pb_we          (pb_we),
+    .pb_addr        (pb_addr),
+    .pb_wdata       (pb_wdata),
+    .pb_rdata       (pb_rdata)
+  );
+
+  // The root values come from the root set-up, run after every reset
+  logic [9:0]  root_u;
+  logic [9:0]  root_n_cs;
+  logic        setup_start;
+  logic        setup_done;
+  logic [9:0]  setup_inverse;
+  logic [39:0] setup_phase;
+  logic [39:0] setup_delta;
+
+  prd_root_setup u_setup (
+    .clk            (clk),
+    .rst            (rst),
+    .start          (setup_start),
+    .u              (root_u),
+    .n_cs           (root_n_cs),
+    .restricted     (restricted),
+    .done           (setup_done),
+    .inv            (setup_inverse),
+    .alias_q16      (alias_q16),
+    .alias_bins     (alias_bins),
+    .window_q       (window_q),
+    .window_bins    (window_bins),
+    .num_windows    (num_windows),
+    .group_step     (group_step),
+    .wrap_step      (wrap_step),
+    .group_last     (group_last),
+    .last_index     (last_index),
+    .first_preamble (first_preamble),
+    .first_index    (first_index),
+    .first_start    (first_start),
+    .phase_init     (setup_phase),
+    .delta_init     (setup_delta)
   );
 
   cancel_banks u_banks (
@@ -156,6 +204,31 @@ module cancel_tb;
   endtask
 
   // -------------------------------------------------------------------
+  // Root set-up
+  // -------------------------------------------------------------------
+
+  task automatic run_setup();
+    int cycles;
+    @(negedge clk);
+    setup_start = 1'b1;
+    @(negedge clk);
+    setup_start = 1'b0;
+    cycles = 1;
+    while (!setup_done) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > TIMEOUT) begin
+        $fatal(1, "setup_done missing");
+      end
+    end
+    check("setup d16", alias_q16, value_of(setup_values, "d16"));
+    check("setup dr", alias_bins, value_of(setup_values, "dr"));
+    check("setup w_q", window_q, value_of(setup_values, "w_q"));
+    check("setup wb", window_bins, value_of(setup_values, "wb"));
+    check("setup nwin", num_windows, value_of(setup_values, "nwin"));
+  endtask
+
+  // -------------------------------------------------------------------
   // Sweeps
   // -------------------------------------------------------------------
 
@@ -184,29 +257,35 @@ module cancel_tb;
   endtask
 
   // Odd chain positions hold the complement
-  function automatic logic signed [63:0] chain_entry(input int position);
-    logic [31:0] stored;
-    logic [31:0] value;
-    stored = dut.u_peak_search.window_sums[position];
-    value  = (position % 2 == 1) ? ~stored : stored;
-    return 64'(value);
+  function automatic logic [37:0] chain_entry(input int position);
+    logic [37:0] stored;
+    stored = dut.u_peak_search.run_sums[position];
+    return (position % 2 == 1) ? ~stored : stored;
   endfunction
 
   task automatic check_sweep(input int i);
-    int    windows;
+    int          runs;
+    logic [37:0] entry;
     string file;
+    string       prefix;
     file = $sformatf("%s/sweep%0d.txt", set_path, i);
+    prefix = $sformatf("sweep %0d", i);
     read_values(file, expected);
-    check($sformatf("sweep %0d peak", i), dut.peak, value_of(expected, "peak"));
-    check($sformatf("sweep %0d peak_value", i), dut.peak_value, value_of(expected, "peak_value"));
-    check($sformatf("sweep %0d mean", i), dut.mean, value_of(expected, "mean"));
-    check($sformatf("sweep %0d slide_max", i), dut.slide_max, value_of(expected, "slide_max"));
+    check({prefix, " peak"}, dut.peak, value_of(expected, "peak"));
+    check({prefix, " peak_value"}, dut.peak_value, value_of(expected, "peak_value"));
+    check({prefix, " mean"}, dut.mean, value_of(expected, "mean"));
+    check({prefix, " slide_max"}, dut.slide_max, value_of(expected, "slide_max"));
+    check({prefix, " peak_window"}, window_value(dut.peak_labelled, dut.peak_preamble), value_of(expected, "peak_window"));
+    check({prefix, " peak_offset"}, 64'(signed'(dut.peak_offset)), value_of(expected, "peak_offset"));
+    check({prefix, " peak_start"}, dut.peak_start, value_of(expected, "peak_start"));
 
-    // Window 0 sits at chain position 64 - Nwin, then Nwin - 1 down to 1
-    windows = int'(num_windows);
-    check($sformatf("sweep %0d ws_0", i), chain_entry(64 - windows), value_of(expected, "ws_0"));
-    for (int v = 1; v < windows; v++) begin
-      check($sformatf("sweep %0d ws_%0d", i, v), chain_entry(64 - v), value_of(expected, $sformatf("ws_%0d", v)));
+    // The runs of this sweep are the last entries, in the order pushed
+    runs = int'(value_of(expected, "runs"));
+    check({prefix, " runs"}, dut.run_count, runs);
+    for (int r = 0; r < runs && r < 64; r++) begin
+      entry = chain_entry(64 - runs + r);
+      check($sformatf("%s run_%0d_window", prefix, r), entry[37:32], value_of(expected, $sformatf("run_%0d_window", r)));
+      check($sformatf("%s run_%0d_sum", prefix, r), entry[31:0], value_of(expected, $sformatf("run_%0d_sum", r)));
     end
 
     // The first sweep subtracts nothing and writes nothing back
@@ -265,7 +344,7 @@ module cancel_tb;
     return imaginary ? 64'(signed'(gain[31:16])) : 64'(signed'(gain[15:0]));
   endfunction
 
-  function automatic logic signed [63:0] window_value(input logic labelled, input logic [6:0] index);
+  function automatic logic signed [63:0] window_value(input logic labelled, input logic [5:0] index);
     return (labelled === 1'b1) ? 64'(index) : ((labelled === 1'b0) ? -64'sd1 : 'x);
   endfunction
 
@@ -283,7 +362,8 @@ module cancel_tb;
     check({prefix, " pl"}, dut.power_left, value_of(expected, "pl"));
     check({prefix, " pr"}, dut.power_right, value_of(expected, "pr"));
     check({prefix, " delta"}, 64'(dut.u_fit.delta), value_of(expected, "delta"));
-    check({prefix, " tau_0"}, dut.delay, value_of(expected, "tau_0"));
+    check({prefix, " tau_peak"}, dut.delay, value_of(expected, "tau_peak"));
+    check({prefix, " centre"}, 64'(signed'(dut.peak_offset)), value_of(expected, "centre"));
     for (int c = 0; c < 3; c++) begin
       check({prefix, " n_", names[c]}, dut.component_bins[c], value_of(expected, {"n_", names[c]}));
       check({prefix, " f_", names[c]}, 64'(dut.component_offsets[c]) - 64'd8, value_of(expected, {"f_", names[c]}));
@@ -300,17 +380,14 @@ module cancel_tb;
     check({prefix, " sum_win_a"}, dut.u_decision.sum_win_a, value_of(expected, "sum_win_a"));
     check({prefix, " sum_win_b"}, dut.u_decision.sum_win_b, value_of(expected, "sum_win_b"));
     check({prefix, " sum_win_d"}, dut.u_decision.sum_win_d, value_of(expected, "sum_win_d"));
-    check({prefix, " v_m"}, window_value(dut.u_decision.labelled[0], dut.u_decision.window_index[0]), value_of(expected, "v_m"));
-    if (restricted) begin
-      check({prefix, " v_l"}, window_value(dut.u_decision.labelled[1], dut.u_decision.window_index[1]), value_of(expected, "v_l"));
-      check({prefix, " v_r"}, window_value(dut.u_decision.labelled[2], dut.u_decision.window_index[2]), value_of(expected, "v_r"));
-    end
+    check({prefix, " v_m"}, window_value(dut.peak_labelled, dut.peak_preamble), value_of(expected, "v_m"));
     check({prefix, " sum_three"}, dut.u_decision.sum_three, value_of(expected, "sum_three"));
     check({prefix, " noise_num"}, dut.u_decision.noise_num, value_of(expected, "noise_num"));
     check({prefix, " noise_den"}, dut.u_decision.noise_den, value_of(expected, "noise_den"));
     check({prefix, " step_1"}, dut.u_decision.step_1, value_of(expected, "step_1"));
     check({prefix, " step_d"}, dut.u_decision.step_d, value_of(expected, "step_d"));
     check({prefix, " step_e"}, dut.u_decision.step_e, value_of(expected, "step_e"));
+    check({prefix, " in_window"}, dut.u_decision.in_window, value_of(expected, "in_window"));
     check({prefix, " detected"}, dut.u_decision.detected, value_of(expected, "detected"));
     check({prefix, " timing_advance"}, dut.u_decision.timing_advance, value_of(expected, "timing_advance"));
     check({prefix, " preamble_index"}, dut.u_decision.preamble_index, value_of(expected, "preamble_index"));
@@ -340,7 +417,8 @@ module cancel_tb;
   // With +reset_at=N a first sweep, a fit and N cycles of the next sweep
   // run before rst is asserted for four cycles. No bank may be requested
   // and no done may come from the second reset cycle on. The banks are
-  // then loaded again and the whole sequence must pass as usual.
+  // then loaded again, the root set-up runs again as after a core reset,
+  // and the whole sequence must pass as usual.
 
   task automatic reset_in_sweep(input int at);
     run_sweep(1'b1);
@@ -362,6 +440,7 @@ module cancel_tb;
     for (int b = 0; b < 4; b++) begin
       u_banks.load(b, $sformatf("%s/pb%0d.hex", set_path, b));
     end
+    run_setup();
     repeat (3) @(negedge clk);
   endtask
 
@@ -380,11 +459,8 @@ module cancel_tb;
     require_file({set_path, "/records.hex"});
     $readmemh({set_path, "/records.hex"}, expected_records);
 
-    alias_q16     = 13'(value_of(setup_values, "d16"));
-    alias_bins    = 9'(value_of(setup_values, "dr"));
-    window_q      = 17'(value_of(setup_values, "w_q"));
-    window_bins   = 11'(value_of(setup_values, "wb"));
-    num_windows   = 7'(value_of(setup_values, "nwin"));
+    root_u        = 10'(value_of(config_values, "u"));
+    root_n_cs     = 10'(value_of(config_values, "n_cs"));
     restricted    = 1'(value_of(config_values, "restricted"));
     slide_len     = 4'(value_of(config_values, "slide_len"));
     k_a           = 12'(value_of(config_values, "k_a"));
@@ -402,12 +478,14 @@ module cancel_tb;
     end
 
     rst         = 1'b1;
+    setup_start = 1'b0;
     sweep_start = 1'b0;
     sweep_first = 1'b0;
     fit_start   = 1'b0;
     iteration   = 3'd0;
     repeat (4) @(negedge clk);
     rst = 1'b0;
+    run_setup();
     repeat (3) @(negedge clk);
 
     if ($value$plusargs("reset_at=%d", reset_at)) begin

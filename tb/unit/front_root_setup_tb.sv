@@ -4,45 +4,62 @@
 
 module front_root_setup_tb;
 
-  logic        clk = 1'b0;
-  logic        rst = 1'b1;
-  logic        start = 1'b0;
-  logic [9:0]  u = 10'd0;
-  logic [9:0]  n_cs = 10'd0;
-  logic        done;
-  logic [9:0]  inv;
-  logic [12:0] alias_q16;
-  logic [8:0]  alias_bins;
-  logic [16:0] window_q;
-  logic [10:0] window_bins;
-  logic [6:0]  num_windows;
-  logic [39:0] phase_init;
-  logic [39:0] delta_init;
+  logic             clk = 1'b0;
+  logic             rst = 1'b1;
+  logic             start = 1'b0;
+  logic [9:0]       u = 10'd0;
+  logic [9:0]       n_cs = 10'd0;
+  logic             restricted = 1'b0;
+  logic             done;
+  logic [9:0]       inv;
+  logic [12:0]      alias_q16;
+  logic [8:0]       alias_bins;
+  logic [16:0]      window_q;
+  logic [10:0]      window_bins;
+  logic [6:0]       num_windows;
+  logic [16:0]      group_step;
+  logic [16:0]      wrap_step;
+  logic [5:0]       group_last;
+  logic [5:0]       last_index;
+  logic [1:0][5:0]  first_preamble;
+  logic [1:0][5:0]  first_index;
+  logic [1:0][15:0] first_start;
+  logic [39:0]      phase_init;
+  logic [39:0]      delta_init;
 
   int failures;
 
   always #5 clk = !clk;
 
   prd_root_setup dut (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (start),
-    .u           (u),
-    .n_cs        (n_cs),
-    .done        (done),
-    .inv         (inv),
-    .alias_q16   (alias_q16),
-    .alias_bins  (alias_bins),
-    .window_q    (window_q),
-    .window_bins (window_bins),
-    .num_windows (num_windows),
-    .phase_init  (phase_init),
-    .delta_init  (delta_init)
+    .clk            (clk),
+    .rst            (rst),
+    .start          (start),
+    .u              (u),
+    .n_cs           (n_cs),
+    .restricted     (restricted),
+    .done           (done),
+    .inv            (inv),
+    .alias_q16      (alias_q16),
+    .alias_bins     (alias_bins),
+    .window_q       (window_q),
+    .window_bins    (window_bins),
+    .num_windows    (num_windows),
+    .group_step     (group_step),
+    .wrap_step      (wrap_step),
+    .group_last     (group_last),
+    .last_index     (last_index),
+    .first_preamble (first_preamble),
+    .first_index    (first_index),
+    .first_start    (first_start),
+    .phase_init     (phase_init),
+    .delta_init     (delta_init)
   );
 
   // Outputs must be known from the first cycle after reset
   always @(posedge clk) begin
-    if (!rst && $isunknown({done, inv, alias_q16, alias_bins, window_q, window_bins, num_windows, phase_init, delta_init})) begin
+    if (!rst && $isunknown({done, inv, alias_q16, alias_bins, window_q, window_bins, num_windows, group_step, wrap_step,
+                            group_last, last_index, first_preamble, first_index, first_start, phase_init, delta_init})) begin
       $error("unknown output");
       failures++;
     end
@@ -52,7 +69,9 @@ module front_root_setup_tb;
   // Model tables
   // -------------------------------------------------------------------
   // root_value[u] = {inv, d16, dr, phase_init, delta_init} and
-  // window_value[n_cs] = {w_q, wb, nwin}, as the outputs pack them.
+  // window_value[n_cs] = {w_q, wb, nwin} of an unrestricted root, as the
+  // outputs pack them. The windows of restricted roots are checked by
+  // the labeller test.
 
   logic [111:0] root_value   [1024];
   logic [34:0]  window_value [1024];
@@ -129,15 +148,21 @@ module front_root_setup_tb;
   int          cycles;
   int          first_cycles;
   logic [146:0] held;
+  logic [101:0] layout_held;
 
   function automatic logic [146:0] outputs();
     return {inv, alias_q16, alias_bins, phase_init, delta_init, window_q, window_bins, num_windows};
+  endfunction
+
+  function automatic logic [101:0] layout();
+    return {group_step, wrap_step, group_last, last_index, first_preamble, first_index, first_start};
   endfunction
 
   task automatic run_root(input int root, input int shift_length);
     logic [146:0] expected;
     expected = {root_value[root], window_value[shift_length]};
     held     = outputs();
+    layout_held = layout();
     @(negedge clk);
     u     = 10'(root);
     n_cs  = 10'(shift_length);
@@ -148,10 +173,11 @@ module front_root_setup_tb;
     n_cs   = 10'h3FF;
     cycles = 1;
     while (!done) begin
-      if (outputs() !== held) begin
+      if ((outputs() !== held) || (layout() !== layout_held)) begin
         $error("u %0d: outputs changed before done", root);
         failures++;
         held = outputs();
+        layout_held = layout();
       end
       @(negedge clk);
       cycles++;
@@ -228,12 +254,14 @@ module front_root_setup_tb;
 
     // Nothing may change once the unit is idle.
     held = outputs();
+    layout_held = layout();
     repeat (5000) begin
       @(negedge clk);
-      if (done || (outputs() !== held)) begin
+      if (done || (outputs() !== held) || (layout() !== layout_held)) begin
         $error("done or an output change while idle");
         failures++;
         held = outputs();
+        layout_held = layout();
       end
     end
 

@@ -9,7 +9,7 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 WORK=${1:-$ROOT/build/cancel}
-SETS="restricted_u129 unrestricted_u200 saturation_u129"
+SETS="restricted_u500 unrestricted_u200 saturation_u500"
 
 mkdir -p "$WORK"
 passed=0
@@ -26,6 +26,7 @@ fail() {
 }
 
 sources=(
+  rtl/prd_root_setup.sv
   rtl/prd_cancel.sv
   rtl/prd_cancel_lane.sv
   rtl/prd_peak_search.sv
@@ -70,7 +71,7 @@ for lanes in 4 2; do
 
   # Reset in the middle of the second sweep, then the full sequence
   log="$WORK/reset_$lanes.log"
-  if "$binary" +set="$ROOT/tests/cases/unit/restricted_u129" +reset_at=500 > "$log" 2>&1 && grep -q "^PASS " "$log"; then
+  if "$binary" +set="$ROOT/tests/cases/unit/restricted_u500" +reset_at=500 > "$log" 2>&1 && grep -q "^PASS " "$log"; then
     pass "reset in sweep lanes $lanes"
   else
     grep -E "MISMATCH|Fatal|Error" "$log" | head -10
@@ -90,10 +91,10 @@ for target in records.hex:5 residual5_pb2.hex:77; do
   line=${target##*:}
   copy="$WORK/corrupt_${file%.hex}"
   rm -rf "$copy"
-  cp -r "$ROOT/tests/cases/unit/restricted_u129" "$copy"
+  cp -r "$ROOT/tests/cases/unit/restricted_u500" "$copy"
   sed -i "${line}s/.$/$(sed -n "${line}p" "$copy/$file" | tail -c 2 | tr '0-9A-F' '123456789ABCDEF0')/" "$copy/$file"
   log="$copy.log"
-  if [ -x "$binary" ] && ! cmp -s "$copy/$file" "$ROOT/tests/cases/unit/restricted_u129/$file"; then
+  if [ -x "$binary" ] && ! cmp -s "$copy/$file" "$ROOT/tests/cases/unit/restricted_u500/$file"; then
     if ! "$binary" +set="$copy" > "$log" 2>&1 && grep -q "^MISMATCH" "$log"; then
       grep "^MISMATCH" "$log" | head -2 | sed "s/^/  caught: /"
       pass "corrupted $file"
