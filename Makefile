@@ -440,92 +440,222 @@ FORCE:
 # Views for the SoC integrator
 # ---------------------------------------------------------------------
 
-HANDOFF      := build/handoff
+HANDOFF      ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-VIEW_SDC     := $(HANDOFF_WORK)/natural_prd_views.sdc
-MODE_SDCS    := $(FUNC_SDC) $(SHIFT_SDC)
-VIEW_FILES   := natural_prd.gds natural_prd.lef natural_prd.v natural_prd_ss.lib natural_prd_ff.lib \
-                natural_prd_ss.spef natural_prd_ff.spef $(notdir $(MODE_SDCS))
-VIEW_INPUTS  := flow/views_out.tcl flow/config.tcl $(FUNC_SDC) $(SDC_HELP) $(FLOW)/final/natural_prd.odb \
-                $(FLOW)/final/natural_prd.v $(VERSIONS)
+FINAL        := $(FLOW)/final
+FINAL_FILES  := $(addprefix $(FINAL)/natural_prd.,odb def v spef gds) $(FLOW)/synth/natural_prd.v
+STA          ?= sta
+FIGURES      ?= doc/integration_figures.rst
+SIGNOFF_REPORTS ?= $(wildcard build/signoff*/report.json build/signoff*/*/report.json)
+
+VIEW_MODES   := func shift
+VIEW_CORNERS := ss ff
+VIEW_CASES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+MODE_SDC_func  = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+case_mode    = $(word 1,$(subst _, ,$(1)))
+case_corner  = $(word 2,$(subst _, ,$(1)))
+
+VIEW_FILES   := natural_prd.gds natural_prd.lef natural_prd.v natural_prd.spef \
+                $(foreach case,$(VIEW_CASES),natural_prd_$(case).lib natural_prd_$(case).sdc)
+
+# Port slacks of the standalone constraints within 1 ps of the block's
+# own. A model may read at most 1 ps better than the block, which would
+# hide a miss at the top, and 20 ps worse: the router writes the models
+# and the open timer reads ahb_hready's hold 10 ps better than it does.
+SDC_TOLERANCE   ?= 1.0
+MODEL_OPTIMISM  ?= 1.0
+MODEL_PESSIMISM ?= 20.0
 
 .PHONY: handoff
+.SECONDEXPANSION:
+
+# The views are taken from the final database as it stands, so that this
+# target never reruns the layout: make gds comes first.
+$(HANDOFF_WORK)/final.sha256: FORCE
+	@for file in $(FINAL_FILES); do \
+	    test -s $$file || { echo "$$file is missing: the final database comes from make gds"; exit 1; }; \
+	done
+	@$(STAMP) $@ $(FINAL_FILES)
+
+# The run is named by the synthesized netlist and the layout by its DEF,
+# as in the run table, and the views by the commit that wrote them.
+$(HANDOFF_WORK)/run.txt: $(HANDOFF_WORK)/final.sha256 FORCE
+	@{ echo "netlist $$(awk '/synth\/natural_prd.v$$/ { print substr($$1, 1, 12) }' $<)"; \
+	   echo "layout  $$(awk '/final\/natural_prd.def$$/ { print substr($$1, 1, 12) }' $<)"; \
+	   echo "commit  $$(git rev-parse HEAD)"; \
+	   echo "tree    $$(test -z "$$(git status --porcelain)" && echo clean || echo modified)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+run_label = natural_prd run: netlist $$(awk '/^netlist/ { print $$2 }' $(HANDOFF_WORK)/run.txt), \
+            DEF $$(awk '/^layout/ { print $$2 }' $(HANDOFF_WORK)/run.txt), \
+            commit $$(awk '/^commit/ { print substr($$2, 1, 7) }' $(HANDOFF_WORK)/run.txt) \
+            ($$(awk '/^tree/ { print $$2 }' $(HANDOFF_WORK)/run.txt) tree)
+
+# log_check LOG PATTERN stops on log lines that the step lets pass, such
+# as a constraint that names nothing.
+define log_check
+	if grep -Eq '$(2)' $(1); then \
+	    grep -E '$(2)' $(1) | head -n 20; echo "$(1): stopped on the log lines above"; exit 1; \
+	fi
+endef
+
+# ---------------------------------------------------------------------
+# Standalone constraints
+# ---------------------------------------------------------------------
+
+# The budgets resolved to numbers, one mode and corner a session, with
+# the port slacks under the block's own constraints in the same session.
+$(HANDOFF)/natural_prd_%.sdc $(HANDOFF_WORK)/budgets_%.tab $(HANDOFF_WORK)/ports_%_block.tab: flow/views_sdc.tcl \
+        flow/views_load.tcl flow/views_slack.tcl flow/config.tcl $$(MODE_SDC_$$(call case_mode,$$*)) $(SDC_HELP) \
+        $(HANDOFF)/natural_prd.v $(HANDOFF)/natural_prd.spef $(HANDOFF_WORK)/run.txt
+	@echo "== standalone SDC $*"
+	@rm -f $(HANDOFF)/natural_prd_$*.sdc $(HANDOFF_WORK)/budgets_$*.tab $(HANDOFF_WORK)/ports_$*_block.tab
+	@VIEW_CORNER=$(call case_corner,$*) VIEW_MODE_SDC=$(MODE_SDC_$(call case_mode,$*)) \
+	    VIEW_NETLIST=$(HANDOFF)/natural_prd.v VIEW_SPEF=$(HANDOFF)/natural_prd.spef \
+	    VIEW_OUT_SDC=$(HANDOFF)/natural_prd_$*.sdc VIEW_OUT_TABLE=$(HANDOFF_WORK)/budgets_$*.tab \
+	    VIEW_TABLE=$(HANDOFF_WORK)/ports_$*_block.tab VIEW_RUN="$(run_label)" \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $(HANDOFF)/natural_prd_$*.sdc $(HANDOFF_WORK)/budgets_$*.tab \
+	         $(HANDOFF_WORK)/ports_$*_block.tab; exit 1; }
+	@$(call log_check,$(HANDOFF_WORK)/sdc_$*.log,$(PNR_UNMATCHED))
+
+# ---------------------------------------------------------------------
+# Timing models, abstract and netlist
+# ---------------------------------------------------------------------
 
 # The timing models are written without the input drivers, because
 # write_timing_model counts the driving cell into every arc (25 ps at
 # ASAP7) and the integrator's own drivers come on top.
-$(VIEW_SDC): $(FUNC_SDC)
+$(HANDOFF_WORK)/views_%.sdc: $$(MODE_SDC_$$*)
 	@mkdir -p $(@D)
 	@sed '/^set_driving_cell/d' $< > $@
 	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 1 || { echo "$@: expected one set_driving_cell line in $<"; rm -f $@; exit 1; }
 
-$(HANDOFF)/natural_prd.gds: $(FLOW)/final/natural_prd.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/natural_prd_%.spef: $(FLOW)/final/natural_prd.odb
-	@mkdir -p $(@D)
-	cp $(FLOW)/final/natural_prd.spef $@
-
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# run_view CORNER writes one corner's views in a session of its own.
+# run_view CASE writes one mode and corner's model in a session of its own.
 define run_view
 	@echo "== views $(1)"
 	@start=$$(date +%s); \
-	if ! VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC) STAGE_IN=$(FLOW)/final STAGE_OUT=$(HANDOFF) \
+	if ! VIEW_CORNER=$(call case_corner,$(1)) VIEW_MODE=$(call case_mode,$(1)) \
+	        VIEW_SDC=$(HANDOFF_WORK)/views_$(call case_mode,$(1)).sdc STAGE_IN=$(FINAL) STAGE_OUT=$(HANDOFF) \
 	        $(PNR_STEP) flow/views_out.tcl > $(HANDOFF_WORK)/views_$(1).log 2>&1; then \
 	    tail -n 20 $(HANDOFF_WORK)/views_$(1).log; echo "views $(1) failed, see $(HANDOFF_WORK)/views_$(1).log"; exit 1; \
 	fi; \
-	if grep -Eq '$(PNR_UNMATCHED)' $(HANDOFF_WORK)/views_$(1).log; then \
-	    grep -E '$(PNR_UNMATCHED)' $(HANDOFF_WORK)/views_$(1).log | head -n 20; echo "views $(1): stopped on the log lines above"; exit 1; \
-	fi; \
+	$(call log_check,$(HANDOFF_WORK)/views_$(1).log,$(PNR_UNMATCHED)); \
 	grep -E 'worst slack|$(PNR_MODEL_TIGHT)' $(HANDOFF_WORK)/views_$(1).log | sed 's/^/   /'; \
 	echo "   views $(1): $$(( $$(date +%s) - start )) s"
 endef
 
-$(HANDOFF)/natural_prd_ss.lib $(HANDOFF)/natural_prd.lef $(HANDOFF)/natural_prd.v &: $(VIEW_INPUTS) $(VIEW_SDC) $(HANDOFF)/natural_prd_ss.spef
-	@rm -f $(HANDOFF)/natural_prd_ss.lib $(HANDOFF)/natural_prd.lef $(HANDOFF)/natural_prd.v
-	$(call run_view,ss)
-	@cmp -s $(HANDOFF)/natural_prd.v $(FLOW)/final/natural_prd.v || \
-	    { echo "the netlist of the final database differs from $(FLOW)/final/natural_prd.v"; rm -f $(HANDOFF)/natural_prd.v; exit 1; }
+VIEW_INPUTS := flow/views_out.tcl flow/config.tcl $(SDC_HELP) $(HANDOFF_WORK)/final.sha256 $(HANDOFF)/natural_prd.spef
 
-$(HANDOFF)/natural_prd_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC) $(HANDOFF)/natural_prd_ff.spef
+$(HANDOFF)/natural_prd_func_ss.lib $(HANDOFF)/natural_prd.lef $(HANDOFF)/natural_prd.v &: $(VIEW_INPUTS) $(HANDOFF_WORK)/views_func.sdc
+	@rm -f $(HANDOFF)/natural_prd_func_ss.lib $(HANDOFF)/natural_prd.lef $(HANDOFF)/natural_prd.v
+	$(call run_view,func_ss)
+	@cmp -s $(HANDOFF)/natural_prd.v $(FINAL)/natural_prd.v || \
+	    { echo "the netlist of the final database differs from $(FINAL)/natural_prd.v"; rm -f $(HANDOFF)/natural_prd.v; exit 1; }
+
+$(HANDOFF)/natural_prd_%.lib: $(VIEW_INPUTS) $(HANDOFF_WORK)/views_$$(call case_mode,$$*).sdc
 	@rm -f $@
-	$(call run_view,ff)
+	$(call run_view,$*)
 
-# Every view must be there and not empty, and the abstract and both
-# models are read back in a fresh session of the open tool.
-DIE_SIZE = $(shell awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { printf "%s %s", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' $(FLOW)/final/natural_prd.def)
-DEF_PINS = $(shell awk '/^PINS/ { print $$2; exit }' $(FLOW)/final/natural_prd.def)
+# The router's extraction rules hold one model (DensityModel 0 alone), so
+# one SPEF serves both corners.
+$(HANDOFF)/natural_prd.spef: $(HANDOFF_WORK)/final.sha256
+	@mkdir -p $(@D)
+	cp $(FINAL)/natural_prd.spef $@
 
-$(HANDOFF_WORK)/views_check.rpt: $(addprefix $(HANDOFF)/,$(VIEW_FILES)) flow/views_check.tcl
-	@echo "== views check"
+$(HANDOFF)/natural_prd.gds: $(HANDOFF_WORK)/final.sha256
+	@mkdir -p $(@D)
+	cp $(FINAL)/natural_prd.gds $@
+
+# ---------------------------------------------------------------------
+# Read-back
+# ---------------------------------------------------------------------
+
+# Port slacks of the delivered netlist and SPEF under the standalone
+# constraints, in a fresh session of the open timer without the sign-off
+# procedures, which must read the file without a single warning.
+$(HANDOFF_WORK)/ports_%_standalone.tab: flow/views_ports.tcl flow/views_load.tcl flow/views_slack.tcl flow/config.tcl \
+        $(HANDOFF)/natural_prd.v $(HANDOFF)/natural_prd.spef $(HANDOFF)/natural_prd_%.sdc
+	@echo "== standalone SDC $* read back"
+	@VIEW_CORNER=$(call case_corner,$*) VIEW_NETLIST=$(HANDOFF)/natural_prd.v VIEW_SPEF=$(HANDOFF)/natural_prd.spef \
+	    VIEW_SDC=$(HANDOFF)/natural_prd_$*.sdc VIEW_TABLE=$@.new \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_ports.tcl > $(HANDOFF_WORK)/ports_$*_standalone.log 2>&1 \
+	    || { tail -n 5 $(HANDOFF_WORK)/ports_$*_standalone.log; rm -f $@.new; exit 1; }
+	@if sed -n '/== views ports: read_sdc /,/== views ports: read_sdc done/p' $(HANDOFF_WORK)/ports_$*_standalone.log \
+	        | grep -E 'WARNING|ERROR'; then \
+	    echo "$(HANDOFF)/natural_prd_$*.sdc: warnings on reading"; rm -f $@.new; exit 1; \
+	fi
+	@mv $@.new $@
+
+# Each model in a wrapper of the block's ports, under the standalone
+# constraints of its mode and corner.
+$(HANDOFF_WORK)/ports_%_model.tab: flow/views_model.tcl flow/views_slack.tcl flow/config.tcl \
+        $(HANDOFF)/natural_prd_%.lib $(HANDOFF)/natural_prd_%.sdc
+	@echo "== port slacks $* model"
+	@VIEW_CORNER=$(call case_corner,$*) VIEW_MODEL=$(HANDOFF)/natural_prd_$*.lib VIEW_LIBRARY=natural_prd_$* \
+	    VIEW_SDC=$(HANDOFF)/natural_prd_$*.sdc VIEW_WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v VIEW_TABLE=$@.new \
+	    $(STA) -no_init -no_splash -exit flow/views_model.tcl > $(HANDOFF_WORK)/ports_$*_model.log 2>&1 \
+	    || { tail -n 5 $(HANDOFF_WORK)/ports_$*_model.log; rm -f $@.new; exit 1; }
+	@if sed -n '/== views model: read_sdc /,/== views model: read_sdc done/p' $(HANDOFF_WORK)/ports_$*_model.log \
+	        | grep -Ei 'warning|error'; then \
+	    echo "$(HANDOFF)/natural_prd_$*.sdc: warnings on reading with the model"; rm -f $@.new; exit 1; \
+	fi
+	@mv $@.new $@
+
+# The abstract and the models are read back in a fresh session of the
+# open tool, and the GDS in KLayout.
+$(HANDOFF_WORK)/views_check.rpt: $(addprefix $(HANDOFF)/,natural_prd.lef $(foreach case,$(VIEW_CASES),natural_prd_$(case).lib)) \
+        flow/views_check.tcl $(HANDOFF_WORK)/final.sha256
+	@echo "== abstract and models"
+	@DIE_SIZE="$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { printf "%s %s", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' $(FINAL)/natural_prd.def)"; \
+	PINS=$$(awk '/^PINS/ { print $$2; exit }' $(FINAL)/natural_prd.def); \
+	test -n "$$PINS" -a -n "$$DIE_SIZE" || { echo "no PINS or DIEAREA in $(FINAL)/natural_prd.def"; exit 1; }; \
+	VIEW_DIR=$(HANDOFF) VIEW_REPORT=$@.new EXPECTED_PINS=$$PINS DIE_WIDTH=$${DIE_SIZE% *} DIE_HEIGHT=$${DIE_SIZE#* } \
+	    $(OPENROAD) -no_init -no_splash -exit flow/views_check.tcl > $(HANDOFF_WORK)/views_check.log 2>&1 \
+	    || { tail -n 5 $(HANDOFF_WORK)/views_check.log; rm -f $@.new; echo "views check failed, see $(HANDOFF_WORK)/views_check.log"; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF_WORK)/gds_check.rpt: $(HANDOFF)/natural_prd.gds scripts/check_gds.py scripts/block_def.py
+	@echo "== GDS"
+	@$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $< --def $(FINAL)/natural_prd.def --lyt $(GDS_LYT) \
+	    --top natural_prd --empty $(GDS_EMPTY) --report $@.new > $(HANDOFF_WORK)/gds_check.log 2>&1 \
+	    || { cat $(HANDOFF_WORK)/gds_check.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# Every figure against its tolerance, and the figures of the integration
+# notes, which are rewritten from this run.
+READBACK_TABLES := $(foreach case,$(VIEW_CASES),$(addprefix $(HANDOFF_WORK)/,budgets_$(case).tab \
+                   ports_$(case)_block.tab ports_$(case)_standalone.tab ports_$(case)_model.tab))
+
+$(HANDOFF_WORK)/readback.rpt: $(READBACK_TABLES) $(HANDOFF_WORK)/views_check.rpt $(HANDOFF_WORK)/gds_check.rpt \
+        $(HANDOFF_WORK)/run.txt scripts/check_views.py scripts/block_def.py scripts/check_scan_shift.py $(SIGNOFF_REPORTS)
+	@echo "== read-back figures"
+	@$(PYTHON) scripts/check_views.py --work $(HANDOFF_WORK) --def $(FINAL)/natural_prd.def \
+	    --netlist $(HANDOFF)/natural_prd.v --run $(HANDOFF_WORK)/run.txt --cases $(VIEW_CASES) \
+	    --sdc-tolerance $(SDC_TOLERANCE) --model-optimism $(MODEL_OPTIMISM) --model-pessimism $(MODEL_PESSIMISM) \
+	    --signoff $(SIGNOFF_REPORTS) --figures $(FIGURES) --report $@.new \
+	    || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# ---------------------------------------------------------------------
+# Manifest
+# ---------------------------------------------------------------------
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/readback.rpt $(addprefix $(HANDOFF)/,$(VIEW_FILES))
 	@for file in $(addprefix $(HANDOFF)/,$(VIEW_FILES)); do \
 	    test -s $$file || { echo "missing or empty: $$file"; exit 1; }; \
 	done
-	@test -n "$(DEF_PINS)" -a -n "$(DIE_SIZE)" || { echo "no PINS or DIEAREA in $(FLOW)/final/natural_prd.def"; exit 1; }
-	@rm -f $@ $(HANDOFF)/MANIFEST
-	@VIEW_DIR=$(HANDOFF) VIEW_REPORT=$@.new EXPECTED_PINS=$(DEF_PINS) \
-	    DIE_WIDTH=$(word 1,$(DIE_SIZE)) DIE_HEIGHT=$(word 2,$(DIE_SIZE)) \
-	    $(OPENROAD) -no_init -exit flow/views_check.tcl > $(HANDOFF_WORK)/views_check.log 2>&1 \
-	    || { tail -n 5 $(HANDOFF_WORK)/views_check.log; rm -f $@.new; echo "views check failed, see $(HANDOFF_WORK)/views_check.log"; exit 1; }
-	@mv $@.new $@
-	@sed 's/^/   /' $@
-
-# The run is named by the synthesized netlist and the layout by its DEF,
-# as in the run table.
-$(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/views_check.rpt $(FLOW)/synth/natural_prd.v
 	@{ echo "natural_prd views, written by make handoff"; \
-	   echo "run     $$(sha256sum $(FLOW)/synth/natural_prd.v | cut -c1-12) (synthesized netlist)"; \
-	   echo "layout  $$(sha256sum $(FLOW)/final/natural_prd.def | cut -c1-12) (final DEF)"; \
+	   echo "run     $$(awk '/^netlist/ { print $$2 }' $(HANDOFF_WORK)/run.txt) (synthesized netlist)"; \
+	   echo "layout  $$(awk '/^layout/ { print $$2 }' $(HANDOFF_WORK)/run.txt) (final DEF)"; \
+	   echo "commit  $$(awk '/^commit/ { print $$2 }' $(HANDOFF_WORK)/run.txt) ($$(awk '/^tree/ { print $$2 }' $(HANDOFF_WORK)/run.txt) tree)"; \
 	   echo; \
 	   cd $(HANDOFF) && for file in $(VIEW_FILES); do \
-	       printf '%-22s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	       printf '%-26s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	   done; } > $@.new
 	@mv $@.new $@
 
 handoff: $(HANDOFF)/MANIFEST
+	@sed 's/^/   /' $(HANDOFF_WORK)/readback.rpt
 	@sed 's/^/   /' $(HANDOFF)/MANIFEST

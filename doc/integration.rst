@@ -9,193 +9,310 @@ Natural-PRD integration
 1. Views
 ========
 
-Natural-PRD is delivered as one hard block, ``natural_prd``, on ASAP7.
-It contains ten fakeram_256x128 SRAMs and about 50,000 standard cells,
-and runs from two clocks (``clk`` at 941 ps and ``hclk`` at 2.0 ns).
-``make handoff`` builds the views from the final stage of the flow into
-``build/handoff``. The views are listed in the following table.
+Natural-PRD is delivered as one hard block, ``natural_prd``, on ASAP7. It
+contains ten fakeram_256x128 SRAMs and about 56,000 placed standard cells,
+and runs from two asynchronous clocks (``clk`` at 941 ps and ``hclk`` at
+2.0 ns) in two modes, functional (``func``) and scan shift (``shift``,
+both clocks at 10 ns). ``make handoff`` takes the final database as it
+stands, writes the views into ``build/handoff`` (``HANDOFF``) and reads
+every view back. It never reruns the layout, so ``make gds`` comes first.
+The views are listed in the following table.
 
-=========================  ==============================================  ===========
-File                       Contents                                        Kind
-=========================  ==============================================  ===========
-``natural_prd.gds``        layout, a copy of the signed-off GDS            exact
-``natural_prd.lef``        abstract: size, pins, supply pins, obstruction  exact
-``natural_prd.v``          netlist written from the final database         exact
-``natural_prd_ss.lib``     timing model at SS                              estimate
-``natural_prd_ff.lib``     timing model at FF                              estimate
-``natural_prd_ss.spef``    parasitics of the final layout, SS name         estimate
-``natural_prd_ff.spef``    parasitics of the final layout, FF name         estimate
-``natural_prd_func.sdc``   constraints of the functional mode              exact
-``natural_prd_shift.sdc``  constraints of the scan shift mode              exact
-``MANIFEST``               size and SHA-256 of each view, run and layout   --
-=========================  ==============================================  ===========
+=============================  ===============================================  ===========
+File                           Contents                                         Kind
+=============================  ===============================================  ===========
+``natural_prd.gds``            layout, a copy of the final GDS                  exact
+``natural_prd.lef``            abstract: size, pins, supply pins, obstruction   exact
+``natural_prd.v``              netlist written from the final database          exact
+``natural_prd.spef``           parasitics of the final layout, both corners     exact
+``natural_prd_func_ss.lib``    timing model, functional mode, SS                model
+``natural_prd_func_ff.lib``    timing model, functional mode, FF                model
+``natural_prd_shift_ss.lib``   timing model, scan shift, SS                     model
+``natural_prd_shift_ff.lib``   timing model, scan shift, FF                     model
+``natural_prd_func_ss.sdc``    standalone constraints, functional mode, SS      generated
+``natural_prd_func_ff.sdc``    standalone constraints, functional mode, FF      generated
+``natural_prd_shift_ss.sdc``   standalone constraints, scan shift, SS           generated
+``natural_prd_shift_ff.sdc``   standalone constraints, scan shift, FF           generated
+``MANIFEST``                   run, layout, commit, size and SHA-256 of each    --
+=============================  ===============================================  ===========
 
-The netlist leaves out the tap and filler cells and has no supply
-connections. It must equal the netlist of the final stage byte for byte,
-or the target stops. The two SDC files are the block's own and source the
-port-budget procedures of the sign-off tools, so they need those
-procedures to be read.
+The clone list is given in Natural-PRD register copies. The netlist leaves
+out the tap and filler cells and has no supply connections, and it must
+equal the final stage's netlist byte for byte. Each timing model was
+written in a session of its own with only its corner's libraries loaded,
+because a session with both corners gives the FF model the SS
+clock-to-output and hides hold misses at the top.
 
-The figures in this document come from the final database of run R6
-(DEF ``f00aca3f01c9``, synthesized netlist ``3f7c224b56eb``), on which
-the whole sign-off run W5 passed.
+The tables of this document marked as generated are written by ``make
+handoff`` (``scripts/check_views.py``) into an include file, so they are
+rewritten from the final database with every run of the target. All of
+them come from the run named below.
 
-2. Footprint and pins
-=====================
+.. include:: integration_figures.rst
+   :start-after: .. begin run
+   :end-before: .. end run
 
-The block measures 302.346 um by 140.130 um. Its 316 signal pins lie on
-three edges, each pin a 0.024 um by 0.084 um shape on the edge, as the
-following table shows. Positions run along the edge from the lower left
-corner.
+2. Footprint
+============
 
-=====  =====  =====  ===================  ==================================================
-Edge   Layer  Pins   Position (um)        Ports
-=====  =====  =====  ===================  ==================================================
-West   M4     131    y 90.3 to 102.7      sample stream (``s_axis_*``)
-East   M4     67     y 105.8 to 116.8     detection stream (``m_axis_*``)
-North  M5     118    x 0.8 to 301.5       AHB-Lite (``ahb_*``), ``clk``, ``hclk``,
-                                          ``rst_n``, ``hresetn``, ``scan_en``,
-                                          ``test_mode``, ``scan_in[8:0]``,
-                                          ``scan_out[8:0]``
-South  --     0      --                   none
-=====  =====  =====  ===================  ==================================================
+The outline follows Natural-PRD block specification, section 7. The die
+and the core, as the final DEF gives them, are listed in the following
+generated table. The core is the bounding box of the rows.
 
-The ports and their functions are given in Natural-PRD interface,
-section 1. Of the 316 pins, 206 are inputs and 110 are outputs.
+.. include:: integration_figures.rst
+   :start-after: .. begin footprint
+   :end-before: .. end footprint
 
-3. Supplies and obstruction
-===========================
+3. Pins
+=======
 
-The supply pins are the block's M9 straps, as listed in the following
-table. Each net has 56 straps, which run north to south over the
-whole core.
+Every signal pin is a 0.024 um by 0.084 um shape that touches one die
+edge. The pins by edge and layer, as the final DEF places them, are
+counted in the following generated table. Positions run along the edge
+from the lower left corner. The abstract gives the same count on every
+edge and layer, or the target stops. The ports and their functions are
+given in Natural-PRD interface, section 1.
 
-=====  =====  ======  ==========  ==========  =====================
-Pin    Layer  Straps  Width (um)  Pitch (um)  Extent (um)
-=====  =====  ======  ==========  ==========  =====================
-VDD    M9     56      1.6         5.4         y 2.151 to 138.010
-VSS    M9     56      1.6         5.4         y 2.120 to 137.979
-=====  =====  ======  ==========  ==========  =====================
+.. include:: integration_figures.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
-The VSS straps lie 2.7 um from the VDD straps. The top must join them on
-M9. The abstract blocks M1 to M9 and the threshold implant layers over
-the whole block, so no top-level wire may cross it. The abstract carries
-no antenna values, so the nets that cross the block's edge must be
-checked for antennas on the top's GDS.
+4. Supplies
+===========
 
-4. Clocks and resets
-====================
+The grid is laid out as Natural-PRD block specification, section 7.2
+describes. Its straps on M9 and M8, as the final DEF draws them, are
+listed in the following generated table. The M9 straps are the supply
+pins of the abstract. The M8 straps stop short of the SRAMs, so each of
+their runs is cut into several segments.
 
-Both clocks are rising-edge clocks with their own trees inside the
-block. The insertion delays of the trees, as the timing models give them
-at the smallest input slew and at the largest of the table (about
-320 ps), are listed in the following table. They are figures of run R6.
+.. include:: integration_figures.rst
+   :start-after: .. begin supplies
+   :end-before: .. end supplies
 
-=====  ======  ======================  ======================  =====================
-Clock  Period  SS insertion (ps)       FF insertion (ps)       Least period at SS
-=====  ======  ======================  ======================  =====================
-clk    941 ps  200 to 275              118 to 173              917 ps
-hclk   2.0 ns  68 to 115               42 to 67                1,078 ps
-=====  ======  ======================  ======================  =====================
+The abstract obstructs M1 to M9 over the whole die, the supply pins
+included, so a top-level wire can neither cross the block nor reach a
+strap on M9 from the side. The top joins the M9 straps from above, by
+straps on the Pad layer across them and V9 vias onto the pin shapes. This
+was not tried in a top-level layout.
 
-The two clocks are asynchronous to each other, and every crossing inside
-the block is synchronized. The top must balance its registers to the
-insertion delays above, because the port budgets are counted from the
-mean clock arrival at the block's registers.
-
-Both resets are active low and asserted asynchronously. ``rst_n``
-belongs to ``clk`` and ``hresetn`` to ``hclk``. Each is synchronized
-inside the block, and its wire is bounded to one period of its clock
-with no hold check. ``test_mode`` bypasses the synchronizers and must be
-held low in functional operation, as must ``scan_en``.
-
-5. Port budgets
-===============
-
-In functional mode the block takes the share of each clock period in the
-following table. The top has the rest of the period for its own logic
-and wires. Minimum delays are 0 on every port, and the outputs are
-constrained with a load of 5 fF.
-
-==========================  =====  =====  ==============  ===============
-Interface                   Edge   Clock  Input max (ps)  Output max (ps)
-==========================  =====  =====  ==============  ===============
-Sample stream               West   clk    330             330
-Detection stream            East   clk    470             470
-AHB-Lite                    North  hclk   900             900
-``rst_n``                   North  clk    941 (bound)     --
-``hresetn``                 North  hclk   2,000 (bound)   --
-``scan_in``, ``scan_out``   North  both   941 (bound)     941 (bound)
-==========================  =====  =====  ==============  ===============
-
-Scan chains 0 to 7 run on ``clk`` and chain 8 on ``hclk``. In scan shift
-both clocks run at 10 ns, and every port has an input or output budget
-of 2,000 ps.
-
-6. Timing models
-================
-
-Each model was written in a session of its own with only its corner's
-libraries loaded, because a session with both corners gives the FF
-model the SS clock-to-output and hides hold misses at the top. The
-session reads the functional SDC without its ``set_driving_cell`` line,
-so the input arcs carry no driver delay and the top's own drivers come
-on top. The parasitics are those of section 7, and the clocks are
-propagated.
-
-The models describe functional mode only, with ``scan_en`` and
-``test_mode`` held at 0. The SRAM has a typical view only, which serves
-both corners. The timer leaves out exceptions written with ``-to``
-(message LPN-0006), so the ``scan_out`` bound is not in the models and
-their arcs to ``scan_out`` may be tighter than the block's constraints.
-
-The read-back of run R6 gave the figures in the following table.
-
-=====================  ==========  ==========
-Figure                 SS          FF
-=====================  ==========  ==========
-Pins                   316         316
-Arc sets               589         589
-Arcs                   1,178       1,178
-Clock-to-output, max   582.75 ps   304.82 ps
-Worst setup slack      +24.3 ps    +287.0 ps
-Worst hold slack       +24.5 ps    +5.7 ps
-=====================  ==========  ==========
-
-The slacks are the block's own, in the session that wrote each model.
-They agree with the final stage's report, except the FF setup slack
-(+283.9 ps there), which the missing input drivers change.
-
-7. Parasitics
-=============
-
-Both SPEF files are the router's extraction of the final layout, which
-the final stage also times. The kit's extraction rules have one corner,
-so the SS and FF files are the same file under two names. The sign-off
-run extracts on its own, and its parasitics were not compared with these.
-
-8. Checks
+5. Clocks
 =========
 
-``make handoff`` stops if any view is missing or empty, if the netlist
-differs from the final stage's, or if the read-back fails. The read-back
-runs in a fresh OpenROAD session, which reads the technology LEF, the
-abstract and both models, and requires the following:
+Both clocks are rising-edge clocks with their own trees inside the block,
+and every crossing between them is synchronized. The clock arrival at the
+port registers, the flip-flops that take an input port or drive an output
+port, is listed in the following generated table for the functional mode.
+Early and late are the arrivals with the 5% derates of the constraints.
+The mean is taken over every register of the clock, as the sign-off
+procedure takes it, and the reference is the register nearest that mean,
+from which the port budgets count (section 7). SRAMs and clock gates are
+no sinks of the trees and are left out.
 
-* the macro size equals the final DEF's die area;
-* the pin count equals the final DEF's (316 signal, VDD and VSS);
-* every signal pin touches exactly one edge;
-* VDD and VSS have M9 shapes, and M1 to M9 are obstructed;
-* each model holds a cell ``natural_prd`` with exactly the abstract's
-  signal pins and at least one timing arc;
-* the largest FF clock-to-output is below the SS one.
+.. include:: integration_figures.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
-The read-back was seen to fail on three damaged views: an abstract cut
-short (the LEF reader refuses it), an FF model replaced by the SS model
-under the FF library name (FF clock-to-output not below SS), and an empty
-SDC copy. The models were not compared against the sign-off timing of
-the block, and the abstract was not used in a top-level place and route
-or LVS.
+The top must balance its own registers to these arrivals, because the
+port budgets count from the block's mean arrival. The timing models carry
+the insertion delay as clock tree arcs (``min_clock_tree_path`` and
+``max_clock_tree_path``) without derates, so the top sees it only with
+propagated clocks. The models also give a least period for each clock
+(section 12). That of ``clk`` includes the SRAM paths and rests on the
+typical-only SRAM view, so it is an estimate.
 
-On run R6 the whole target took 7.3 s at 4 threads and wrote 227 MB,
-nearly all of it GDS (114 MB) and SPEF (57 MB each).
+6. Resets and test controls
+===========================
+
+``rst_n`` belongs to ``clk`` and ``hresetn`` to ``hclk``. Both are active
+low, asserted asynchronously and released through a synchronizer in their
+own domain, as Natural-PRD block specification, section 3.2 describes.
+What a reset of one domain does to the other is given in Natural-PRD
+interface, section 7. In functional mode the wire of each reset is
+bounded to one period of its clock and has no hold check, so the top
+must check that bound itself (section 8).
+
+``scan_en`` and ``test_mode`` must be held low in functional operation.
+In scan shift both are held high, and ``test_mode`` then takes the reset
+ports around the synchronizers as plain inputs on their own clock.
+
+7. Port budgets
+===============
+
+The block's own constraints count every port budget from the mean clock
+arrival at its registers, through the sign-off procedures, so they cannot
+be read outside this machine. The standalone constraints carry the same
+budgets as plain numbers that count from the clock edge at the block's
+clock port: the budget plus the reference register's arrival for an
+input, less it for an output, with its late arrival for ``-max`` and its
+early one for ``-min``, as the timer takes them. The numbers therefore
+differ by corner, and each mode has one file for SS and one for FF. The
+budgets and the plain numbers are listed in the following generated
+table. Outputs are constrained with a load of 5 fF, and the inputs are
+driven by a BUFx4 cell.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
+
+In functional mode ``rst_n``, ``hresetn``, ``scan_in`` and ``scan_out``
+carry no budget. Each is bounded by ``set_max_delay`` with
+``-ignore_clock_latency`` to one period of its clock (941 ps or 2,000 ps)
+from an input delay of 0 at the reference register, and has no hold
+check. The timer ignores the latency at the end of such a path but not
+the reference arrival at an input, so a bounded output keeps its budget
+of 0 as its ``-max`` delay while a bounded input takes the reference
+arrival. In scan shift every port has an input or output budget of
+2,000 ps on its own clock, which leaves 8 ns of the 10 ns period to the
+top.
+
+8. Timing models
+================
+
+Each model was written from the block's own constraints of its mode
+without the ``set_driving_cell`` line, because the model would otherwise
+count the driver into every arc (25 ps at ASAP7) and the top's own drivers
+come on top. The parasitics are those of section 9, and the clocks are
+propagated. The delay arcs carry no derate and the checks carry the
+derates of the constraints, so the top must apply its own 5% derates to
+the block, as the standalone constraints do. The models carry no power
+data.
+
+A model cannot carry a bound that ignores clock latency, and the router
+leaves out of the models the exceptions written with ``-to`` or
+``-through``, with a warning. In functional mode the bounded ports of section 7 are
+therefore timed in the models as ordinary paths on their clock, which
+differ from the block as the following generated table shows. A positive
+difference means that the model reads better than the block.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin bounded
+   :end-before: .. end bounded
+
+The top must not rely on the models at these ports. It must hold the
+wires of ``rst_n``, ``hresetn`` and ``scan_in`` to one period from the
+port to the first register, counted from the reference arrival, and the
+wires from the last register to ``scan_out`` to one period, which the
+standalone constraints check on the netlist and SPEF.
+
+In scan shift the clock gates are held open by ``scan_en``, and the open
+timer passes no clock edge through an ICG cell whose test enable is held
+at 1, so it leaves the registers behind the gates untimed. The router,
+which writes the models, times them, so the shift models hold arcs at
+every port. The ports whose registers all sit behind a gate (the streams
+and most scan ports) could not be compared with the block's own timing
+(section 12). For the same reason the mean clock arrival of ``clk`` in
+shift mode is taken over the registers that the open timer clocks, in the
+block's own constraints as in the standalone ones, and the shift files
+count from a reference register of their own.
+
+9. Parasitics
+=============
+
+``natural_prd.spef`` is the router's extraction of the final layout, the
+same that the final stage times. The kit's extraction rules hold a single
+model, so the router has one corner to extract and the file serves both
+SS and FF. The sign-off run extracts on its own with the same single set
+of rules (the same wire capacitance at every corner), and its parasitics
+were not compared with these.
+
+10. Scan chains
+===============
+
+The chains of the delivered netlist, traced from ``scan_in`` to
+``scan_out`` through the scan inputs, buffers and inverters, are listed in
+the following generated table. Every chain holds registers of one clock
+only. An inverting chain delivers the complement of its input, because
+the ASAP7 scan flip-flop has only an inverted output.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+11. Power
+=========
+
+The power of the sign-off run on the workload of the testbench is listed
+in the following generated table, where a whole sign-off report of the
+final DEF exists. The SRAMs have a typical view only and are taken at a
+fixed power, so their share and the total are estimates. The figures are
+at the sign-off's typical corner.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+12. Read-back
+=============
+
+Every view is read back by ``make handoff``, which stops on any figure out
+of tolerance. The views as the tools read them are listed in the
+following generated table.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin views
+   :end-before: .. end views
+
+Each model must hold the cell ``natural_prd`` with exactly the abstract's
+signal pins and timing arcs, carry the process, voltage and temperature
+of its corner's cell libraries, and at FF have a largest clock-to-output
+below that at SS. The models as read back are listed in the following
+generated table.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin models
+   :end-before: .. end models
+
+The port slacks are compared at each mode and corner against the block's
+own timing, which is the delivered netlist and SPEF under the block's own
+constraints in the open timer that sign-off runs, one corner a session.
+The standalone constraints are read in a fresh session without the
+sign-off procedures, where they must load without a single warning and
+give every port within 1 ps of the block. Each model is read by OpenSTA
+in a wrapper with the block's ports, under the standalone constraints of
+its mode and corner, and may read at most 1 ps better and 20 ps worse
+than the block at any port outside the bounded ones. Optimism would hide
+a miss at the top. The pessimistic limit covers the difference between
+the router, which writes the models, and the open timer. On run
+``3f7c224b56eb`` (DEF ``f00aca3f01c9``) the router's flat timing read the
+hold at ``ahb_hready`` 10.0 ps tighter than the open timer at SS, and the
+model agreed with the router within 0.4 ps there. The results are listed
+in the following generated table, where a side is the setup or hold
+check of one port and "untimed" counts the sides that only the model
+times.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin readback
+   :end-before: .. end readback
+
+The worst port slacks of the block and of each model are listed in the
+following generated table. No path from a port runs through an SRAM,
+because every SRAM input and output is registered in its wrapper, so
+these figures do not rest on the typical-only SRAM view.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin worst
+   :end-before: .. end worst
+
+13. What the top must check
+===========================
+
+The views cannot carry the following, which the top must check itself:
+
+* antennas on every net that crosses the block's edge, on the top's GDS,
+  because neither the abstract nor the kit's cell abstracts carry antenna
+  data;
+* the SRAM layout, because the GDS holds an empty ``fakeram_256x128``
+  cell (the kit ships no layout for it), which the top must fill before
+  its own DRC and LVS;
+* the bounds on ``rst_n``, ``hresetn``, ``scan_in`` and ``scan_out`` in
+  functional mode (section 8);
+* clock balance against the arrivals of section 5, and flat timing of the
+  block in the top where the hold margins at FF are small (section 12);
+* scan shift at the ports behind clock gates, which the open timer leaves
+  untimed (section 8);
+* the supply connection from the Pad layer (section 4), crosstalk and
+  power, which no view carries.
+
+No top-level place and route, LVS or flat timing with these views was run
+here.

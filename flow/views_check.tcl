@@ -39,6 +39,7 @@ note "%-26s %s x %s um" "abstract size" $width $height
 set signal_pins {}
 set sides  [dict create north 0 south 0 east 0 west 0]
 set layers [dict create]
+set edge_layers [dict create]
 set supply_layers_found [dict create]
 foreach mterm [$master getMTerms] {
     set name [$mterm getName]
@@ -66,7 +67,10 @@ foreach mterm [$master getMTerms] {
     if {[$box xMin] == 0}                   { lappend edges west }
     if {[llength $edges] != 1} { fail "pin $name touches edges {$edges}" }
     dict incr sides [lindex $edges 0]
-    foreach layer $shape_layers { dict incr layers $layer }
+    foreach layer $shape_layers {
+        dict incr layers $layer
+        dict incr edge_layers "[lindex $edges 0] $layer"
+    }
 }
 
 foreach net {VDD VSS} {
@@ -80,6 +84,7 @@ if {$lef_pins != $expected_pins} { fail "$lef_pins pins in the LEF, $expected_pi
 note "%-26s %d (%d signal, %d supply)" "abstract pins" $lef_pins [llength $signal_pins] [dict size $supply_layers_found]
 dict for {side count} $sides   { note "%-26s %d" "signal pins $side" $count }
 dict for {layer count} $layers { note "%-26s %d" "signal pins on $layer" $count }
+dict for {key count} $edge_layers { note "%-26s %d" "signal pins $key" $count }
 
 set obstructed {}
 foreach box [$master getObstructions] {
@@ -110,37 +115,80 @@ proc clock_to_output {file} {
     return $largest
 }
 
-set lef_signal_pins [lsort $signal_pins]
-foreach corner {ss ff} {
-    set file $view_dir/natural_prd_$corner.lib
-    read_liberty $file
-    set cell [get_lib_cells -quiet natural_prd_$corner/$top_module]
-    if {$cell eq ""} { fail "$file holds no cell $top_module" }
-
-    set bits {}
-    foreach port [get_lib_pins natural_prd_$corner/$top_module/*] {
-        if {![$port is_bus]} { lappend bits [get_property $port name] }
+# Least period of each clock pin, from the minimum_period groups.
+proc least_periods {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -indices -inline {pin\("(\w+)"\)} $text]
+    set found {}
+    foreach {group value} [regexp -all -indices -inline {timing_type : minimum_period;[^\}]*?values\("([-0-9.]+)"\)} $text] {
+        set name ""
+        foreach {whole pin} $pins {
+            if {[lindex $whole 0] > [lindex $group 0]} break
+            set name [string range $text {*}$pin]
+        }
+        lappend found $name [format %.0f [string range $text {*}$value]]
     }
-    if {[lsort $bits] ne $lef_signal_pins} {
-        fail "the $corner model has [llength $bits] pins that differ from the [llength $lef_signal_pins] signal pins of the LEF"
-    }
-
-    set arc_sets 0
-    set arcs 0
-    foreach arc_set [$cell timing_arc_sets] {
-        incr arc_sets
-        incr arcs [llength [$arc_set timing_arcs]]
-    }
-    if {$arc_sets == 0} { fail "the $corner model has no timing arcs" }
-
-    set output_delay($corner) [clock_to_output $file]
-    note "%-26s %d pins, %d arc sets, %d arcs, clock-to-output up to %s ps" \
-        "model $corner" [llength $bits] $arc_sets $arcs $output_delay($corner)
+    return [lsort -unique -stride 2 $found]
 }
 
-# A FF model that carries the SS clock-to-output hides hold at the top.
-if {$output_delay(ff) >= $output_delay(ss)} {
-    fail "clock-to-output at FF ($output_delay(ff) ps) is not below SS ($output_delay(ss) ps)"
+# Process, voltage and temperature of a Liberty file's library header.
+proc conditions {file} {
+    set handle [open $file rb]
+    if {[string match *.gz $file]} { zlib push gunzip $handle }
+    set text [read $handle 20000]
+    close $handle
+    set found {}
+    foreach key {nom_process nom_voltage nom_temperature} {
+        if {![regexp "$key\\s*:\\s*(\[-0-9.\]+)" $text -> value]} { fail "no $key in $file" }
+        lappend found [expr {double($value)}]
+    }
+    return $found
+}
+
+set lef_signal_pins [lsort $signal_pins]
+set corner_conditions [dict create ss [conditions [lindex $slow_libs 0]] ff [conditions [lindex $fast_libs 0]]]
+foreach mode {func shift} {
+    foreach corner {ss ff} {
+        set library natural_prd_${mode}_$corner
+        set file $view_dir/$library.lib
+        read_liberty $file
+        set cell [get_lib_cells -quiet $library/$top_module]
+        if {$cell eq ""} { fail "$file holds no cell $library/$top_module" }
+
+        set found [conditions $file]
+        if {$found ne [dict get $corner_conditions $corner]} {
+            fail "$file has process, voltage and temperature {$found}, the $corner cells {[dict get $corner_conditions $corner]}"
+        }
+
+        set bits {}
+        foreach port [get_lib_pins $library/$top_module/*] {
+            if {![$port is_bus]} { lappend bits [get_property $port name] }
+        }
+        if {[lsort $bits] ne $lef_signal_pins} {
+            fail "the $mode $corner model has [llength $bits] pins that differ from the [llength $lef_signal_pins] signal pins of the LEF"
+        }
+
+        set arc_sets 0
+        set arcs 0
+        foreach arc_set [$cell timing_arc_sets] {
+            incr arc_sets
+            incr arcs [llength [$arc_set timing_arcs]]
+        }
+        if {$arc_sets == 0} { fail "the $mode $corner model has no timing arcs" }
+
+        set output_delay($mode,$corner) [clock_to_output $file]
+        set periods [join [lmap {pin period} [least_periods $file] { format "%s %s ps" $pin $period }] ", "]
+        note "%-26s %d pins, %d arc sets, %d arcs, clock-to-output up to %s ps, least period %s, %s V, %s C" \
+            "model $mode $corner" [llength $bits] $arc_sets $arcs $output_delay($mode,$corner) $periods \
+            [lindex $found 1] [lindex $found 2]
+    }
+
+    # A FF model that carries the SS clock-to-output hides hold at the top.
+    if {$output_delay($mode,ff) >= $output_delay($mode,ss)} {
+        fail "$mode clock-to-output at FF ($output_delay($mode,ff) ps) is not below SS ($output_delay($mode,ss) ps)"
+    }
 }
 
 close $report

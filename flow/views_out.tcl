@@ -1,11 +1,12 @@
 # =====================================================================
-# views_out.tcl   Block views of one corner from the final database
+# views_out.tcl   Block views of one mode and corner
 # =====================================================================
 
 source flow/config.tcl
 set stage_in $::env(STAGE_IN)
 set out_dir  $::env(STAGE_OUT)
 set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
 file mkdir $out_dir
 
 set ::clock_tree_built 1
@@ -29,8 +30,8 @@ set_thread_count $threads
 # Constraints and wires
 # ---------------------------------------------------------------------
 
+read_spef $out_dir/natural_prd.spef
 read_sdc $::env(VIEW_SDC)
-read_spef $out_dir/natural_prd_$corner.spef
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 1
@@ -40,13 +41,13 @@ report_worst_slack -min -digits 1
 # Timing model
 # ---------------------------------------------------------------------
 
-write_timing_model -library_name natural_prd_$corner -cell_name $top_module $out_dir/natural_prd_$corner.lib
+write_timing_model -library_name natural_prd_${mode}_$corner -cell_name $top_module $out_dir/natural_prd_${mode}_$corner.lib
 
 # ---------------------------------------------------------------------
 # Abstract and netlist
 # ---------------------------------------------------------------------
 
-if {$corner eq "ss"} {
+if {$mode eq "func" && $corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/natural_prd.lef
     write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $out_dir/natural_prd.v
 }
