@@ -26,7 +26,7 @@ STAMP     := scripts/stamp.sh
 
 SIGNOFF_CONFIG ?= signoff/natural_prd.toml
 
-.PHONY: all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
+.PHONY: clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
         route eco-shift eco final gds ci ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
@@ -397,6 +397,15 @@ check-slvt: $(FLOW)/final/natural_prd.odb
 check-utilization: $(FLOW)/final/natural_prd.odb
 	$(PYTHON) scripts/check_utilization.py --floorplan $(FLOW)/floorplan/natural_prd.def \
 	    --routed $(FLOW)/final/natural_prd.def $(addprefix --lef ,$(CHECK_LEFS))
+
+# The copy candidates and the copies on the routed database, with their
+# worst slack at SS on the extracted wires (doc/clones.rst).
+clone-report: $(FLOW)/final/natural_prd.odb
+	@mkdir -p $(OWN_BUILD)/clones
+	STAGE_IN=$(FLOW)/final STAGE_OUT=$(OWN_BUILD)/clones $(PNR_STEP) flow/clone_report.tcl > $(OWN_BUILD)/clones/clone_report.log 2>&1 \
+	    || { tail -n 20 $(OWN_BUILD)/clones/clone_report.log; exit 1; }
+	@$(call log_check,$(OWN_BUILD)/clones/clone_report.log,$(PNR_UNMATCHED))
+	@cat $(OWN_BUILD)/clones/clone_report.rpt
 
 signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v
 	@status=0; \

@@ -40,68 +40,94 @@ Register                            Use
 ``token_phase[4]``                  sample phase at the lanes
 ==================================  ================================================
 
-3. Result
-=========
+3. Kernel tables
+================
 
-No copy was made. In run R6 (placement DEF 261234dd409b, SS, ideal
-clocks, placement wires) no candidate has loads in both lane pairs on
-its own output or behind the inverter or buffer that follows it, so
-there is no load to hand to a copy. The following table gives the loads
-of each candidate on its own side and on the far side, and its worst
-slack. The slack after is the same as before, because nothing was
-changed. The worst slack of the whole design in the same placement is
-+35.7 ps, so every candidate has at least 66 ps more than the critical
-path.
-
-==================================  =====  =====  ===============  ==============
-Register                            Near   Far    Worst slack ps   After ps
-==================================  =====  =====  ===============  ==============
-``kernel_index[0]``                 0      18     235.4            235.4
-``kernel_index[1]``                 0      6      224.2            224.2
-``kernel_index[2]``                 0      28     230.6            230.6
-``kernel_index[3]``                 0      4      241.3            241.3
-``kernel_index[4]``                 0      3      204.5            204.5
-``kernel_index[5]``                 0      1      336.4            336.4
-``kernel_index[6]``                 0      20     247.3            247.3
-``kernel_index[7]``                 0      15     305.2            305.2
-``template_component[0]``           3      0      140.4            140.4
-``template_component[1]``           4      0      115.2            115.2
-``template_component[2]``           35     0      124.7            124.7
-``template_phase``                  38     0      102.0            102.0
-``token_phase[4]``                  9      0      245.9            245.9
-``token_slot[4][0]``                6      0      265.6            265.6
-``token_slot[4][1]``                6      0      255.5            255.5
-==================================  =====  =====  ===============  ==============
-
-The placer put both kernel tables, with their ``looked_*`` and
+In run R6 the placer put both kernel tables, with their ``looked_*`` and
 ``kernel_*`` registers, together east of the lane pair boundary (x = 254
 to 274 um), 59 to 79 um east of the median of the lane 0 registers
-(x = 195 um), while the eight ``kernel_index`` registers stand west of
-it (x = 202 to 204 um). Every load of the index lies in the far pair, so
-the register's best place is there, and a copy cannot help it. The paths
-from the kernel registers of lane 0 into the lane carry that distance
-instead, and still meet timing with the margins above. The template and
-token registers reach both lanes through shared gates on one side, which
-a register copy does not split either. The earlier placements of R3 (DEF
-5bdf7bb55c05) and R5 (DEF bf1a2dbc7387), on earlier RTL of the AHB
-slave, gave the same result, with candidate slacks of 131 to 266 ps and
-120 to 297 ps, when the stage still followed buffers four deep.
+(x = 195 um). Lane 0 then reached its own table across the boundary.
 
-4. Trial of the stage
+Global placement now holds each table to its lane
+(``flow/global_place.tcl``). The profile banks of the lane and the
+registers of the table are found by query (``profile_bank_pattern`` and
+``kernel_table_patterns`` in ``flow/config.tcl``); table t serves the
+lane that reads banks 2t and 2t + 1. Its registers form a group in a
+region that spans the channel between the halos of those two banks and
+reaches across their north edge, ``kernel_table_rows`` rows high. The
+gates of the lookup cone, which synthesis builds once for both tables,
+are padded by ``kernel_gate_padding`` sites a side so that the cone
+spreads between the lane pairs. Detailed placement checks that every
+table register stands inside its region and writes the medians to
+``tables.rpt``, which for placement P7 (DEF 3e4024047e83, netlist
+334214be9c8f) reads:
+
+==================  ==========  ==================  =============
+Group               Registers   Region x um         Median x um
+==================  ==========  ==================  =============
+kernel table 0      81          181.476 to 200.500  198.045
+kernel table 1      81          238.014 to 257.038  246.429
+lane 0              593         --                  196.209
+lane 1              593         --                  243.513
+==================  ==========  ==================  =============
+
+Each table now stands within 3 um of the median of its lane.
+
+4. Copies
+=========
+
+No copy was made. The copy stage runs on placement with ideal clocks,
+and ``make clone-report`` (``flow/clone_report.tcl``) lists the same
+candidates on the routed database, after the clock trees, at SS with
+propagated clocks on the router's extraction. A candidate gets a copy
+only if it has loads in both lane pairs; with the tables next to their
+lanes, no candidate has. ``kernel_index[5]`` and ``kernel_index[7]``
+have all their loads on the far side of the boundary, where a copy has
+nothing to take over. The before column is the copy stage on placement
+P7, the after column the report on the final database of run R8 (DEF
+74bb61414f03). The worst slack of the whole design is +32.4 ps in P7
+and +21.7 ps in R8, so every candidate has at least 58 ps more than the
+critical path after routing.
+
+==================================  =====  =====  ===============  ==============
+Register                            Near   Far    Before ps (P7)   After ps (R8)
+==================================  =====  =====  ===============  ==============
+``kernel_index[0]``                 10     0      164.5            125.9
+``kernel_index[1]``                 14     0      179.8            128.0
+``kernel_index[2]``                 29     0      221.9            198.0
+``kernel_index[3]``                 16     0      204.1            168.5
+``kernel_index[4]``                 12     0      208.4            174.2
+``kernel_index[5]``                 0      15     202.9            189.3
+``kernel_index[6]``                 1      0      197.9            170.4
+``kernel_index[7]``                 0      2      249.1            253.6
+``template_component[0]``           3      0      109.5            94.1
+``template_component[1]``           2      0      92.7             85.9
+``template_component[2]``           4      0      96.1             88.3
+``template_phase``                  9      0      92.8             80.4
+``token_slot[4][0]``                9      0      232.5            242.8
+``token_slot[4][1]``                10     0      201.4            223.6
+``token_phase[4]``                  9      0      250.2            248.2
+==================================  =====  =====  ===============  ==============
+
+The load counts are those of the routed database. On placement P7 they
+differ by up to four for ``kernel_index[0]``, ``[1]`` and ``[4]``, and
+every load was near there too except those of ``kernel_index[5]`` and
+``[7]``. The routed report counts 66 drivers without extracted wires;
+the report stops if a candidate or copy is one of them, and it did not.
+
+5. Trial of the stage
 =====================
 
-The stage was run once more on the placement of R5 in a scratch folder,
-with 42 registers of the fit and decision units that do have loads in
-both pairs named as candidates, to see its copies made, judged and taken
+The stage was run once on the placement of R5 in a scratch folder, with
+42 registers of the fit and decision units that do have loads in both
+pairs named as candidates, to see its copies made, judged and taken
 back. 10 copies stayed and 32 were taken back, either because the paths
 through the copy came out slower or because the legalization around it
 cost the design up to 54 ps, and the worst slack of the design stayed at
 +20.4 ps. That layout was not used.
 
-5. Not checked
+6. Not checked
 ==============
 
-A copy of a gate cone, or a placement that holds each kernel table to its
-lane, was not tried, since no candidate path is near the critical one.
-The figures are from placement with ideal clocks, and the stage is not
-run again after the tree.
+A copy of a gate cone was not tried, since no candidate path is near the
+critical one.

@@ -106,11 +106,16 @@ proc connect_held {iterm net} {
 # loads take the inverted output. The copy enters the scan chain right
 # behind its source, so its chain keeps its ends and gains one stage.
 set candidates {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[regexp $clone_registers [$inst getName]]} { lappend candidates $inst }
+foreach pattern $clone_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [regexp $pattern [$inst getName]]} {
+            lappend candidates $inst
+            incr found
+        }
+    }
+    if {!$found} { error "no register matches $pattern" }
 }
-if {![llength $candidates]} { error "no register matches $clone_registers" }
 
 proc design_slack {} {
     get_property [lindex [find_timing_paths -corner slow -path_delay max -sort_by_slack -group_path_count 1] 0] slack

@@ -115,9 +115,11 @@ set top_signal_layer   M7
 # M6 and M7 hold no pins or rails, and the grid's stacks on them are
 # counted as blockages on top of the adjustment (33% of their tracks go,
 # against 25 to 29% below). Their adjustment is eased for routing, where
-# two M6 edges ended one track over the adjusted capacity (run R4).
+# two M6 edges ended one track over the adjusted capacity at 0.25 (run
+# R4), and one M6 edge over IB1, with free tracks, at 0.20 (run R7, with
+# M6 at 15% of its adjusted tracks over the whole block).
 set upper_layers           M6-M7
-set upper_layer_adjustment 0.20
+set upper_layer_adjustment 0.15
 set route_iterations       100
 
 # Detailed routing stops after 45 minutes with what it has left, so that
@@ -132,15 +134,42 @@ set place_density      0.62
 set place_seed         1
 set repair_utilization 80
 
+# Kernel table registers, lane registers and profile banks, each pattern
+# with the table, lane or bank index as its first group. Table t feeds
+# the lane that reads banks 2t and 2t + 1, and the first table pattern
+# names the lookup registers that the table's gates feed.
+set kernel_table_patterns {
+    {^u_cancel\.g_kernel\\\[(\d+)\\\]\.looked_(?:real|imag)\\\[}
+    {^u_cancel\.kernel_(?:real|imag|sum)\\\[(\d+)\\\]\\\[}
+}
+set lane_pattern         {^u_cancel\.g_lane\\\[(\d+)\\\]\.}
+set profile_bank_pattern {^g_pb\\\[(\d+)\\\]\.u_pb\.u_macro$}
+
+# Height of each kernel table's region, which also takes the halo rows
+# above the banks. 20 rows hold the 81 registers (30 um2) and the repair
+# buffers that join them at about a third of the room.
+set kernel_table_rows    20
+
+# Sites kept free on each side of a kernel table gate in global
+# placement, so that the cone that both tables share spreads out between
+# the lane pairs instead of packing among the fit and decision cells.
+set kernel_gate_padding  3
+
 # ---------------------------------------------------------------------
 # Register copies
 # ---------------------------------------------------------------------
 
 # Registers of the cancellation unit that feed both lanes: the kernel
 # table index, the template component and phase, and the sample token
-# at the lanes. Gains and kernel values are held per lane already.
-# Names keep the escaped brackets of the netlist.
-set clone_registers    {^u_cancel\.(kernel_index|template_phase|template_component|token_slot\\\[4\\\]|token_phase\\\[4\\\])}
+# at the lanes. Gains and kernel values are held per lane already. Each
+# pattern must match, and names keep the escaped brackets of the netlist.
+set clone_registers {
+    {^u_cancel\.kernel_index\\\[}
+    {^u_cancel\.template_component\\\[}
+    {^u_cancel\.template_phase\$}
+    {^u_cancel\.token_slot\\\[4\\\]}
+    {^u_cancel\.token_phase\\\[4\\\]}
+}
 set clone_least_gain   1.0
 set clone_load_depth   1
 set clone_inverter     INVx2_ASAP7_75t_R

@@ -11,6 +11,7 @@ read_db $::env(STAGE_IN)/natural_prd.odb
 source flow/views.tcl
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -27,6 +28,63 @@ source flow/checks.tcl
 check_macros
 check_supplies
 check_constraints $out_dir/check_setup.rpt
+
+# ---------------------------------------------------------------------
+# Kernel tables and lanes
+# ---------------------------------------------------------------------
+
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    if {$count % 2} { return [lindex $values [expr {$count / 2}]] }
+    expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
+}
+
+proc centre_x {inst} {
+    set box [$inst getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set tables [dict create]
+set lanes  [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $kernel_table_patterns {
+        if {[regexp $pattern $name -> index]} { dict lappend tables $index $inst }
+    }
+    if {[regexp $lane_pattern $name -> index] && [regexp {^S?DF} [[$inst getMaster] getName]]} {
+        dict lappend lanes $index $inst
+    }
+}
+if {![dict size $tables] || ![dict size $lanes]} { error "no kernel table or lane registers found" }
+
+set handle [open $out_dir/tables.rpt w]
+puts $handle [format "%-16s %9s %19s %13s %8s" group registers "region x um" "median x um" outside]
+set faults {}
+dict for {table members} $tables {
+    set region [$block findRegion kernel_table_$table]
+    if {$region eq "NULL"} { error "kernel table $table has no region" }
+    set box [lindex [$region getBoundaries] 0]
+    set outside 0
+    set places {}
+    foreach inst $members {
+        set cell [$inst getBBox]
+        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+            incr outside
+        }
+        lappend places [centre_x $inst]
+    }
+    if {$outside} { lappend faults "kernel table $table: $outside registers outside its region" }
+    puts $handle [format "%-16s %9d %9.3f-%-9.3f %13.3f %8d" "kernel table $table" [llength $members] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [median $places] $outside]
+}
+dict for {lane members} $lanes {
+    set places {}
+    foreach inst $members { lappend places [centre_x $inst] }
+    puts $handle [format "%-16s %9d %19s %13.3f %8s" "lane $lane" [llength $members] -- [median $places] --]
+}
+close $handle
+if {[llength $faults]} { error [join $faults \n] }
 
 # ---------------------------------------------------------------------
 # Timing at SS, ideal clocks
