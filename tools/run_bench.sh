@@ -22,7 +22,8 @@ RUNS=(
   "+test=commit"
   "+test=roots"
 )
-PERIOD="+period_ns=0.941"
+# Every run must find the SRAM probe bound in all ten wrappers.
+PERIOD="+period_ns=0.941 +sram_watch"
 
 # fault and the run that must catch it
 FAULTS=(
@@ -45,6 +46,11 @@ FAULTS=(
   "occasions_early fullscale"
   "counters_lost ahb_reset"
   "reset_glitch core_reset"
+  "window_flag doppler"
+  "record_late fullscale"
+  "bank_write_in_reset core_reset"
+  "bank_stray_read fullscale"
+  "profile_write_early fullscale"
 )
 
 BUILD=build/bench
@@ -54,6 +60,7 @@ mkdir -p "$BUILD/two_state" "$BUILD/four_state" "$BUILD/faults"
 {
   echo tb/prd_tb_pkg.sv
   echo tb/natural_prd_tb.sv
+  echo tb/prd_tb_sram_watch.sv
   cat rtl/files.f
   echo tb/models/fakeram_256x128.sv
   echo "-v $KIT_CELLS"
@@ -65,6 +72,7 @@ sed 's/^module natural_prd\b/module natural_prd_core/' rtl/natural_prd.sv > "$BU
 {
   echo tb/prd_tb_pkg.sv
   echo tb/natural_prd_tb.sv
+  echo tb/prd_tb_sram_watch.sv
   grep -v '^rtl/natural_prd\.sv$' rtl/files.f
   echo "$BUILD/faults/natural_prd_core.sv"
   echo tb/prd_tb_faults.sv
