@@ -359,6 +359,7 @@ model-test:
 units:
 	JOBS=$(THREADS) tb/unit/run_front.sh
 	JOBS=$(THREADS) tb/unit/run_cancel.sh
+	JOBS=$(THREADS) tb/unit/run_sequencer.sh
 
 bench:
 	tools/run_bench.sh

@@ -210,3 +210,10 @@ A transfer in the first ``hclk`` cycle after ``hresetn`` rises completes
 with wait states and takes effect. A sample beat in the first ``clk``
 cycle after ``rst_n`` rises is not accepted, because ``s_axis_tready``
 stays low until a commit is taken.
+
+An occasion dropped by ``rst_n`` leaves nothing behind in the work and
+profile banks: from the fourth rising edge of ``clk`` after ``rst_n``
+falls until the first sample beat of the next occasion is accepted, no
+work bank and no profile bank is written. Within an occasion each work
+bank is written in full before it is read, so no word written before the
+reset can reach a record.

@@ -24,9 +24,14 @@ module natural_prd_tb;
   string CASE_ETU_14          = "etu_slide14";
   string CASE_NOISE           = "noise_only";
   string CASE_ALIAS_USERS     = "unrestricted_alias_users";
-  string CASE_TWO_ROOTS_LOW   = "two_roots_u1_u129";
-  string CASE_TWO_ROOTS_MIXED = "two_roots_u1_unrestricted_u129";
+  string CASE_U500_GROUPS     = "restricted_u500_groups";
+  string CASE_SECOND_RANGE    = "restricted_second_range";
+  string CASE_NO_SHIFT        = "restricted_no_shift";
+  string CASE_TWO_ROOTS_LOW   = "two_roots_u700_u500";
+  string CASE_TWO_ROOTS_MIXED = "two_roots_u1_unrestricted_u500";
   string CASE_TWO_ROOTS_HIGH  = "two_roots_u370_u838";
+  string UNIT_RESTRICTED      = "restricted_u500";
+  string UNIT_UNRESTRICTED    = "unrestricted_u200";
 
   // ===================================================================
   // Timing
@@ -519,6 +524,8 @@ module natural_prd_tb;
           if (checks_armed && !core_reset_pending)
             fail("a sample beat was accepted while the core should refuse it");
         end else begin
+          if (current_frame.occasion != null && current_frame.cut_beat < 0)
+            banks_quiet = 1'b0;
           frame_beat++;
           if (s_axis_tlast)
             frame_ended(current_frame);
@@ -578,6 +585,7 @@ module natural_prd_tb;
       core_reset_pending = 1'b0;
       core_reset_settled = 1'b1;
       core_resets++;
+      restart_bank_watch();
     end
     if (core_reset_settled && rst_n === 1'b1 && cycle + 1 >= core_release_cycle + RELEASE_EDGES)
       core_reset_settled = 1'b0;
@@ -655,6 +663,33 @@ module natural_prd_tb;
     end
   endfunction
 
+  // A restricted root for which the standard defines no cyclic shift has
+  // no window, so none of its records may carry the window flag.
+  int no_window_records = 0;
+
+  function automatic void check_no_window(prd_occasion occasion, prd_config configuration, int record,
+                                          logic [63:0] beat);
+    int        slot = record / RECORDS_PER_ROOT;
+    bit [31:0] root = configuration.register_value(root_address(slot));
+    if (preamble_count(int'(root[9:0]), int'(root[25:16]), root[12]) != 0)
+      return;
+    no_window_records++;
+    if (beat[59] !== 1'b0 || beat[63] !== 1'b0)
+      fail($sformatf("occasion %0d (%s) record %0d: root slot %0d (U %0d, N_CS %0d, restricted) has no cyclic shift, yet the window flag is %b and the detected flag %b",
+                     occasion.number, configuration.label(), record, slot, root[9:0], root[25:16],
+                     beat[59], beat[63]));
+  endfunction
+
+  // With m_axis_tready high throughout, the records of a root leave one
+  // iteration apart.
+  function automatic void check_record_spacing(prd_occasion occasion, int record, longint accepted);
+    if (last_tready_low_cycle < occasion.tlast_cycle - READY_MARGIN && record % RECORDS_PER_ROOT != 0
+        && occasion.record_cycle >= 0 && accepted - occasion.record_cycle != ITERATION_CYCLES)
+      fail($sformatf("occasion %0d record %0d: first beat %0d cycles after the record before, the schedule gives %0d",
+                     occasion.number, record, accepted - occasion.record_cycle, ITERATION_CYCLES));
+    occasion.record_cycle = accepted;
+  endfunction
+
   function automatic void receive_beat(logic [63:0] beat, logic last, longint accepted);
     prd_occasion occasion;
     prd_config   configuration;
@@ -677,6 +712,10 @@ module natural_prd_tb;
 
     configuration = occasion.candidate[occasion.chosen];
     want          = configuration.expected_beat(index);
+    if (beat_in_record == 0) begin
+      check_no_window(occasion, configuration, record, beat);
+      check_record_spacing(occasion, record, accepted);
+    end
     if (beat !== want) begin
       occasion.mismatches++;
       if (occasion.mismatches <= 6)
@@ -754,6 +793,135 @@ module natural_prd_tb;
       held_last  = m_axis_tlast;
     end
   end
+
+  // ===================================================================
+  // SRAM requests
+  // ===================================================================
+
+  // prd_tb_sram_watch, which the bench runner binds into every SRAM
+  // wrapper, reports each request that reaches a macro. It looks inside
+  // the design, which the sign-off bench must not, so that build leaves it
+  // out and these checks rest there. +sram_watch makes the probes a must.
+  localparam int BANKS    = 10;
+  localparam int BANK_WB0 = 4;
+  localparam int BANK_WB1 = 5;
+  localparam int BANK_PB0 = 6;
+  localparam int WORDS    = 256;
+
+  string  bank_name[BANKS] = '{"IB0", "IB1", "IB2", "IB3", "WB0", "WB1", "PB0", "PB1", "PB2", "PB3"};
+  bit     sram_watch_required = 1'b0;
+  int     sram_probes         = 0;
+  longint sram_writes         = 0;
+  int     blocks_checked      = 0;
+
+  // From the internal core reset until the first beat of the next occasion
+  bit     banks_quiet = 1'b0;
+
+  bit     block_started [BANK_WB0:BANK_WB1];
+  bit     block_write   [BANK_WB0:BANK_WB1];
+  int     block_count   [BANK_WB0:BANK_WB1];
+  bit     block_words   [BANK_WB0:BANK_WB1][WORDS];
+  int     transform_pass = 0;
+
+  function automatic int sram_probe_bound(string path);
+    int bank = -1;
+    for (int i = 0; i + 6 <= path.len() && bank < 0; i++) begin
+      if (path.substr(i, i + 5) == ".u_wb0")
+        bank = BANK_WB0;
+      else if (path.substr(i, i + 5) == ".u_wb1")
+        bank = BANK_WB1;
+      else if (path.substr(i, i + 5) == ".g_pb[")
+        bank = BANK_PB0 + path.substr(i + 6, i + 6).atoi();
+      else if (path.substr(i, i + 5) == ".g_ib[")
+        bank = path.substr(i + 6, i + 6).atoi();
+    end
+    if (bank < 0 || bank >= BANKS) begin
+      fail($sformatf("SRAM probe %s belongs to no known bank", path));
+      return 0;
+    end
+    sram_probes++;
+    return bank;
+  endfunction
+
+  function automatic void restart_bank_watch();
+    banks_quiet    = 1'b1;
+    transform_pass = 0;
+    for (int bank = BANK_WB0; bank <= BANK_WB1; bank++)
+      block_started[bank] = 1'b0;
+  endfunction
+
+  function automatic string access_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // Pass 1 reads WB0 and writes WB1, the passes alternate between the two
+  // banks, and each pass reads every word of one bank and writes every
+  // word of the other. The correlator writes every word of WB0 before
+  // pass 1. A work bank therefore alternates between blocks of 256 writes
+  // and 256 reads, one access to every word, starting with writes. The
+  // blocks of WB1 count the passes, and only pass 10 and the sweeps after
+  // it may write a profile bank.
+  function automatic void work_bank_access(int bank, bit write, bit [7:0] addr);
+    string kind = access_name(write);
+    if (block_started[bank] && block_count[bank] < WORDS && write != block_write[bank]) begin
+      fail($sformatf("%s %s of word %0d with %0d of the %0d %ss of its block done", bank_name[bank], kind,
+                     addr, block_count[bank], WORDS, access_name(block_write[bank])));
+      block_count[bank] = WORDS;
+    end else if (block_started[bank] && block_count[bank] == WORDS && write == block_write[bank]) begin
+      fail($sformatf("%s %s of word %0d is the %0dth in a row, a block holds %0d", bank_name[bank], kind,
+                     addr, WORDS + 1, WORDS));
+    end else if (!block_started[bank] && !write) begin
+      fail($sformatf("%s read of word %0d before it was written since the core reset", bank_name[bank], addr));
+    end
+    if (!block_started[bank] || block_count[bank] == WORDS) begin
+      if (block_started[bank])
+        blocks_checked++;
+      if (bank == BANK_WB0 && write && (!block_started[bank] || transform_pass == 10))
+        transform_pass = 0;
+      if (bank == BANK_WB1) begin
+        transform_pass++;
+        if (transform_pass > 10)
+          fail($sformatf("WB1 starts block %0d of a transform, which has 10 passes", transform_pass));
+      end
+      block_started[bank] = 1'b1;
+      block_write[bank]   = write;
+      block_count[bank]   = 0;
+      for (int word = 0; word < WORDS; word++)
+        block_words[bank][word] = 1'b0;
+    end
+    if (block_words[bank][addr])
+      fail($sformatf("%s word %0d taken twice in one block of %ss", bank_name[bank], addr, kind));
+    block_words[bank][addr] = 1'b1;
+    block_count[bank]++;
+  endfunction
+
+  function automatic void sram_access(int bank, logic write, logic [7:0] addr);
+    if (!checks_armed)
+      return;
+    if ($isunknown({write, addr})) begin
+      fail($sformatf("%s request with an unknown write enable or address: %b %b", bank_name[bank], write, addr));
+      return;
+    end
+    if (bank < BANK_WB0)
+      return;
+    if (write)
+      sram_writes++;
+    if (write && banks_quiet)
+      fail($sformatf("%s word %0d written after a core reset, before the first beat of the next occasion",
+                     bank_name[bank], addr));
+    if (bank <= BANK_WB1)
+      work_bank_access(bank, write, addr);
+    else if (write && transform_pass != 10)
+      fail($sformatf("%s word %0d written %s, only pass 10 and the sweeps write a profile bank", bank_name[bank],
+                     addr, transform_pass == 0 ? "before pass 1" : $sformatf("in pass %0d", transform_pass)));
+  endfunction
+
+  function automatic void sram_unknown(int bank);
+    if (checks_armed)
+      fail($sformatf("%s request enable is unknown", bank_name[bank]));
+  endfunction
 
   // ===================================================================
   // AHB-Lite master
@@ -1304,6 +1472,8 @@ module natural_prd_tb;
     repeat (10) @(posedge hclk);
     check_reset_values("after reset");
     probe_active = 1'b0;
+    if (sram_watch_required && sram_probes != BANKS)
+      fail($sformatf("+sram_watch is given, but %0d of the %0d SRAM probes are bound", sram_probes, BANKS));
   endtask
 
   // ===================================================================
@@ -1343,7 +1513,7 @@ module natural_prd_tb;
   // value that passes or the smallest that fails.
   task automatic test_channel();
     string     names[$] = '{CASE_ETU_7, CASE_ETU_14, CASE_NOISE};
-    string     sets[$]  = '{"restricted_u129", "unrestricted_u200"};
+    string     sets[$]  = '{UNIT_RESTRICTED, UNIT_UNRESTRICTED};
     prd_config configs[$];
     prd_config configuration;
     prd_case   source;
@@ -1374,6 +1544,19 @@ module natural_prd_tb;
       end
     end
     run_configs(configs, 20);
+  endtask
+
+  // The root with no restricted shift runs second, between two roots
+  // that have windows.
+  task automatic test_doppler();
+    string names[$];
+    if (preamble_count(500, 46, 1'b1) != 5 || preamble_count(129, 46, 1'b1) != 0)
+      fail("the bench's count of restricted cyclic shifts differs from the examples of the specification");
+    names = '{CASE_RESTRICTED, CASE_NO_SHIFT, CASE_DOPPLER_625, CASE_DOPPLER_1340, CASE_U370_ALONE};
+    run_cases(names, 20);
+    if (no_window_records != RECORDS_PER_ROOT)
+      fail($sformatf("%0d records of a root with no restricted shift were checked, %0d expected",
+                     no_window_records, RECORDS_PER_ROOT));
   endtask
 
   task automatic test_workload();
@@ -1896,6 +2079,11 @@ module natural_prd_tb;
     if (s_axis_tready !== 1'b1)
       fail("s_axis_tready is low with the engine idle and configured");
     report_latency();
+    if (sram_probes != 0)
+      $display("SRAM requests watched: %0d writes to the work and profile banks, %0d blocks of %0d words",
+               sram_writes, blocks_checked, WORDS);
+    else
+      $display("SRAM requests not watched: no probe is bound in this build");
     $display("%s: %0d occasion(s) checked, %0d read(s) of STATUS and OCCASIONS before the last sweep ended, %0d cycles",
              test_name, occasions_completed, early_reads, cycle);
     if (errors == 0) begin
@@ -1931,6 +2119,7 @@ module natural_prd_tb;
     // hclk at exactly four clk periods (3.764 ns at 0.941 ns).
     if (test_name == "commit")
       hclk_half_ns = 2.0 * clk_period_ns;
+    sram_watch_required = $test$plusargs("sram_watch");
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h2545_F491 ^ 32'(seed);
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
@@ -1943,13 +2132,11 @@ module natural_prd_tb;
       "workload":     test_workload();
       "latency":      test_latency();
       "multiuser":    begin
-                        names = '{CASE_COLLIDING, CASE_U370_SECOND, CASE_ALIAS_USERS};
+                        names = '{CASE_COLLIDING, CASE_U370_SECOND, CASE_ALIAS_USERS, CASE_U500_GROUPS,
+                                  CASE_SECOND_RANGE};
                         run_cases(names, 20);
                       end
-      "doppler":      begin
-                        names = '{CASE_RESTRICTED, CASE_DOPPLER_625, CASE_DOPPLER_1340, CASE_U370_ALONE};
-                        run_cases(names, 20);
-                      end
+      "doppler":      test_doppler();
       "channel":      test_channel();
       "fullscale":    begin
                         names = '{CASE_FULL_SCALE};

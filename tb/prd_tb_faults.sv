@@ -6,7 +6,9 @@
 
 // Stands in for natural_prd around the design renamed natural_prd_core,
 // and changes its ports as +fault=NAME selects. Every fault must make a
-// run of natural_prd_tb fail. It is never part of the sign-off bench.
+// run of natural_prd_tb fail. It is never part of the sign-off bench. The
+// SRAM faults at the end act on macro requests inside the design instead,
+// for the checks that the SRAM probes feed.
 module natural_prd (
   input  logic         clk,
   input  logic         rst_n,
@@ -106,6 +108,7 @@ module natural_prd (
   logic        data_read      = 1'b0;
   logic        await_first    = 1'b0;
   logic        first_delayed  = 1'b0;
+  logic        record_delayed = 1'b0;
   int          bus_resets     = 0;
 
   always @(posedge clk) begin
@@ -127,6 +130,7 @@ module natural_prd (
     else if (await_first && core_m_tvalid && first_delayed)
       await_first <= 1'b0;
     first_delayed <= await_first && core_m_tvalid;
+    record_delayed <= beats_out == 9 && core_m_tvalid;
   end
 
   always @(negedge hresetn)
@@ -223,6 +227,77 @@ module natural_prd (
       "reset_glitch":
         if (!rst_n && core_m_tvalid)
           m_axis_tdata = core_m_tdata ^ 64'h1;
+      "window_flag":
+        if (beats_out == 30)
+          m_axis_tdata = core_m_tdata ^ (64'h1 << 59);
+      "record_late":
+        if (beats_out == 9 && core_m_tvalid && !record_delayed) begin
+          m_axis_tvalid = 1'b0;
+          core_m_tready = 1'b0;
+        end
+      default: ;
+    endcase
+  end
+
+  // ===================================================================
+  // SRAM faults
+  // ===================================================================
+
+  // Each adds one request at a macro where the design leaves the port
+  // idle, and the design overwrites or never uses what it touches, so the
+  // records stay correct and only the SRAM checks can report it.
+  int core_releases  = 0;
+  int release_cycles = 0;
+  int wb0_writes     = 0;
+  int wb1_writes     = 0;
+  bit sram_fault_set = 1'b0;
+
+  always @(posedge rst_n)
+    core_releases <= core_releases + 1;
+
+  always @(posedge clk) begin
+    release_cycles <= rst_n ? release_cycles + 1 : 0;
+    if (core.u_wb0.macro_ce && core.u_wb0.macro_we)
+      wb0_writes <= wb0_writes + 1;
+    if (core.u_wb1.macro_ce && core.u_wb1.macro_we)
+      wb1_writes <= wb1_writes + 1;
+  end
+
+  always @(negedge clk) begin
+    case (fault)
+      // a WB0 write 20 cycles after each core reset but the first
+      "bank_write_in_reset":
+        if (core_releases >= 2 && rst_n && release_cycles == 20) begin
+          force core.u_wb0.macro_ce   = 1'b1;
+          force core.u_wb0.macro_we   = 1'b1;
+          force core.u_wb0.macro_addr = 8'h5A;
+          @(negedge clk);
+          release core.u_wb0.macro_ce;
+          release core.u_wb0.macro_we;
+          release core.u_wb0.macro_addr;
+        end
+      // a WB0 read among the correlator's writes
+      "bank_stray_read":
+        if (!sram_fault_set && wb0_writes == 100 && !core.u_wb0.macro_ce) begin
+          sram_fault_set = 1'b1;
+          force core.u_wb0.macro_ce = 1'b1;
+          force core.u_wb0.macro_we = 1'b0;
+          @(negedge clk);
+          release core.u_wb0.macro_ce;
+          release core.u_wb0.macro_we;
+        end
+      // a PB0 write in pass 3 of the first transform
+      "profile_write_early":
+        if (!sram_fault_set && wb1_writes == 300 && !core.g_pb[0].u_pb.macro_ce) begin
+          sram_fault_set = 1'b1;
+          force core.g_pb[0].u_pb.macro_ce   = 1'b1;
+          force core.g_pb[0].u_pb.macro_we   = 1'b1;
+          force core.g_pb[0].u_pb.macro_addr = 8'h33;
+          @(negedge clk);
+          release core.g_pb[0].u_pb.macro_ce;
+          release core.g_pb[0].u_pb.macro_we;
+          release core.g_pb[0].u_pb.macro_addr;
+        end
       default: ;
     endcase
   end

@@ -34,6 +34,7 @@ package prd_tb_pkg;
   localparam int BEATS_PER_ROOT          = BEATS_PER_RECORD * RECORDS_PER_ROOT;
   localparam int LATENCY_LIMIT_PER_ROOT  = 40000;
   localparam int LATENCY_CYCLES          = 18494;
+  localparam int ITERATION_CYCLES        = 2180;
   localparam int SWEEP_CYCLES            = 2064;
   localparam int K_D_LARGEST             = 4095;
 
@@ -73,6 +74,46 @@ package prd_tb_pkg;
       ADDR_K_E:    return 32'd230;
       default:     return is_root_address(addr) ? ((32'd13 << 16) | 32'd1) : 32'd0;
     endcase
+  endfunction
+
+  // Number of preambles of a root, after TS 38.211 section 6.3.3.1 with
+  // the limits of the specification. A restricted root whose d_u lies in
+  // neither range has none.
+  function automatic int preamble_count(int u, int n_cs, bit restricted);
+    int inv = 0;
+    int d_u;
+    int n_shift;
+    int d_start;
+    int n_group;
+    int n_bar;
+    for (int p = 1; p < 839 && inv == 0; p++)
+      if ((p * u) % 839 == 1)
+        inv = p;
+    d_u = inv < 420 ? inv : 839 - inv;
+    if (n_cs < 2)
+      return 0;
+    if (!restricted)
+      return 839 / n_cs < 64 ? 839 / n_cs : 64;
+    if (n_cs <= d_u && 3 * d_u < 839) begin
+      n_shift = d_u / n_cs;
+      d_start = 2 * d_u + n_shift * n_cs;
+      n_group = 839 / d_start;
+      n_bar   = (839 - 2 * d_u - n_group * d_start) / n_cs;
+      if (n_bar < 0)
+        n_bar = 0;
+    end else if (3 * d_u >= 839 && 2 * d_u <= 839 - n_cs) begin
+      n_shift = (839 - 2 * d_u) / n_cs;
+      d_start = 839 - 2 * d_u + n_shift * n_cs;
+      n_group = d_u / d_start;
+      n_bar   = (d_u - n_group * d_start) / n_cs;
+      if (n_bar < 0)
+        n_bar = 0;
+      if (n_bar > n_shift)
+        n_bar = n_shift;
+    end else begin
+      return 0;
+    end
+    return n_shift * n_group + n_bar < 21 ? n_shift * n_group + n_bar : 21;
   endfunction
 
   // Bits that a staging register keeps; every other bit reads as zero.
@@ -273,6 +314,7 @@ package prd_tb_pkg;
     bit        latency_valid;
     longint    latency;
     longint    room_cycle;
+    longint    record_cycle;
 
     function new(string occasion_label, int occasion_number, prd_config first_config);
       label             = occasion_label;
@@ -286,6 +328,7 @@ package prd_tb_pkg;
       latency_valid     = 1'b0;
       latency           = 0;
       room_cycle        = -1;
+      record_cycle      = -1;
       candidate.push_back(first_config);
     endfunction
 
