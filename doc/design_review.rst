@@ -54,9 +54,8 @@ flow (``runs/README.rst``).
      - The alias offset carries six fraction bits into the fit and the
        template; the rounded value only marks the decision's alias bins.
      - model cases u = 370 at 625 Hz alone (no ghost) and with a second
-       user 6 dB weaker, bit-exact in the case runs; the second case
-       misses its intent in the model (a listed miss of the case
-       document), because the first user's alias lies in no window
+       user 6 dB weaker, bit-exact in the case runs; the second case met
+       its intent only after the alias windows of C3 (section 2)
    * - F4
      - Full-scale input (I = Q = 32,767 at a product angle of 0) gives a
        real part of 46,340, which wraps; (32,767 + 32,768) / 2 rounds to
@@ -188,3 +187,176 @@ flow (``runs/README.rst``).
        under one cycle to 20 cycles, outputs low within four edges of the
        fall, a held record beat withdrawn but never changed; the bench
        checks function only, not timing)
+
+2. Review of the first full pass
+================================
+
+The routed design of the first full pass (run W5 on layout R6, RTL frozen
+at commit 42de97c) was reviewed against TS 38.211 and the specification.
+The findings are listed below in the same form. Each high and medium
+finding has a test that was run on the design before the fix, failed
+there and passes after it (``runs/restricted_windows.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Restricted cyclic shifts were a uniform grid v N_CS. For u = 500
+       and N_CS = 46 (d_u = 99) TS 38.211, section 6.3.3.1, gives
+       preambles at 0, 46, 290, 336 and 580. A user on C_2 = 290 was
+       reported as preamble 7 with a timing advance 32 samples off, and
+       grid window 2 (shift 92) is no preamble of the root.
+     - high
+     - The set-up derives n_shift, d_start, n_group and n_bar, and each
+       preamble has its own window at C_v and two alias windows D bins
+       either side (specification, sections 5.3 and 5.6).
+     - model cases ``restricted_u500_groups`` (C_2 and C_4 of u = 500),
+       ``restricted_second_range`` (u = 9, d_u = 373),
+       ``restricted_collision`` and both two-root restricted cases: all
+       miss their users in the frozen model and meet their intent now;
+       bench runs ``multiuser``, ``workload`` and ``latency`` compare
+       them bit for bit; labeller unit test over 2,076 root
+       configurations, every bin
+   * - C2
+     - Restricted roots with no restricted shift (u = 129 with N_CS 46,
+       d_u = 13; u = 1 with N_CS 15, d_u = 1) were processed as valid,
+       and six cases and one unit set used them.
+     - high
+     - Such a root has no window, so it gives no detection, every record
+       has the window flag low, and it still runs every step. The cases
+       moved to valid roots, and ``restricted_no_shift`` keeps one.
+     - model case ``restricted_no_shift`` (a ghost detection at
+       preamble 11 in the frozen model, nothing now); bench run
+       ``doppler`` checks that none of its records has the window or
+       detected flag and that its schedule is unchanged
+   * - C3
+     - A peak on a Doppler alias was reported as another preamble:
+       ``restricted_doppler_1340`` gave preamble 23 with TA 54.11 bins,
+       and ``u370_625_collision`` lost both users.
+     - medium
+     - A peak in an alias window of preamble v is decided for v, with its
+       timing advance from that alias window's start, and the fit and
+       subtraction are centred on the preamble's own position.
+     - ``restricted_doppler_625``, ``restricted_doppler_1340`` and
+       ``u370_625_collision``: with the alias windows taken out of the
+       model all three miss their user, and with them all meet their
+       intent; bench runs ``doppler`` and ``multiuser``
+   * - C4
+     - An unrestricted user at half a bin failed step D: in
+       ``two_roots_u370_u838`` SumWinD was PeakVal alone (75,916) while
+       the window held both bins of the user, so
+       16 x 75,916 x 15 < 208 x 92,340.
+     - medium
+     - For an unrestricted root SumWinD = SumWinB (the larger neighbour
+       included) and NoiseDen = Wb - 2.
+     - model case ``two_roots_u370_u838``: slot 1 missed in the frozen
+       model, detected now; bench run ``workload``
+   * - C5
+     - Two mutants survived the sign-off mutant check: the core reset
+       left out of the transform's valid tags (``prd_fft``), and bit 1
+       of the transform tail count stuck at 1 (``prd_sequencer``).
+     - medium
+     - Better tests, with the design and the draw unchanged (below).
+     - sequencer unit test (``tb/unit/run_sequencer.sh``): with the tail
+       mutant 4 of its 6 scenarios fail ("transform clock on during a
+       sweep or fit, 9 cycles after the last transform step"), without it
+       all pass. The tag reset mutant stays listed as a survivor: the
+       bench's SRAM request checks (``tools/run_bench.sh``) pass with it,
+       and no proof of equivalence was reached (``tb/README.rst``,
+       section 8)
+   * - C6
+     - Both kernel tables were placed 59 to 79 um east of lane 0, in the
+       far lane pair, so lane 0 reached its table across the pair
+       boundary.
+     - low
+     - Global placement holds each table's registers to a region in the
+       channel of its lane, found by query of the profile banks, and
+       pads the shared lookup cone (``doc/clones.rst``, section 3).
+     - detailed placement stops if a table register stands outside its
+       region and writes the medians: tables 0 and 1 at 198.0 and
+       246.4 um against lanes 0 and 1 at 196.2 and 243.5 um (placement
+       P7); the copy candidates listed on the routed database of run R8
+       by ``make clone-report``
+
+3. Review of the restricted-set change
+======================================
+
+The change of section 2 (windows, decision and fit) was reviewed as the
+plan was: the specification and the change alone were worked through
+concrete cases, with the reference model run on them. The findings that
+held are listed below. Cases that showed no fault included the type A
+formulas in both d_u ranges and at their boundaries, the example of
+u = 500, every combination of d_u and N_CS for window wrap, overlap (at
+most one bin, never within one family) and run count (at most 63
+restricted and 64 unrestricted), and 100 noise-only occasions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - For a peak in an alias window, Pl or Pr read the peak itself and
+       the preamble's own position was never read. u = 500, N_CS 46, a
+       user on C_2 with a Doppler of one subcarrier at low power: peak at
+       bin 561 in the -D window, Pl = 758 (the peak), so SumWinA =
+       2 PeakVal and the user was detected where the corrected positions
+       fail step 1 and step D (20 of 30 seeds against 0 of 30).
+     - high
+     - Pl and Pr are the powers at the two of the user's positions
+       p + (c - o) Dr that are not the peak (specification, section 5.9),
+       in the model and the fit.
+     - model test ``alias peak Pl and Pr`` (failed before the fix, got
+       758 and 44, passes now); every case bit-exact in the bench
+   * - V2
+     - Unrestricted N_CS = 2 gives Wb = 2 and NoiseDen = Wb - 2 = 0, so
+       step D never passes, however strong the user.
+     - low
+     - NoiseDen = max(1, Wb - 2).
+     - model test ``N_CS 2 window bins``; not run on the RTL by a case
+   * - V3
+     - The noise reference is not exactly 3 Wb - 3 bins: a window holds
+       Wb - 1 to Wb + 1 bins by rounding, and a neighbour of a peak in the
+       first bin of a window can lie outside the preamble's windows
+       (about 1 dB of noise bias in one unrestricted example).
+     - low
+     - None. The specification states the bias (section 5.9).
+     - --
+   * - V4
+     - The record of an alias peak carried the gains of the preamble's
+       own position, which hold noise when the alias holds the energy,
+       and the record does not say that the peak was an alias.
+     - low
+     - The record carries the gains of the component that holds the
+       peak. The window offset is not in the record, since beat 0 has no
+       free bit; the timing advance is counted from the alias window.
+     - ``restricted_doppler_1340`` records, bit-exact in the bench
+   * - V5
+     - The set-up's new work had no cycle count or stated fixed length.
+     - low
+     - The specification states that the set-up takes 1,609 cycles for
+       every root register, the shifts being derived during the phase
+       recurrence.
+     - set-up unit test (``root_setup_cycles`` 1,609)
+   * - V6
+     - Section 5.7 said the fit's correction term acts only for d_u of 3
+       or less; it also acts for 839 - 2 d_u of 3 or less (u = 2,
+       d_u = 419: the aliases lie 1.25 bins apart modulo 1,024).
+     - low
+     - Text corrected.
+     - --
+
+No case shows that the centring of the fit on the preamble's own
+position (C3) changes a decision: with the centring taken out of the
+model the records change but every case keeps its outcome. This is a
+weakness of the case set, not a fault found.

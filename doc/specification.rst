@@ -368,8 +368,9 @@ mod 1024, are computed as in 5.6.
   K(16 d(n_c, n_c') - f_c')) over c' != c with abs(d(n_c, n_c')) <= 4),
   with the sum taken at full precision, and g_{a,c} = cmul(e_{a,c}, R(f_c)).
 
-The correction term is non-zero only when an alias lies within four bins
-of another component, which happens for d_u of 3 or less.
+The correction term is non-zero only when two components lie within four
+bins of each other, which happens for d_u of 3 or less and, since the two
+aliases then lie 2D apart modulo 1,024 bins, for 839 - 2 d_u of 3 or less.
 
 5.8 Subtraction
 ---------------
@@ -429,8 +430,13 @@ statistics of sweep i (sweep 0 being the first sweep) and its template is
 subtracted in sweep i + 1.
 
 The alias windows lie D bins either side of the preamble's own window,
-as the reference paper places them, so the noise reference of a
-restricted root is exactly its 3W - 3 bins outside the three positions.
+as the reference paper places them. NoiseDen counts Wb bins a window,
+while a window holds Wb - 1, Wb or Wb + 1 whole bins by the rounding of
+its edges, and a position next to the peak can lie outside the
+preamble's windows (for a peak in the first bin of a window). NoiseNum
+then holds one bin of noise more or less than NoiseDen counts, about
+0.1 dB for the windows of the restricted N_CS values. The decision does
+not correct for it.
 
 6. Memories
 ===========
@@ -570,7 +576,10 @@ Each further iteration                    +2,180     2,180
 Root 1 set-up                             35,818
 ========================================  =========  ==========
 
-A root takes 35,815 cycles, against the bound of 40,000. At four lanes a
-sweep takes 1,040 cycles and a root 26,599. The first record beat leaves
+The set-up takes the same number of cycles for every root register,
+whatever the set, N_CS or number of preambles, because the derivation of
+the cyclic shifts runs on the set-up's divider while the phase recurrence
+runs, and ends before it. A root takes 35,815 cycles, against the bound
+of 40,000. At four lanes a sweep takes 1,040 cycles and a root 26,599. The first record beat leaves
 18,494 cycles after the ``s_axis_tlast`` beat for every root count, so the
 latency per root is at most 18,494.
