@@ -211,12 +211,15 @@ set sram_hold_cells    {HB1xp67_ASAP7_75t_R 11 HB2xp67_ASAP7_75t_R 18 HB3xp67_AS
 # strung 2,395 delay cells onto ends that met (run R1).
 set routed_hold_margin -1
 
-# On the routed database a hold end under 5 ps gets a delay cell, which
+# On the routed database a hold end under 10 ps gets a delay cell. That
 # covers the few ps by which this extraction reads hold better than the
 # sign-off's (shift hold at SS: +0.6 ps here against -3.1 ps there, run
-# R3). A cell is left out where setup at SS has less than 2.5 times its
-# FF delay to spare, since the delay cells are about twice as slow at SS.
-set eco_hold_margin    5
+# R3; FF hold +5.1 ps here against +4.5 ps there, run W6), and leaves
+# the top's flat timing, which can read a block's inner hold a few ps
+# worse than the block alone, some room beyond the 8 ps uncertainty. A
+# cell is left out where setup at SS has less than 2.5 times its FF
+# delay to spare, since the delay cells are about twice as slow at SS.
+set eco_hold_margin    10
 set eco_setup_price    2.5
 
 # ---------------------------------------------------------------------

@@ -2,7 +2,7 @@ name,figure,value
 natural_prd,bench_latency_per_root,9247
 natural_prd,bench_latency_spread_cycles,0
 natural_prd,bench_root_cycles,36672
-natural_prd,cell_area_um2,9037.22
+natural_prd,cell_area_um2,9563.33
 natural_prd,core_area_um2,40474.9
 natural_prd,die_area_um2,42367.7
 natural_prd,excepted_endpoints,1356
@@ -12,6 +12,6 @@ natural_prd,max_delays_ns,12.941
 natural_prd,period_ns,0.941
 natural_prd,power_mw,81.516
 natural_prd,setup_slack_ns,0.028228
-natural_prd,synth_cells,49903
-natural_prd,timed_endpoints,54260
-natural_prd,wire_length_um,328383
+natural_prd,synth_cells,52676
+natural_prd,timed_endpoints,57540
+natural_prd,wire_length_um,356787
