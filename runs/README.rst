@@ -13,7 +13,8 @@ Every run below was made on 2026-12-21 with the tools of
 ``tools/README.rst``: S1 to E2 from RTL commit 2ba3007, S3 and P2 from the
 commit that sets ``CANCEL_LANES`` to 2, at 6 threads, and P3 on from the
 same RTL at 8 threads (P5 to W3 from commit 00285a4, which changed the
-AHB slave's reset wait, and P6 on from commit 42de97c). A run is named by
+AHB slave's reset wait, P6 to F2 from commit 42de97c, and P7 on from
+the restricted-set RTL of commit ba06e64 on the locked outline). A run is named by
 the SHA-256 prefix of its synthesized netlist
 (``build/flow/synth/natural_prd.v``), and a layout also by that of its
 DEF. Runs made on earlier, unfinished RTL decided nothing that is kept
@@ -60,6 +61,12 @@ R6     f00aca3f01c9 (DEF)  GDS              +24.3    0        +5.7     0        
 W4     f00aca3f01c9 (DEF)  whole sign-off   +28.2    0        +5.1     --        0     23,082     56,045  ``signoff_first.rst``
 W5     f00aca3f01c9 (DEF)  whole sign-off   +28.2    0        +5.1     --        0     23,082     56,045  ``signoff_first.rst``
 F2     f00aca3f01c9 (DEF)  sign-off, part   --       --       --       --        0     --         --      ``signoff_first.rst``
+P7     3e4024047e83 (DEF)  detailed place   +32.4    0        +21.7    0         --    23,443     55,075  ``closure.rst``
+R7     not kept            global route     --       --       --       1         --    --         --      ``closure.rst``
+R8     74bb61414f03 (DEF)  GDS              +21.7    0        +5.1     0         0     23,765     58,856  ``closure.rst``
+W6     74bb61414f03 (DEF)  whole sign-off   +29.8    0        +4.5     --        0     23,608     58,856  ``closure.rst``
+R9     f9073a9df00e (DEF)  GDS              +21.7    0        +10.0    0         0     23,775     59,033  ``closure.rst``
+F3     f9073a9df00e (DEF)  sign-off, part   +29.8    0        +7.5     --        --    --         --      ``closure.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -86,8 +93,14 @@ the last open crossing. The verdicts were FAIL for W1, OPEN for W2, FAIL
 for W3 (rtl, because the RTL changed during the run) and W4 (a pending
 row under which nothing failed), and PASS for W5. F2 ran drc and lvs
 alone on R6's GDS as it is now streamed, without time stamps.
-``signoff.csv`` beside this file holds the figures of W4, as ``signoff
-run --record`` wrote them. The DRC column counts the router's markers
+P7 to R9 are the restricted-set RTL on the locked outline: P7 holds
+the kernel tables to their lanes, R7 stopped after global routing on one
+M6 edge over its adjusted capacity, R8 eases the M6 and M7 adjustment,
+and W6, the whole sign-off run on R8, failed only record, whose figures
+had moved with the RTL. R9 raises the routed hold repair to 10 ps, and
+F3 is the slack check alone on R9. ``signoff.csv`` beside this file
+holds the figures of W4, as ``signoff run --record`` wrote them, with
+those of size, placement, routing and constrained renewed from R8. The DRC column counts the router's markers
 for the R runs and sign-off's DRC items for the W runs, and the W areas
 are sign-off's (standard cells and SRAMs, fill and taps aside). From R1
 on, the overflow is that of the last global route of the run.
@@ -98,21 +111,27 @@ on, the overflow is that of the last global route of the run.
 Each run that decided something has a record beside this file, as the
 following table lists.
 
-=====================  ====================================================
-Record                 Decision
-=====================  ====================================================
-``synthesis.rst``      ``CANCEL_LANES`` stays at 4, and the channel widths
-                       follow from the unit areas
-``power_grid.rst``     M8 straps on their own rails, drawn outside the grid
-                       generator, and M9 straps every 2.7 um
-``constraints.rst``    the scan ports are bounded by a maximum delay in
-                       functional mode instead of a port budget
-``placement.rst``      the placement meets the functional clock before the
-                       tree, and the tightest paths are listed by unit
-``routing.rst``        each SRAM is clocked by a buffer of its own from the
-                       net ahead of its wrapper's input gate, and the
-                       repair on routed wires pads only ends that miss
-``signoff_first.rst``  port buffers, the scan_en port net, shift-mode hold
-                       repair, the SRAM pair spacing and the M6 and M7
-                       routing adjustment, up to SIGNOFF PASS on R6
-=====================  ====================================================
+============================  ====================================================
+Record                        Decision
+============================  ====================================================
+``synthesis.rst``             ``CANCEL_LANES`` stays at 4, and the channel widths
+                              follow from the unit areas
+``power_grid.rst``            M8 straps on their own rails, drawn outside the grid
+                              generator, and M9 straps every 2.7 um
+``constraints.rst``           the scan ports are bounded by a maximum delay in
+                              functional mode instead of a port budget
+``placement.rst``             the placement meets the functional clock before the
+                              tree, and the tightest paths are listed by unit
+``routing.rst``               each SRAM is clocked by a buffer of its own from the
+                              net ahead of its wrapper's input gate, and the
+                              repair on routed wires pads only ends that miss
+``signoff_first.rst``         port buffers, the scan_en port net, shift-mode hold
+                              repair, the SRAM pair spacing and the M6 and M7
+                              routing adjustment, up to SIGNOFF PASS on R6
+``restricted_windows.rst``    the restricted set type A windows: the cases run
+                              through the frozen model and RTL, and each RTL
+                              change after freeze with its finding
+``closure.rst``               the kernel tables held to their lanes, the M6 and
+                              M7 adjustment eased to 0.15, the renewed sign-off
+                              figures and the routed hold repair to 10 ps
+============================  ====================================================

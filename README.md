@@ -12,70 +12,88 @@ about 50,000 standard cells (`CANCEL_LANES` = 2).
 
 ![Routed layout of natural_prd](doc/layout.png)
 
-The picture is the routed layout R6 (`runs/routing.rst`). The whole
-sign-off run W5 on that layout ended **SIGNOFF PASS**, and the project's
-own checks passed on it (`runs/signoff_first.rst`). The block is one flat
-level, so its flat timing is the sign-off timing itself.
+The picture is the routed layout R6 of the first full pass
+(`runs/routing.rst`). The block implements restricted set type A as
+TS 38.211 defines it (RTL commit `ba06e64`, recorded after the freeze in
+`runs/restricted_windows.rst`) on the locked outline. The whole sign-off
+run W6 on its layout R8 passed every check but `record`, whose figures
+had moved with the RTL and were renewed; the project's own checks passed
+(`runs/closure.rst`). R9 raises the routed hold repair and is the layout
+of the release candidate. The block is one flat level, so its flat
+timing is the sign-off timing itself.
 
 ## Targets and results
 
-The figures below come from commit `bf12d05` (RTL frozen at `42de97c`),
-from the whole sign-off run W5 on layout R6 unless the last column names
-another run. The SRAMs have a typical-only abstract view and no layout,
-so every figure that involves them (their timing with a 10% derate, IR
-drop, power) is an estimate.
+The figures below come from commit `4e56d67`: from the whole sign-off
+run W6 on layout R8, except the FF hold, which is the slack check F3 on
+layout R9 of the same commit. The SRAMs have a typical-only abstract
+view and no layout, so every figure that involves them (their timing
+with a 10% derate, IR drop, power) is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | slack +28.2 ps (SS), +282.6 ps (FF) | W5 |
-| Hold | at SS and FF, 8 ps uncertainty | slack +5.1 ps (FF), +23.5 ps (SS) | W5 |
-| Bus clock `hclk` | 2.0 ns, asynchronous | met in both modes | W5 |
-| Scan shift | both clocks at 10 ns | setup +7.5 ns, hold +5.1 ps; nine chains shift at their lengths | W5, own checks |
-| Port budgets | 330 / 470 / 900 ps | met; port-register skew 10.8 ps | W5 |
-| Cells | about 50,000 | 49,903 synthesized, 56,045 placed after the tree and repair | W5 |
-| Throughput | one root per 40,000 cycles | 36,672 (`root_cycles`) | W5 bench |
-| Latency | fixed per root count, at most 40,000 per root | 18,494 cycles for every root count, spread 0 | W5 bench |
-| Outline | about 2.2:1, 54% starting utilization | core 298.03 x 135.81 um (2.19:1), 56.2% after the scan swap and taps, 57.4% routed | W5, own checks |
-| Routing layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7, supply on M1, M2, M8, M9 | W5, floorplan check |
-| Static IR drop | 3% per rail, 4 mW per SRAM | 1.04% (7.3 mV), fed at every M9 strap | W5 |
-| SLVT share | at most 28% of cells | 7.8% | own checks |
-| Power | (input to the IR drop) | 81.5 mW on the workload run, 69.9 mW of it in the SRAMs | W5 |
-| DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows that the deck ran on (53,001 markers in 15 rules that stock blocks break too); LVS by tracing, SRAMs as black boxes | W5 |
-| Testbench | every run passes | 12 of 12 runs, RTL and gate level | W5 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught | W5 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | W5 |
-| Equivalence | netlist equal to the RTL | equiv proved; rtl check with 704 of 39,989 points on 20,000 random cycles | W5 |
+| Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | slack +29.8 ps (SS), +298.3 ps (FF) | W6, F3 |
+| Hold | at SS and FF, 8 ps uncertainty | slack +7.5 ps (FF), +25.4 ps (SS) | F3 |
+| Bus clock `hclk` | 2.0 ns, asynchronous | met in both modes | W6 |
+| Scan shift | both clocks at 10 ns | setup +7.5 ns; nine chains shift at their lengths | W6, own checks |
+| Port budgets | 330 / 470 / 900 ps | met; port-register skew 12.3 ps | W6 |
+| Cells | about 50,000 | 52,676 synthesized, 58,856 placed after the tree and repair | W6 |
+| Throughput | one root per 40,000 cycles | 36,672 (`root_cycles`) | W6 bench |
+| Latency | fixed per root count, at most 40,000 per root | 18,494 cycles for every root count, spread 0 | W6 bench |
+| Die area | at most 42,400 um2 (locked outline) | 42,368 um2, die 302.346 x 140.13 um | W6 goals |
+| Outline | about 2.2:1, 54% starting utilization | core 298.03 x 135.81 um (2.19:1), 57.41% after the scan swap and taps, 58.72% routed | W6, own checks |
+| Routing layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7, supply on M1, M2, M8, M9 | W6, floorplan check |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.97% (6.8 mV), fed at every M9 strap | W6 |
+| SLVT share | at most 28% of cells | 8.1% | own checks |
+| Power | (input to the IR drop) | 82.4 mW on the workload run, 69.9 mW of it in the SRAMs | W6 |
+| DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows that the deck ran on (53,426 markers in 15 rules that stock blocks break too); LVS by tracing, SRAMs as black boxes | W6 |
+| Testbench | every run passes | 12 of 12 runs, RTL and gate level | W6 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught | W6 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | W6 |
+| Equivalence | netlist equal to the RTL | equiv proved; rtl check with 703 of 42,449 points on 20,000 random cycles | W6 |
+
+The thinnest margin is FF hold: +7.5 ps beyond the 8 ps uncertainty, on
+a path into PB0's address register, where the router reads 10.0 ps.
+Setup at SS has 29.8 ps beyond its 30 ps uncertainty, in the transform's
+butterfly.
 
 ## Status
 
-Closed: the specification, interface and review documents, the bit-exact
-reference model with fifteen cases, the whole RTL (frozen at `42de97c`),
-the self-checking testbench, constraints for the functional and
-scan-shift modes, synthesis, floorplan, power grid, scan insertion of nine
-chains, clock trees, routing, the GDS, a whole sign-off run with SIGNOFF
-PASS together with the project's own checks, and the hand-off views.
+Closed: the specification, interface and review documents (with the
+review of the first full pass, findings C1 to C6, and of the
+restricted-set change, V1 to V6), the bit-exact reference model with
+eighteen cases that all meet their intent, the whole RTL, the
+self-checking testbench with SRAM request checks and a sequencer unit
+test, constraints for the functional and scan-shift modes, synthesis,
+floorplan on the locked outline, power grid, scan insertion of nine
+chains, clock trees, routing, the GDS, the whole sign-off with every
+check passing on W6 but the renewed record, the project's own checks,
+the hand-off views and the clone list.
 
-The RTL was frozen at commit `42de97c`. Any later RTL change needs a
-reason from a report, a review or a failing test, and is recorded in
-`runs/`.
+The RTL was frozen at commit `42de97c`. The restricted-set change of
+commit `ba06e64` came after freeze and is recorded with its findings in
+`runs/restricted_windows.rst`.
 
 Open:
 
-- the hand-off views of `make handoff` cover the functional mode only,
-  the SS and FF SPEF are one extraction (the kit has one RC corner), and
-  the LEF carries no antenna data (`doc/integration.rst`);
-- the restricted set uses a uniform grid of windows of N_CS subcarriers,
-  not the group structure of restricted set type A, so a Doppler shift
-  above half a subcarrier can report the alias window; four model cases
-  miss their detection intent for this and related reasons
-  (`tests/cases/README.rst`), and their records are still compared bit for
-  bit;
-- two mutants in the transform survive every run (`tb/README.rst`);
-- the IR drop is fed at every M9 strap, because the SoC's bump plan is not
-  known, so the figure is optimistic;
-- no register copies were made: none of the shared lane registers gained
-  from a copy (`doc/clones.rst`);
-- FF hold closes with 5.1 ps.
+- the release run: a clean checkout rebuilt to the GDS and signed off
+  with `--release`;
+- one transform mutant survives (the valid tag reset in `prd_fft`): it
+  is not seen at the ports or the SRAM requests, and no proof of
+  equivalence was reached (`tb/README.rst`, section 8); the sequencer
+  tail mutant is caught by the sequencer unit test, which the sign-off's
+  mutant check does not run;
+- no case shows that the fit's centring on the preamble's own position
+  changes a decision; the noise reference holds one bin more or less
+  than NoiseDen counts (about 0.1 dB); the record does not say whether
+  the peak was an alias (`doc/design_review.rst`, section 3);
+- the IR drop is fed at every M9 strap, because the SoC's bump plan is
+  not known, so the figure is optimistic;
+- the sign-off DRC runs on 93 of 465 windows;
+- the hand-off SPEF is one extraction for SS and FF (the kit has one RC
+  corner), and the LEF carries no antenna data (`doc/integration.rst`);
+- no register copies were made: none of the shared lane registers has
+  loads in both lane pairs (`doc/clones.rst`).
 
 ## Building and testing
 
@@ -103,7 +121,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, microarchitecture, design review, own checks, clone list |
+| `doc/` | specification, interface, microarchitecture, design review, own checks, clone list, integration notes |
 | `model/` | bit-exact reference model and generators of the ROM tables and cases |
 | `rtl/` | the RTL, one module per file (`rtl/files.f`) |
 | `tb/` | the top-level testbench and the unit testbenches |
