@@ -84,13 +84,14 @@ only if it has loads in both lane pairs; with the tables next to their
 lanes, no candidate has. ``kernel_index[5]`` and ``kernel_index[7]``
 have all their loads on the far side of the boundary, where a copy has
 nothing to take over. The before column is the copy stage on placement
-P7, the after column the report on the final database of run R8 (DEF
-74bb61414f03). The worst slack of the whole design is +32.4 ps in P7
-and +21.7 ps in R8, so every candidate has at least 58 ps more than the
-critical path after routing.
+P7, the after column the report on the final database of the release
+layout R9 (DEF f9073a9df00e, rebuilt from the clean checkout of release
+1.0), at SS on the router's extraction. The worst slack of the whole
+design is +32.4 ps in P7 and +21.7 ps in R9 on that extraction, so every
+candidate has at least 58 ps more than the critical path after routing.
 
 ==================================  =====  =====  ===============  ==============
-Register                            Near   Far    Before ps (P7)   After ps (R8)
+Register                            Near   Far    Before ps (P7)   After ps (R9)
 ==================================  =====  =====  ===============  ==============
 ``kernel_index[0]``                 10     0      164.5            125.9
 ``kernel_index[1]``                 14     0      179.8            128.0
@@ -98,15 +99,15 @@ Register                            Near   Far    Before ps (P7)   After ps (R8)
 ``kernel_index[3]``                 16     0      204.1            168.5
 ``kernel_index[4]``                 12     0      208.4            174.2
 ``kernel_index[5]``                 0      15     202.9            189.3
-``kernel_index[6]``                 1      0      197.9            170.4
+``kernel_index[6]``                 1      0      197.9            170.3
 ``kernel_index[7]``                 0      2      249.1            253.6
 ``template_component[0]``           3      0      109.5            94.1
 ``template_component[1]``           2      0      92.7             85.9
 ``template_component[2]``           4      0      96.1             88.3
 ``template_phase``                  9      0      92.8             80.4
-``token_slot[4][0]``                9      0      232.5            242.8
-``token_slot[4][1]``                10     0      201.4            223.6
-``token_phase[4]``                  9      0      250.2            248.2
+``token_slot[4][0]``                9      0      232.5            223.8
+``token_slot[4][1]``                10     0      201.4            198.6
+``token_phase[4]``                  9      0      250.2            223.2
 ==================================  =====  =====  ===============  ==============
 
 The load counts are those of the routed database. On placement P7 they

@@ -273,10 +273,11 @@ in a wrapper with the block's ports, under the standalone constraints of
 its mode and corner, and may read at most 1 ps better and 20 ps worse
 than the block at any port outside the bounded ones. Optimism would hide
 a miss at the top. The pessimistic limit covers the difference between
-the router, which writes the models, and the open timer. On run
-``3f7c224b56eb`` (DEF ``f00aca3f01c9``) the router's flat timing read the
-hold at ``ahb_hready`` 10.0 ps tighter than the open timer at SS, and the
-model agreed with the router within 0.4 ps there. The results are listed
+the router, which writes the models, and the open timer: on an earlier
+layout (run ``3f7c224b56eb``, DEF ``f00aca3f01c9``) the router read the
+hold at ``ahb_hready`` 10.0 ps tighter than the open timer at SS. On the
+release layout the models read at most 6.84 ps worse and 0.77 ps better
+than the block. The results are listed
 in the following generated table, where a side is the setup or hold
 check of one port and "untimed" counts the sides that only the model
 times.
@@ -308,7 +309,11 @@ The views cannot carry the following, which the top must check itself:
 * the bounds on ``rst_n``, ``hresetn``, ``scan_in`` and ``scan_out`` in
   functional mode (section 8);
 * clock balance against the arrivals of section 5, and flat timing of the
-  block in the top where the hold margins at FF are small (section 12);
+  block in the top where the hold margins at FF are small (section 12):
+  inside the block, sign-off's worst FF hold is +7.5 ps beyond the 8 ps
+  uncertainty (``u_cancel.pb_addr[2]`` to the address register of PB0's
+  wrapper, release run V1 of commit ``add06da``), and a flat top can read
+  a block's inner hold a few ps worse than the block alone;
 * scan shift at the ports behind clock gates, which the open timer leaves
   untimed (section 8);
 * the supply connection from the Pad layer (section 4), crosstalk and

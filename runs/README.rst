@@ -67,6 +67,8 @@ R8     74bb61414f03 (DEF)  GDS              +21.7    0        +5.1     0        
 W6     74bb61414f03 (DEF)  whole sign-off   +29.8    0        +4.5     --        0     23,608     58,856  ``closure.rst``
 R9     f9073a9df00e (DEF)  GDS              +21.7    0        +10.0    0         0     23,775     59,033  ``closure.rst``
 F3     f9073a9df00e (DEF)  sign-off, part   +29.8    0        +7.5     --        --    --         --      ``closure.rst``
+V1     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
+V2     f9073a9df00e (DEF)  release          +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -98,7 +100,10 @@ the kernel tables to their lanes, R7 stopped after global routing on one
 M6 edge over its adjusted capacity, R8 eases the M6 and M7 adjustment,
 and W6, the whole sign-off run on R8, failed only record, whose figures
 had moved with the RTL. R9 raises the routed hold repair to 10 ps, and
-F3 is the slack check alone on R9. ``signoff.csv`` beside this file
+F3 is the slack check alone on R9. V1 and V2 are the whole sign-off
+run and the ``--release`` run on the clean checkout of release 1.0
+(commit add06da), whose rebuilt layout equals R9; both ended SIGNOFF
+PASS. ``signoff.csv`` beside this file
 holds the figures of W4, as ``signoff run --record`` wrote them, with
 those of size, placement, routing and constrained renewed from R8. The DRC column counts the router's markers
 for the R runs and sign-off's DRC items for the W runs, and the W areas
@@ -134,4 +139,6 @@ Record                        Decision
 ``closure.rst``               the kernel tables held to their lanes, the M6 and
                               M7 adjustment eased to 0.15, the renewed sign-off
                               figures and the routed hold repair to 10 ps
+``release.rst``               release 1.0 rebuilt from a clean checkout and
+                              signed off
 ============================  ====================================================

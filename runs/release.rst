@@ -1,0 +1,133 @@
+.. =====================================================================
+.. release.rst   Release 1.0: the clean rebuild and its sign-off
+.. =====================================================================
+
+==========================
+Release 1.0
+==========================
+
+1. Build
+========
+
+Release 1.0 is commit add06da, tagged ``v1.0``. A clean clone of it,
+with ``build/`` linked to an empty folder, was rebuilt and signed off
+with::
+
+    make signoff THREADS=8
+    signoff run signoff/natural_prd.toml --release --out build/signoff/release -j 8
+    make THREADS=4 handoff
+
+``make signoff`` ran every stage from synthesis to the GDS, the whole
+sign-off run and the project's own checks, in 42 minutes on a host that
+ran the continuous-integration test alongside. The flow gave the same
+synthesized netlist (334214be9c8f) and final DEF (f9073a9df00e) as run
+R9 in another work tree, so the flow repeats exactly at 8 threads.
+
+2. Runs
+=======
+
+**V1** is the whole sign-off run of ``make signoff`` on that database.
+It ended ``SIGNOFF PASS natural_prd: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, and every own check passed (floorplan,
+scan shift, reset from X, SLVT share and utilization).
+
+**V2** is ``signoff run signoff/natural_prd.toml --release`` on the same
+database, in a folder of its own. It ended with the same verdict, ``SIGNOFF
+PASS natural_prd: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, with the release flag set in its report and nothing
+left unrun, and the same timing figures as V1. It took 50 minutes
+alongside the hand-off run.
+
+**H1** is ``make handoff`` on the same database (``runs/handoff.rst``,
+section 7). Its MANIFEST names the synthesized netlist 334214be9c8f, the
+DEF f9073a9df00e, commit add06da and a clean tree. The regenerated
+integration figures, the layout picture (``make layout-picture``) and
+the clone list (``make clone-report``) of this database were committed
+after the tag.
+
+3. Figures
+==========
+
+The figures of V1 are listed below. Timing is sign-off's, on its own
+extraction, with 30 ps of setup and 8 ps of hold uncertainty on ``clk``.
+
+==========================  ===============================================
+Figure                      V1
+==========================  ===============================================
+Setup, SS                   +29.8 ps, ``u_fft.operand_j[34]`` to
+                            ``u_fft.g_butterfly[1].product_cr[31]``
+Setup, FF                   +298.3 ps
+Hold, FF                    +7.5 ps, ``u_cancel.pb_addr[2]`` to
+                            ``g_pb[0].u_pb.macro_addr[2]`` (both modes)
+Hold, SS                    +25.4 ps, a scan input in the output stage
+Shift setup, SS             +7.54 ns at 10 ns
+Port-register skew, SS      12.3 ps for ``clk`` (at most 47.05 ps),
+                            0.9 ps for ``hclk``
+Clock insertion             220.3 ps at SS, 133.8 ps at FF (``clk`` mean)
+Cells                       52,676 synthesized, 59,033 placed
+Die area                    42,368 um2 (goal at most 42,400 um2)
+Utilization                 57.41% at the floorplan, 58.74% routed
+IR drop                     0.97% VDD, 0.89% VSS, fed at every M9 strap
+Power, workload run         82.4 mW, 69.9 mW of it in the SRAMs (estimate)
+DRC                         0 on the 93 of 465 windows the deck ran on
+Mutants                     29 of 30 and 19 of 20 caught
+Coverage                    99.34% of lines, 99.18% of branches
+Throughput                  36,672 cycles a root (at most 40,000)
+Latency                     18,494 cycles for every root count, spread 0
+==========================  ===============================================
+
+The thinnest margin is FF hold, +7.5 ps beyond the 8 ps uncertainty.
+The router's extraction reads that end at +10.0 ps.
+
+4. Excerpt of V1
+================
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  design       14 of 14 items passed, 116 s
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  coverage     3 of 3 items passed, 452 s
+    PASS  parasitics   3 of 3 items passed, 463 s
+    PASS  electrical   13 of 13 items passed, 463 s
+    PASS  slack        45 of 45 items passed, 467 s
+    PASS  corners      11 of 11 items passed, 467 s
+    PASS  lvs          7 of 7 items passed, 524 s
+    PASS  bench        16 of 16 items passed, 530 s
+    PASS  crossings    10 of 10 items passed, 531 s
+    PASS  grid         7 of 7 items passed, 598 s
+    PASS  macros       7 of 7 items passed, 773 s
+    PASS  placement    4 of 4 items passed, 790 s
+    PASS  constrained  19 of 19 items passed, 999 s
+    PASS  clocks       16 of 16 items passed, 999 s
+    PASS  exceptions   3 of 3 items passed, 999 s
+    PASS  sdc          21 of 21 items passed, 1000 s
+    PASS  power        4 of 4 items passed, 1009 s
+    PASS  ir           2 of 2 items passed, 1254 s
+    PASS  routing      6 of 6 items passed, 1544 s
+    PASS  rtl          7 of 7 items passed, 1760 s
+    PASS  gatesim      24 of 24 items passed, 1848 s
+    PASS  drc          3 of 3 items passed, 2040 s
+    PASS  mutants      2 of 2 items passed, 2118 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS natural_prd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    slack   hold/func/FF   0.007476 ns (at least 0), u_cancel.pb_addr[2]$_DFF_P_/QN to g_pb[0].u_pb.macro_addr[2]$_DFF_P_/D
+    slack   setup/func/SS  0.029819 ns (at least 0), u_fft.operand_j[34]$_DFF_P_/QN to u_fft.g_butterfly[1].product_cr[31]$_DFF_P_/D
+    goals   die_area_um2 : 42368 (at most 42400)
+    goals   bench_root_cycles : 36672 (at most 40000)
+    goals   bench_max_latency_per_root : 18494 (at most 40000)
+    mutants note: survivor 7 (all): rtl/prd_fft.sv:104: rst stuck at 0 in 'tag_valid[d] <= tag_valid[d - 1]'
+    mutants note: survivor 106 (control): rtl/prd_sequencer.sv:293: bit 1 of 'transform_tail - 3'd1' stuck at 1
+
+The own checks of ``make signoff`` ended with::
+
+    PASS  scan chains      9 chains of 1615 1615 1615 1616 1615 1615 1615 1616 704, clocks pure
+    PASS  shift            1680 cycles at 10 ns, every scan_out as traced
+    PASS  reset from X     446 clk and 209 hclk samples after release, no control output unknown
+    PASS  SLVT share       4782 of 59033 cells, 8.1% (at most 28%)
+    PASS  starting utilization 57.41% at the floorplan (window 52 to 58% around 54%)
+    PASS  routed utilization   58.74% after routing (502162 fill and decap cells left out)
