@@ -122,8 +122,10 @@ check, and the early sign-off of the constraints on the placed layout.
 `make signoff` rebuilds everything from a clean checkout to the GDS and
 runs the whole sign-off and the project's own checks
 (`doc/own_checks.rst`). `make handoff` writes the views for the SoC
-integrator (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) into
-`build/handoff/`. `make bench` runs the testbench in both
+integrator (GDS, LEF, SS and FF Liberty of the functional and
+scan-shift modes, netlist, SPEF, standalone SDC) into `build/handoff/`
+from the final database of `make gds`. `make clone-report` lists the
+register copy candidates on the routed database (`doc/clones.rst`). `make bench` runs the testbench in both
 simulators.
 
 Required tools: the sign-off command `signoff`, the synthesis, place and
