@@ -6,6 +6,7 @@ include tools/tools.mk
 
 SHELL     := /bin/bash
 FLOW      := build/flow
+ECO       := build/eco
 PYTHON    ?= python3
 OPENROAD  ?= openroad
 SIGNOFF   ?= signoff
@@ -30,7 +31,8 @@ SIGNOFF_CONFIG ?= signoff/natural_prd.toml
         route eco-shift eco final gds ci ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
-        signoff-function FORCE
+        signoff-function eco-src eco-gds eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
+        eco-check-slvt eco-check-utilization FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -408,14 +410,186 @@ clone-report: $(FLOW)/final/natural_prd.odb
 	@$(call log_check,$(OWN_BUILD)/clones/clone_report.log,$(PNR_UNMATCHED))
 	@cat $(OWN_BUILD)/clones/clone_report.rpt
 
-signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v
+# Release 1.0 is built and signed off first, then the ECO on its database.
+signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v $(ECO)/final/natural_prd.gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------
+# Functional ECO on the release 1.0 database
+# ---------------------------------------------------------------------
+
+# The frozen RTL, model, cases and testbench are copied under build/eco
+# and the patches of eco/ are applied to the copy. The ECO's stages then
+# start from the final database of the flow above, which make rebuilds
+# from the frozen sources.
+ECO_SRC         := $(ECO)/src
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_COPIED      := rtl model tests tb design.json
+ECO_FILE_LIST   := $(ECO_SRC)/rtl/files.f
+ECO_DESIGN      := $(ECO)/design.json
+ECO_SIGNOFF_CONFIG ?= signoff/natural_prd_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/natural_prd_eco
+ECO_TRACKED      = $(shell git ls-files $(ECO_COPIED))
+
+$(ECO)/src.sha256: FORCE
+	@$(STAMP) $@ $(ECO_TRACKED) $(ECO_PATCHES) scripts/eco_design.py
+
+$(ECO_DESIGN): $(ECO)/src.sha256
+	@echo "== eco source"
+	@rm -rf $(ECO_SRC) $@
+	@mkdir -p $(ECO_SRC)
+	@git ls-files -z $(ECO_COPIED) | xargs -0 cp --parents -t $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@sed -i 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_FILE_LIST)
+	@$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new && mv $@.new $@
+
+eco-src: $(ECO_DESIGN)
+
+# run_eco_stage NAME COMMAND runs one ECO stage into its folder.
+define run_eco_stage
+	@echo "== eco $(1)"
+	@rm -f $(ECO)/$(1)/natural_prd.odb
+	@mkdir -p $(ECO)/$(1)
+	@start=$$(date +%s); \
+	if ! $(2) > $(ECO)/$(1)/stage.log 2>&1; then \
+	    tail -n 30 $(ECO)/$(1)/stage.log; echo "eco $(1) failed, see $(ECO)/$(1)/stage.log"; exit 1; \
+	fi; \
+	echo "   eco $(1): $$(( $$(date +%s) - start )) s"
+	@$(call log_check,$(ECO)/$(1)/stage.log,$(PNR_UNMATCHED))
+endef
+
+ECO_SYNTH_INPUTS = $(ECO_DESIGN) $(shell sed -e 's/\#.*//' -e 's#//.*##' $(ECO_FILE_LIST) 2>/dev/null) \
+                   $(SYNTH_FILES) $(FUNC_SDC) $(SDC_HELP) $(VERSIONS)
+
+$(ECO)/synth/inputs.sha256: FORCE | $(ECO_DESIGN) $(VERSIONS)
+	@$(STAMP) $@ $(ECO_SYNTH_INPUTS)
+
+$(ECO)/synth/natural_prd.v: $(ECO)/synth/inputs.sha256
+	@echo "== eco synth"
+	@rm -f $@
+	@mkdir -p $(ECO)/synth
+	@$(SYNTH_STEP) $(ECO)/synth $(ECO_FILE_LIST) $(FUNC_SDC) > $(ECO)/synth/stage.log 2>&1 \
+	    || { tail -n 30 $(ECO)/synth/stage.log; rm -f $@; exit 1; }
+	@$(call log_check,$(ECO)/synth/stage.log,$(SYNTH_UNMATCHED))
+	@grep "$(SYNTH_SUMMARY)" $(ECO)/synth/stage.log | sed "s/^/   /"
+
+ECO_CONES_INPUTS = scripts/eco_cones.py scripts/cell_models.py $(ECO)/synth/natural_prd.v $(FLOW)/synth/natural_prd.v \
+                   $(FLOW)/final/natural_prd.v
+
+$(ECO)/cones/inputs.sha256: FORCE | $(ECO)/synth/natural_prd.v $(FLOW)/final/natural_prd.odb
+	@$(STAMP) $@ $(ECO_CONES_INPUTS)
+
+$(ECO)/cones/patch.tcl: $(ECO)/cones/inputs.sha256
+	@echo "== eco cones"
+	@rm -f $@
+	@$(PYTHON) scripts/eco_cones.py --new $(ECO)/synth/natural_prd.v --old $(FLOW)/synth/natural_prd.v \
+	    --routed $(FLOW)/final/natural_prd.v --patch $@ --report $(ECO)/cones/cones.rpt
+	@head -n 7 $(ECO)/cones/cones.rpt | sed 's/^/   /'
+
+ECO_LAYOUT_TCL := $(LAYOUT_TCL) $(FUNC_SDC) $(SDC_HELP) $(VERSIONS)
+
+$(ECO)/netlist/inputs.sha256: FORCE | $(ECO)/cones/patch.tcl
+	@$(STAMP) $@ flow/eco_netlist.tcl flow/config.tcl $(ECO)/cones/patch.tcl $(FLOW)/final/natural_prd.odb
+
+$(ECO)/netlist/natural_prd.odb: $(ECO)/netlist/inputs.sha256
+	$(call run_eco_stage,netlist,ECO_PATCH=$(ECO)/cones/patch.tcl STAGE_IN=$(FLOW)/final STAGE_OUT=$(ECO)/netlist \
+	    $(PNR_STEP) flow/eco_netlist.tcl)
+	@head -n 4 $(ECO)/netlist/netlist.rpt | sed 's/^/   /'
+
+$(ECO)/place/inputs.sha256: FORCE | $(ECO)/netlist/natural_prd.odb
+	@$(STAMP) $@ flow/eco_place.tcl flow/config.tcl $(ECO)/cones/patch.tcl $(ECO)/netlist/natural_prd.odb
+
+$(ECO)/place/natural_prd.odb: $(ECO)/place/inputs.sha256
+	$(call run_eco_stage,place,ECO_PATCH=$(ECO)/cones/patch.tcl STAGE_IN=$(ECO)/netlist STAGE_OUT=$(ECO)/place \
+	    $(PNR_STEP) flow/eco_place.tcl)
+	@sed 's/^/   /' $(ECO)/place/scan_chains.rpt
+
+$(ECO)/route/inputs.sha256: FORCE | $(ECO)/place/natural_prd.odb
+	@$(STAMP) $@ flow/eco_route.tcl $(ECO_LAYOUT_TCL) $(ECO)/place/natural_prd.odb
+
+$(ECO)/route/natural_prd.odb: $(ECO)/route/inputs.sha256
+	$(call run_eco_stage,route,STAGE_IN=$(ECO)/place STAGE_OUT=$(ECO)/route $(PNR_STEP) flow/eco_route.tcl)
+	@grep -E 'ECO route|Number of violations' $(ECO)/route/stage.log | tail -n 2 | sed 's/^/   /'
+	@sed 's/^/   /' $(ECO)/route/timing.rpt
+
+# The repair runs once with the shift constraints and once with the
+# functional ones, each in a session of its own, as in the flow above.
+$(ECO)/repair_shift/inputs.sha256: FORCE | $(ECO)/route/natural_prd.odb
+	@$(STAMP) $@ flow/eco_repair.tcl $(ECO_LAYOUT_TCL) $(SHIFT_SDC) $(ECO)/route/natural_prd.odb
+
+$(ECO)/repair_shift/natural_prd.odb: $(ECO)/repair_shift/inputs.sha256
+	$(call run_eco_stage,repair_shift,FUNC_SDC=$(SHIFT_SDC) STAGE_IN=$(ECO)/route STAGE_OUT=$(ECO)/repair_shift \
+	    $(PNR_STEP) flow/eco_repair.tcl)
+	@sed 's/^/   /' $(ECO)/repair_shift/eco.rpt | tail -n 4
+
+$(ECO)/repair/inputs.sha256: FORCE | $(ECO)/repair_shift/natural_prd.odb
+	@$(STAMP) $@ flow/eco_repair.tcl $(ECO_LAYOUT_TCL) $(ECO)/repair_shift/natural_prd.odb
+
+$(ECO)/repair/natural_prd.odb: $(ECO)/repair/inputs.sha256
+	$(call run_eco_stage,repair,STAGE_IN=$(ECO)/repair_shift STAGE_OUT=$(ECO)/repair $(PNR_STEP) flow/eco_repair.tcl)
+	@sed 's/^/   /' $(ECO)/repair/eco.rpt | tail -n 4
+
+$(ECO)/final/inputs.sha256: FORCE | $(ECO)/repair/natural_prd.odb
+	@$(STAMP) $@ flow/final.tcl $(ECO_LAYOUT_TCL) $(ECO)/repair/natural_prd.odb
+
+$(ECO)/final/natural_prd.odb: $(ECO)/final/inputs.sha256
+	$(call run_eco_stage,final,STAGE_IN=$(ECO)/repair STAGE_OUT=$(ECO)/final $(PNR_STEP) flow/final.tcl)
+	@sed 's/^/   /' $(ECO)/final/timing.rpt $(ECO)/final/cells.rpt
+
+$(ECO)/final/natural_prd.gds: $(ECO)/final/natural_prd.odb scripts/stream_gds.py
+	@echo "== eco gds"
+	@rm -f $@
+	@$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(ECO)/final/natural_prd.def --lyt $(GDS_LYT) \
+	    --lef $(CHECK_LEFS) --gds $(GDS_CELLS) --empty $(GDS_EMPTY) --out $@ > $(ECO)/final/gds.log 2>&1 \
+	    || { tail -n 20 $(ECO)/final/gds.log; exit 1; }
+	@tail -n 1 $(ECO)/final/gds.log | sed 's/^/   /'
+
+eco-gds: $(ECO)/final/natural_prd.gds
+
+# The ECO's own checks are those of the flow, on the ECO's final views.
+ECO_OWN_CHECKS ?= eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt \
+                  eco-check-utilization
+
+# The frozen table of the ECO's sign-off names exactly the cells that
+# this build added to the clock tree or removed.
+ECO_FROZEN := signoff/natural_prd_eco.frozen.toml
+
+eco-check-frozen: $(ECO)/netlist/natural_prd.odb
+	$(PYTHON) scripts/eco_frozen.py --cones $(ECO)/cones/cones.rpt --netlist $(ECO)/netlist/netlist.rpt --check $(ECO_FROZEN)
+
+eco-frozen: $(ECO)/netlist/natural_prd.odb
+	$(PYTHON) scripts/eco_frozen.py --cones $(ECO)/cones/cones.rpt --netlist $(ECO)/netlist/netlist.rpt > $(ECO_FROZEN)
+
+eco-check-floorplan: $(ECO)/final/natural_prd.odb
+	@$(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/natural_prd.def \
+	    --config flow/config.tcl $(addprefix --lef ,$(CHECK_LEFS))
+
+eco-check-scan-shift: $(ECO)/final/natural_prd.odb
+	$(PYTHON) scripts/check_scan_shift.py $(ECO)/final/natural_prd.v --chains $(ECO)/place/scan_chains.rpt \
+	    --build $(OWN_BUILD)/eco_scan_shift
+
+eco-check-reset-x: $(ECO)/final/natural_prd.odb
+	$(PYTHON) scripts/check_reset_x.py --netlist $(ECO)/final/natural_prd.v --build $(OWN_BUILD)/eco_reset_x
+
+eco-check-slvt: $(ECO)/final/natural_prd.odb
+	$(PYTHON) scripts/check_slvt.py $(ECO)/final/natural_prd.def
+
+eco-check-utilization: $(ECO)/final/natural_prd.odb
+	$(PYTHON) scripts/check_utilization.py --floorplan $(FLOW)/floorplan/natural_prd.def \
+	    --routed $(ECO)/final/natural_prd.def $(addprefix --lef ,$(CHECK_LEFS))
 
 # ---------------------------------------------------------------------
 # Pictures

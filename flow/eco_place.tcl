@@ -1,0 +1,236 @@
+# =====================================================================
+# eco_place.tcl   Functional ECO: place new cells, join clock and scan
+# =====================================================================
+
+source flow/config.tcl
+set out_dir $::env(STAGE_OUT)
+file mkdir $out_dir
+
+read_db $::env(STAGE_IN)/natural_prd.odb
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc db_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [escaped $name]] }
+    if {$inst eq "NULL"} { error "no instance $name" }
+    return $inst
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+set touched [dict create]
+foreach name [split [string trim [read [open $::env(STAGE_IN)/touched_nets.txt]]] "\n"] {
+    dict set touched $name 1
+}
+
+# ---------------------------------------------------------------------
+# Clock peers of the new registers
+# ---------------------------------------------------------------------
+
+set clock_peers [dict create]
+proc eco_clock_peers {name peers} {
+    dict set ::clock_peers $name $peers
+}
+foreach command {eco_cell eco_register eco_new_net eco_connect eco_rewire eco_port eco_remove_register} {
+    proc $command {args} {}
+}
+source $::env(ECO_PATCH)
+
+# ---------------------------------------------------------------------
+# Start positions
+# ---------------------------------------------------------------------
+# Fillers come out first. Every placed cell is locked, so that the
+# legalizer moves only the new ones, and each new cell starts at the
+# mean position of the placed cells it shares a signal net with. Nets
+# of more than 40 pins (scan enable, resets) say little about position.
+
+remove_fillers
+
+set new_cells {}
+set locked    {}
+foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED}} {
+        lappend new_cells $inst
+    } elseif {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+if {[llength $new_cells] == 0} { error "no new cell to place" }
+
+set position [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $new_cells {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+            set pins [$net getITerms]
+            if {[llength $pins] > 40} continue
+            foreach other $pins {
+                set peer [$other getInst]
+                if {$peer eq $inst} continue
+                if {[dict exists $position $peer]} {
+                    lassign [dict get $position $peer] x y
+                } elseif {[$peer isPlaced]} {
+                    lassign [centre $peer] x y
+                } else {
+                    continue
+                }
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count} { dict set position $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+}
+foreach inst $new_cells {
+    if {![dict exists $position $inst]} { error "[$inst getName] has no placed neighbour" }
+    lassign [dict get $position $inst] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------
+# Clock, scan enable and scan chains of the new registers
+# ---------------------------------------------------------------------
+# Each new register takes the clock net of the nearest register that
+# shares its clock in the netlist, which is a leaf of the existing tree,
+# and the scan enable net of that register. It enters that register's
+# chain just ahead of it, so the chain keeps its clock and its end.
+
+set report [open $out_dir/place.rpt w]
+set added_registers 0
+foreach inst $new_cells {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set key [string map {\\[ [ \\] ]} $name]
+    if {![dict exists $clock_peers $key]} { error "no clock peers for $name" }
+    set nearest ""
+    set best 0
+    foreach peer_name [dict get $clock_peers $key] {
+        set peer [db_inst $peer_name]
+        set gap [distance $inst $peer]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $peer
+            set best $gap
+        }
+    }
+    set clock_net [[$nearest findITerm CLK] getNet]
+    set enable_net [[$nearest findITerm SE] getNet]
+    set chain_net [[$nearest findITerm SI] getNet]
+    if {$clock_net eq "NULL" || $enable_net eq "NULL" || $chain_net eq "NULL"} {
+        error "[$nearest getName] lacks a clock, scan enable or scan input net"
+    }
+    # The scan enable tree is kept from repair by dont_touch, which also
+    # bars this edit.
+    set held {}
+    foreach net [list $clock_net $enable_net $chain_net] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm SE] connect $enable_net
+    [$inst findITerm SI] connect $chain_net
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "${name}_scan_qn"]
+        [$inst findITerm QN] connect $output
+    }
+    [$nearest findITerm SI] disconnect
+    [$nearest findITerm SI] connect $output
+    foreach net $held { $net setDoNotTouch 1 }
+    foreach net [list $clock_net $enable_net $chain_net $output] { dict set touched [$net getName] 1 }
+    puts $report [format "%-60s clock %-28s before %s" $name [$clock_net getName] [$nearest getName]]
+    incr added_registers
+}
+
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# ---------------------------------------------------------------------
+# Chain lengths
+# ---------------------------------------------------------------------
+# Each chain is walked from its scan input through buffers to the next
+# scan input pin, up to its scan output port.
+
+proc chain_next {net} {
+    set queue [list $net]
+    for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
+        set next {}
+        foreach current $queue {
+            foreach bterm [$current getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+            }
+            foreach iterm [$current getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+                    return [list flop $inst]
+                }
+                if {[regexp {^(BUF|HB|INV)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set queue $next
+    }
+    return {}
+}
+
+set chains [open $out_dir/scan_chains.rpt w]
+for {set chain 0} {$chain < 9} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while 1 {
+        set step [chain_next $net]
+        if {$step eq ""} { error "chain $chain breaks after $length flip-flops" }
+        lassign $step kind object
+        if {$kind eq "port"} break
+        incr length
+        set net [[$object findITerm QN] getNet]
+        if {$length > 20000} { error "chain $chain does not end" }
+    }
+    puts $chains [format "chain %d  clock %-4s  length %5d" $chain [expr {$chain < 8 ? "clk" : "hclk"}] $length]
+}
+close $chains
+close $report
+
+set handle [open $out_dir/touched_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    if {[$block findNet $name] ne "NULL"} { puts $handle $name }
+}
+close $handle
+
+puts [format "ECO place: %d new cells, %d new registers joined to clock and scan" [llength $new_cells] $added_registers]
+
+write_db $out_dir/natural_prd.odb

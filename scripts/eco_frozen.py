@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+# =====================================================================
+# eco_frozen.py   Frozen table of the ECO's sign-off configuration
+# =====================================================================
+
+"""Usage: eco_frozen.py --cones REPORT --netlist REPORT [--check TOML]
+
+Writes the [frozen] table of the ECO's sign-off configuration from the
+reports of its cones and netlist stages: the registers that the change
+adds are new sinks of the clock tree, and the gates that it leaves
+without a load are removed from the placement. With --check it compares
+the result with a committed file instead and exits 1 if they differ, so
+that the table never names more or fewer cells than the ECO changed.
+"""
+
+import argparse
+import re
+import sys
+
+HEADER = """\
+# =====================================================================
+# natural_prd_eco.frozen.toml   What the ECO keeps of release 1.0
+# =====================================================================
+# Written by scripts/eco_frozen.py from the ECO's cones and netlist
+# reports; make eco-check-frozen compares it with every rebuild.
+
+[frozen]
+start  = "build/flow/final/natural_prd.def"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "The registers that the change adds are new sinks of the clock tree, on leaf nets of the existing tree. The gates that the change leaves without a load, among them delay cells of release 1.0 in front of rewired register inputs, are removed."
+"""
+
+
+def names(path, pattern):
+    found = []
+    for line in open(path):
+        match = re.match(pattern, line)
+        if match:
+            found.append(match.group(1))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cones", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--check")
+    args = parser.parse_args()
+
+    try:
+        added = names(args.cones, r"^added\s+(\S+)")
+        removed = names(args.netlist, r"^removed\s+(\S+)")
+        counted = names(args.netlist, r"^cells removed\s+(\d+)")
+    except OSError as error:
+        print(f"eco_frozen.py: {error}")
+        return 1
+    if len(counted) != 1 or int(counted[0]) != len(removed):
+        print(f"eco_frozen.py: {args.netlist} does not list every removed cell")
+        return 1
+
+    lines = [HEADER, "except = ["]
+    lines.append("  # registers that the change adds")
+    lines += [f'  "{name}",' for name in added]
+    lines.append("  # gates left without a load")
+    lines += [f'  "{name}",' for name in sorted(removed)]
+    lines.append("]")
+    text = "\n".join(lines) + "\n"
+
+    if args.check:
+        try:
+            committed = open(args.check).read()
+        except OSError as error:
+            print(f"eco_frozen.py: {error}")
+            return 1
+        if committed != text:
+            print(f"eco_frozen.py: {args.check} differs from the cells that this ECO build changed; "
+                  "rewrite it with scripts/eco_frozen.py")
+            return 1
+        print(f"eco_frozen.py: {args.check} names the {len(added)} added registers and {len(removed)} removed cells")
+        return 0
+    sys.stdout.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
