@@ -583,3 +583,71 @@ runs, and ends before it. A root takes 35,815 cycles, against the bound
 of 40,000. At four lanes a sweep takes 1,040 cycles and a root 26,599. The first record beat leaves
 18,494 cycles after the ``s_axis_tlast`` beat for every root count, so the
 latency per root is at most 18,494.
+
+10. Release 1.1 ECO
+===================
+
+10.1 Scope
+----------
+
+Release 1.1 changes the step D noise reference of section 5.9 so that
+NoiseDen counts exactly the bins that NoiseNum holds. It is made as a
+functional ECO on the final routed database of release 1.0 (commit
+add06da). The RTL, model, cases, testbench and layout scripts of release
+1.0 stay as they are, so that make rebuilds its database. The change is
+the patch in ``eco/``, which make applies to a copy under ``build/eco``.
+
+The ECO keeps the ports, the pin shapes and their order, the outline, the
+placement and the clock tree of release 1.0. Only the cells that the
+change adds or removes are excepted, and only new and resized cells may
+move. The registers that the change adds are new sinks on leaf nets of
+the existing clock tree, and they enter the scan chains beside their
+nearest register of the same clock.
+
+10.2 Stages
+-----------
+
+Each stage saves its database, and make reruns a stage when the content
+of its inputs changes.
+
+=================  ==========================================================
+Stage              Work
+=================  ==========================================================
+source             copy of the frozen sources with the patches of ``eco/``
+synth              synthesis of the patched copy, as for release 1.0
+cones              the registers whose next state changes, found by
+                   simulating both netlists on the same random values, and
+                   the gates of their fan-in cones that the database lacks
+netlist            the cones copied into the routed database (register names
+                   match), the changed registers rewired and the gates left
+                   without a load removed
+place              new cells placed with every other cell held, then joined
+                   to the nearest clock leaf, scan enable and scan chain
+route              the wires of the touched nets removed, incremental global
+                   routing and detailed routing
+repair_shift       hold repair in scan shift, 10 ps margin, as release 1.0
+repair             setup and hold repair in functional mode, 10 ps margin
+final              fill, supplies, netlist and extraction
+gds                stream of the final database
+=================  ==========================================================
+
+10.3 Targets
+------------
+
+The ECO's targets below were set before its first run, from the patch of
+a trial RTL, and stand as goals of its sign-off configuration.
+
+================================  ============================================
+Figure                            Target
+================================  ============================================
+Cells added                       at most 1,800
+Cells removed                     at most 500
+Cells resized                     at most 100
+Cells moved                       none beyond the resized cells
+Nets rerouted                     at most 4,000
+Setup and hold slack              not negative at SS and FF, with the clocks
+                                  and uncertainties of section 2
+Die area                          42,368 um2, as release 1.0
+Cycles a root                     36,672, as release 1.0
+Latency                           18,494 cycles for every root count, spread 0
+================================  ============================================
