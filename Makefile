@@ -601,13 +601,16 @@ picture: $(FLOW)/detail_place/natural_prd.odb
 	test -s $(FLOW)/placement_full.png
 	$(PYTHON) scripts/shrink_png.py $(FLOW)/placement_full.png doc/placement.png
 
-# The routed layout from the final DEF, and the guide occupancy of the
-# global routing of the same run.
-layout-picture: $(FLOW)/final/natural_prd.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/final/natural_prd.def IMAGE=$(abspath $(FLOW))/layout_full.png \
-	    $(OPENROAD) -no_init -gui flow/picture.tcl > $(FLOW)/layout_picture.log 2>&1 || { tail -n 20 $(FLOW)/layout_picture.log; exit 1; }
-	test -s $(FLOW)/layout_full.png
-	$(PYTHON) scripts/shrink_png.py $(FLOW)/layout_full.png doc/layout.png 3
+# The routed layout of the release (the ECO's final DEF), and the guide
+# occupancy of the global routing of release 1.0.
+PICTURE_STAGE ?= $(ECO)/final
+
+layout-picture: $(PICTURE_STAGE)/natural_prd.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_STAGE)/natural_prd.def IMAGE=$(abspath $(PICTURE_STAGE))/layout_full.png \
+	    $(OPENROAD) -no_init -gui flow/picture.tcl > $(PICTURE_STAGE)/layout_picture.log 2>&1 \
+	    || { tail -n 20 $(PICTURE_STAGE)/layout_picture.log; exit 1; }
+	test -s $(PICTURE_STAGE)/layout_full.png
+	$(PYTHON) scripts/shrink_png.py $(PICTURE_STAGE)/layout_full.png doc/layout.png 3
 
 LAYER_ADJUSTMENT := $(shell sed -n 's/^set layer_adjustment *//p' flow/config.tcl)
 
@@ -626,8 +629,11 @@ FORCE:
 
 HANDOFF      ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-FINAL        := $(FLOW)/final
-FINAL_FILES  := $(addprefix $(FINAL)/natural_prd.,odb def v spef gds) $(FLOW)/synth/natural_prd.v
+# Release 1.1 is the ECO's database. Release 1.0's views come from
+# FINAL=build/flow/final FINAL_SYNTH=build/flow/synth/natural_prd.v.
+FINAL        ?= $(ECO)/final
+FINAL_SYNTH  ?= $(ECO)/synth/natural_prd.v
+FINAL_FILES  := $(addprefix $(FINAL)/natural_prd.,odb def v spef gds) $(FINAL_SYNTH)
 STA          ?= sta
 FIGURES      ?= doc/integration_figures.rst
 SIGNOFF_REPORTS ?= $(wildcard build/signoff*/report.json build/signoff*/*/report.json)
@@ -655,10 +661,10 @@ MODEL_PESSIMISM ?= 20.0
 .SECONDEXPANSION:
 
 # The views are taken from the final database as it stands, so that this
-# target never reruns the layout: make gds comes first.
+# target never reruns the layout: make eco-gds comes first.
 $(HANDOFF_WORK)/final.sha256: FORCE
 	@for file in $(FINAL_FILES); do \
-	    test -s $$file || { echo "$$file is missing: the final database comes from make gds"; exit 1; }; \
+	    test -s $$file || { echo "$$file is missing: the final database comes from make eco-gds"; exit 1; }; \
 	done
 	@$(STAMP) $@ $(FINAL_FILES)
 
