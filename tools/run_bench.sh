@@ -5,6 +5,11 @@
 
 # tools/run_bench.sh            every run, two-state and four-state
 # tools/run_bench.sh --faults   the self-test: every port fault must fail
+# SOURCE names the folder that holds the testbench and the cases (the
+# repository when absent), RTL the folder of the design and its files.f
+# (SOURCE/rtl when absent), BUILD the build folder, ONLY a list of runs to
+# take instead of all of them, and FOUR_STATE=0 leaves out the four-state
+# simulator. The ECO's patched copy is run so, against either RTL.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,8 +27,20 @@ RUNS=(
   "+test=commit"
   "+test=roots"
 )
+if [ -n "${ONLY:-}" ]; then
+  RUNS=()
+  for run in $ONLY; do
+    RUNS+=("+test=$run")
+  done
+fi
+
+SOURCE=${SOURCE:-.}
+RTL=${RTL:-$SOURCE/rtl}
+BUILD=${BUILD:-build/bench}
+FOUR_STATE=${FOUR_STATE:-1}
+
 # Every run must find the SRAM probe bound in all ten wrappers.
-PERIOD="+period_ns=0.941 +sram_watch"
+PERIOD="+period_ns=0.941 +sram_watch +case_dir=$SOURCE/tests/cases"
 
 # fault and the run that must catch it
 FAULTS=(
@@ -53,30 +70,29 @@ FAULTS=(
   "profile_write_early fullscale"
 )
 
-BUILD=build/bench
 KIT_CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$BUILD/two_state" "$BUILD/four_state" "$BUILD/faults"
 
 {
-  echo tb/prd_tb_pkg.sv
-  echo tb/natural_prd_tb.sv
-  echo tb/prd_tb_sram_watch.sv
-  cat rtl/files.f
-  echo tb/models/fakeram_256x128.sv
+  echo "$SOURCE/tb/prd_tb_pkg.sv"
+  echo "$SOURCE/tb/natural_prd_tb.sv"
+  echo "$SOURCE/tb/prd_tb_sram_watch.sv"
+  sed "s#^rtl/#$RTL/#" "$RTL/files.f"
+  echo "$SOURCE/tb/models/fakeram_256x128.sv"
   echo "-v $KIT_CELLS"
 } > "$BUILD/files.f"
 
 # The self-test renames the design's top so that the fault module can
 # take its place around it.
-sed 's/^module natural_prd\b/module natural_prd_core/' rtl/natural_prd.sv > "$BUILD/faults/natural_prd_core.sv"
+sed 's/^module natural_prd\b/module natural_prd_core/' "$RTL/natural_prd.sv" > "$BUILD/faults/natural_prd_core.sv"
 {
-  echo tb/prd_tb_pkg.sv
-  echo tb/natural_prd_tb.sv
-  echo tb/prd_tb_sram_watch.sv
-  grep -v '^rtl/natural_prd\.sv$' rtl/files.f
+  echo "$SOURCE/tb/prd_tb_pkg.sv"
+  echo "$SOURCE/tb/natural_prd_tb.sv"
+  echo "$SOURCE/tb/prd_tb_sram_watch.sv"
+  sed "s#^rtl/#$RTL/#" "$RTL/files.f" | grep -v '/natural_prd\.sv$'
   echo "$BUILD/faults/natural_prd_core.sv"
-  echo tb/prd_tb_faults.sv
-  echo tb/models/fakeram_256x128.sv
+  echo "$SOURCE/tb/prd_tb_faults.sv"
+  echo "$SOURCE/tb/models/fakeram_256x128.sv"
   echo "-v $KIT_CELLS"
 } > "$BUILD/faults/files.f"
 
@@ -171,6 +187,7 @@ else
 fi
 
 for run in "${RUNS[@]}"; do
+  [ "$FOUR_STATE" = 0 ] && break
   name=four_state_${run#+test=}
   run_four_state $run $PERIOD > "$BUILD/four_state/$name.log" 2>&1
   if bench_passed "$BUILD/four_state/$name.log"; then
