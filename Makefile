@@ -31,7 +31,7 @@ SIGNOFF_CONFIG ?= signoff/natural_prd.toml
         route eco-shift eco final gds ci ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
-        signoff-function eco-src eco-gds eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
+        signoff-function eco-src eco-gds eco-noise-count eco-function eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
         eco-check-slvt eco-check-utilization FORCE
 .DELETE_ON_ERROR:
 
@@ -430,7 +430,8 @@ signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v $(ECO)/final/
 # ---------------------------------------------------------------------
 
 # The frozen RTL, model, cases and testbench are copied under build/eco
-# and the patches of eco/ are applied to the copy. The ECO's stages then
+# and the patches of eco/ are applied to the copy, whose file list and
+# testbench are then pointed at the copy's own files. The ECO's stages then
 # start from the final database of the flow above, which make rebuilds
 # from the frozen sources.
 ECO_SRC         := $(ECO)/src
@@ -454,6 +455,9 @@ $(ECO_DESIGN): $(ECO)/src.sha256
 	    patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@sed -i 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_FILE_LIST)
+	@sed -i 's#^\(  string case_dir *= "\)tests/cases";#\1$(ECO_SRC)/tests/cases";#' $(ECO_SRC)/tb/natural_prd_tb.sv
+	@grep -q 'string case_dir *= "$(ECO_SRC)/tests/cases";' $(ECO_SRC)/tb/natural_prd_tb.sv \
+	    || { echo "the copy's testbench does not read the copy's cases"; exit 1; }
 	@$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new && mv $@.new $@
 
 eco-src: $(ECO_DESIGN)
@@ -558,6 +562,29 @@ $(ECO)/final/natural_prd.gds: $(ECO)/final/natural_prd.odb scripts/stream_gds.py
 	@tail -n 1 $(ECO)/final/gds.log | sed 's/^/   /'
 
 eco-gds: $(ECO)/final/natural_prd.gds
+
+# The noise_count run of the patched testbench must fail on the RTL of
+# release 1.0, in the step D and detected flags of record 0 of both of its
+# cases and nowhere else, and pass on the patched RTL. Any other outcome,
+# a failed build included, fails here.
+ECO_COUNT_LOG := two_state/two_state_noise_count.log
+
+eco-noise-count: $(ECO_DESIGN)
+	@rm -rf build/bench_eco_release build/bench_eco
+	-SOURCE=$(ECO_SRC) RTL=rtl BUILD=build/bench_eco_release ONLY=noise_count FOUR_STATE=0 tools/run_bench.sh
+	@log=build/bench_eco_release/$(ECO_COUNT_LOG); \
+	if grep -q 'noise_count_restricted/.* record 0 .* beat 0, got/expected: detected 0/1 step_D 0/1$$' $$log \
+	    && grep -q 'noise_count_unrestricted/.* record 0 .* beat 0, got/expected: detected 1/0 step_D 1/0$$' $$log \
+	    && [ "$$(grep -c 'BENCH FAIL cycle' $$log)" -eq 2 ]; then \
+	    echo "release 1.0 fails noise_count in the step D and detected flags only"; \
+	else \
+	    echo "release 1.0 did not fail noise_count as expected, see $$log"; exit 1; \
+	fi
+	SOURCE=$(ECO_SRC) RTL=$(ECO_SRC)/rtl BUILD=build/bench_eco ONLY=noise_count FOUR_STATE=0 tools/run_bench.sh
+
+# The ECO's function checks of the sign-off command, on the patched copy
+eco-function: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(THREADS)
 
 # The ECO's own checks are those of the flow, on the ECO's final views.
 ECO_OWN_CHECKS ?= eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt \

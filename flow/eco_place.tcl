@@ -5,8 +5,17 @@
 source flow/config.tcl
 set out_dir $::env(STAGE_OUT)
 file mkdir $out_dir
+set ::clock_tree_built 1
+
+# The new logic is repaired for setup at SS alone. With the FF corner
+# loaded, the repair takes its work back whenever the estimated wires
+# read a hold end a little worse, and the hold ends are repaired on the
+# routed wires later, at both corners.
+foreach lib $slow_libs { read_liberty $lib }
 
 read_db $::env(STAGE_IN)/natural_prd.odb
+source flow/views.tcl
+set_propagated_clock [all_clocks]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -74,33 +83,41 @@ foreach inst [$block getInsts] {
 }
 if {[llength $new_cells] == 0} { error "no new cell to place" }
 
-set position [dict create]
-for {set pass 0} {$pass < 8} {incr pass} {
-    foreach inst $new_cells {
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-            set pins [$net getITerms]
-            if {[llength $pins] > 40} continue
-            foreach other $pins {
-                set peer [$other getInst]
-                if {$peer eq $inst} continue
-                if {[dict exists $position $peer]} {
-                    lassign [dict get $position $peer] x y
-                } elseif {[$peer isPlaced]} {
-                    lassign [centre $peer] x y
-                } else {
-                    continue
-                }
-                incr sum_x $x
-                incr sum_y $y
-                incr count
+proc neighbour_mean {inst position fanout_limit} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > $fanout_limit} continue
+        foreach other $pins {
+            set peer [$other getInst]
+            if {$peer eq $inst} continue
+            if {[dict exists $position $peer]} {
+                lassign [dict get $position $peer] x y
+            } elseif {[$peer isPlaced]} {
+                lassign [centre $peer] x y
+            } else {
+                continue
             }
+            incr sum_x $x
+            incr sum_y $y
+            incr count
         }
-        if {$count} { dict set position $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+    if {$count == 0} { return {} }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# A cell that shares only wide nets with placed cells takes them into
+# account in the later passes.
+set position [dict create]
+foreach limit {40 40 40 40 40 40 40 40 100000 100000 100000 100000} {
+    foreach inst $new_cells {
+        set mean [neighbour_mean $inst $position $limit]
+        if {$mean ne ""} { dict set position $inst $mean }
     }
 }
 foreach inst $new_cells {
@@ -169,10 +186,49 @@ foreach inst $new_cells {
     incr added_registers
 }
 
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 global_connect
+
+# ---------------------------------------------------------------------
+# Repair of the new logic
+# ---------------------------------------------------------------------
+# The new cells come from synthesis with no layout behind them, so they
+# get the repair that the flow gives every cell after placement. Every
+# cell and net of release 1.0 that the change does not touch is held, so
+# only new cells are sized and only new or touched nets are buffered.
+
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] { dict set before_repair [$inst getName] 1 }
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_design -max_utilization $repair_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+report_worst_slack -max -digits 1
+detailed_placement
+check_placement -verbose
+foreach net $held_nets { $net setDoNotTouch 0 }
+foreach inst $held_insts { $inst setDoNotTouch 0 }
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+    if {[dict exists $before_repair [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+    }
+}
 
 # ---------------------------------------------------------------------
 # Chain lengths

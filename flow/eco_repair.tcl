@@ -73,13 +73,22 @@ set cell_prefix [file tail $out_dir]_hold
 set handle [open $out_dir/eco.rpt w]
 set added 0
 if {$setup_misses || [dict size $ends]} {
+    # Every cell placed before the repair is locked from here on, because
+    # buffer insertion also legalizes its neighbours. A cell that the
+    # repair resizes is freed again for the legalizer.
     set masters_before [dict create]
+    set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held [$inst getName]
+        }
     }
     global_route -start_incremental
     unset_dont_use $hold_cells
     if {$setup_misses} {
+        repair_design -max_utilization $repair_utilization
         repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
     }
     dict for {pin slack} $ends {
@@ -100,19 +109,18 @@ if {$setup_misses || [dict size $ends]} {
     }
     set_dont_use $hold_cells
 
-    # Cells that were placed before the repair, at their old size, stay
-    # where they are, so that only the cells that it adds or resizes move.
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-                && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-            lappend held $inst
+    set block [ord::get_db_block]
+    foreach name $held {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
         }
     }
-    foreach inst $held { $inst setPlacementStatus LOCKED }
     detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach name $held {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+    }
     global_route -end_incremental
     detailed_route -top_routing_layer $top_signal_layer -output_drc $out_dir/route_drc.rpt \
         -droute_time_limit $route_time_limit -verbose 1

@@ -14,7 +14,8 @@ Synthesis restructures logic far from a change, so the netlists are
 compared by function, not by structure. All three are simulated on the
 same 4,096 random values of every register output, input port and macro
 output, with the cells' Liberty functions. A register, macro input or
-output port whose next value differs anywhere, or a register that only
+output port whose next value differs anywhere (a clock gate's enable
+counts as well), or a register that only
 the new netlist has, is a sink of the patch. A sink whose function
 changes on fewer of these values than the change can reach would be
 missed, so the sign-off equivalence of the result with the new netlist
@@ -22,9 +23,17 @@ stands behind this choice.
 
 A sink's cone is copied gate by gate from the new netlist, up to
 registers, ports and macros. Where a gate's output has the same values
-as a net of the routed database, and those values are neither almost all
-ones nor almost all zeros, the copy joins that net instead, so only the
-logic that the change needs is added. Exits 1 on anything it cannot
+as a net of the routed database that drives at most a few loads, the
+two functions are compared again: on every combination of their inputs
+where both cones have at most 16 inputs together, and otherwise on 16
+further sets of 4,096 values, each input drawn with its own bias from
+almost always 0 to almost always 1, which finds a difference that only a
+wide condition such as a counter value under a reset shows. The copy
+joins the routed net when they agree, so only the logic that the change
+needs is added, and the sign-off equivalence of the result with the new
+netlist proves every join that rests on values alone. A net of many
+loads is not joined, because the new loads would slow every path
+through it. Exits 1 on anything it cannot
 read.
 """
 
@@ -50,6 +59,11 @@ DRIVE_PATTERN = re.compile(r"^(.*?)x(p\d+|\d+(p\d+)?f?)$")
 REGISTER_FAMILIES = {"DFFHQN", "SDFH", "DFFASRHQN"}
 PASS_FAMILIES = {"BUF", "HB1", "HB2", "HB3", "HB4"}
 SCAN_PINS = {"SI", "SE"}
+REUSE_FANOUT = 12
+PROOF_INPUTS = 16
+SUPPORT_LIMIT = 200
+BIASED_ROUNDS = 16
+BIASES = (1 / 32, 1 / 8, 1 / 2, 7 / 8, 31 / 32)
 WORDS = 64
 VECTORS = 64 * WORDS
 BALANCE = VECTORS // 64
@@ -142,6 +156,7 @@ class Netlist:
         self.instances = netlist["instances"]
         self.ports = netlist["ports"]
         self.driver = {}
+        self.fanout = defaultdict(int)
         self.alias = {}
         for target, source in netlist["assigns"]:
             self.alias[target] = source
@@ -157,6 +172,8 @@ class Netlist:
                     if net in self.driver:
                         raise ValueError(f"{path}: net {net} has two drivers")
                     self.driver[net] = (name, pin)
+                elif net:
+                    self.fanout[net] += 1
         if unknown:
             raise ValueError(f"{path}: no model for {', '.join(sorted(unknown))}")
         self.functions = functions
@@ -239,15 +256,79 @@ class Netlist:
             stack.pop()
         return self.values[net]
 
+    def support(self, net, limit):
+        """The inputs of a net's cone, or None when there are more than
+        limit of them."""
+        seen = set()
+        leaves = set()
+        stack = [self.resolve(net)]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            leaf = self.leaf(current)
+            if leaf is not None:
+                leaves.add(leaf)
+                if len(leaves) > limit:
+                    return None
+                continue
+            name, _ = self.driver[current]
+            instance = self.instances[name]
+            stack.extend(self.resolve(n) for p, n in instance["pins"].items() if p not in instance["outputs"] and n)
+        return leaves
+
+    def evaluate(self, net, inputs, size):
+        """Values of a net on every combination of its cone's inputs, given
+        as Boolean arrays by input key."""
+        memo = {}
+        stack = [self.resolve(net)]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                if leaf[0] == "CONST":
+                    memo[current] = np.full(size, bool(leaf[1]))
+                elif leaf[0] == "UNDRIVEN":
+                    memo[current] = np.zeros(size, bool)
+                else:
+                    memo[current] = inputs[leaf]
+                stack.pop()
+                continue
+            name, _ = self.driver[current]
+            instance = self.instances[name]
+            pins = {p: self.resolve(n) for p, n in instance["pins"].items() if p not in instance["outputs"] and n}
+            waiting = [n for n in pins.values() if n not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            cell = self.functions[self.rvt(instance["master"])]
+            for output_pin in instance["outputs"]:
+                output_net = instance["pins"].get(output_pin)
+                if output_net:
+                    result = cell[output_pin]({p: memo[n] for p, n in pins.items()})
+                    if result.shape != (size,):
+                        result = np.full(size, bool(result.any()))
+                    memo[output_net] = result.astype(bool)
+            stack.pop()
+        return memo[self.resolve(net)]
+
     def sinks(self):
-        """Register data pins, macro inputs and output ports, each with
-        the net that reaches it."""
+        """Register data pins, clock gate enables, macro inputs and output
+        ports, each with the net that reaches it."""
         points = {}
         for name, instance in self.instances.items():
             cell_family = family(instance["master"])
             if cell_family in REGISTER_FAMILIES:
                 for pin, net in instance["pins"].items():
                     if pin not in instance["outputs"] and pin not in SCAN_PINS and pin != "CLK" and net:
+                        points[(name, pin)] = net
+            elif cell_family == "ICG":
+                for pin, net in instance["pins"].items():
+                    if pin not in instance["outputs"] and pin != "CLK" and net:
                         points[(name, pin)] = net
             elif self.is_macro(name):
                 for pin, net in instance["pins"].items():
@@ -281,14 +362,20 @@ class Patch:
         self.counter = 0
         self.net_for = {}
         self.reuse = {}
+        self.leaves = {}
         for net in list(routed.driver) + [port for port, kind in routed.ports.items() if kind == "input"]:
-            if net in routed.driver:
-                name, _ = routed.driver[net]
-                if family(routed.instances[name]["master"]) in PASS_FAMILIES:
-                    continue
+            leaf = routed.leaf(net)
+            if leaf is not None:
+                self.leaves[leaf] = net
+                continue
+            name, _ = routed.driver[net]
+            if family(routed.instances[name]["master"]) in PASS_FAMILIES:
+                continue
             words = routed.value(net)
-            if routed.leaf(net) is not None or balanced(words):
-                self.reuse.setdefault(words.tobytes(), net)
+            if balanced(words) and routed.fanout[net] <= REUSE_FANOUT:
+                self.reuse.setdefault(words.tobytes(), []).append(net)
+        self.rejected = 0
+        self.proven = 0
         self.added_cells = []
         self.added_registers = []
         self.rewired = []
@@ -306,17 +393,54 @@ class Patch:
         elif leaf is not None and leaf[0] == "CONST":
             result = self.constant(leaf[1])
         elif leaf is not None:
-            key = words.tobytes()
-            if key not in self.reuse:
+            if leaf not in self.leaves:
                 raise ValueError(f"no net in the routed database for {leaf}")
-            result = self.reuse[key]
-        elif balanced(words) and words.tobytes() in self.reuse:
-            result = self.reuse[words.tobytes()]
-            self.reused += 1
+            result = self.leaves[leaf]
         else:
-            result = self.copy_gate(new_net)
+            result = self.proven_match(new_net, words)
+            if result is None:
+                result = self.copy_gate(new_net)
+            else:
+                self.reused += 1
         self.net_for[new_net] = result
         return result
+
+    def proven_match(self, new_net, words):
+        """A routed net with the same values on the random vectors whose
+        function is then shown equal on every combination of the inputs
+        of both cones. Random values alone can match two functions that
+        differ only where a wide condition holds, such as a counter at
+        one value under a reset."""
+        if not balanced(words):
+            return None
+        candidates = self.reuse.get(words.tobytes(), [])
+        if not candidates:
+            return None
+        new_support = self.new.support(new_net, SUPPORT_LIMIT)
+        if new_support is None:
+            return None
+        for candidate in candidates:
+            routed_support = self.routed.support(candidate, SUPPORT_LIMIT)
+            if routed_support is None:
+                continue
+            inputs = sorted(new_support | routed_support)
+            if len(inputs) <= PROOF_INPUTS:
+                size = 1 << len(inputs)
+                index = np.arange(size, dtype=np.int64)
+                rounds = [{key: ((index >> bit) & 1).astype(bool) for bit, key in enumerate(inputs)}]
+            else:
+                size = VECTORS
+                generator = np.random.default_rng(len(inputs))
+                rounds = []
+                for _ in range(BIASED_ROUNDS):
+                    rounds.append({key: generator.random(size) < generator.choice(BIASES) for key in inputs})
+            if all(np.array_equal(self.new.evaluate(new_net, values, size), self.routed.evaluate(candidate, values, size))
+                   for values in rounds):
+                if len(inputs) <= PROOF_INPUTS:
+                    self.proven += 1
+                return candidate
+            self.rejected += 1
+        return None
 
     def constant(self, value):
         key = ("CONST", value)
@@ -447,8 +571,8 @@ def main():
         patch.commands.append(f"eco_remove_register {tcl_name(name)}")
 
     # A new register takes the clock of registers that share its clock
-    # net in the new netlist; the flow picks the nearest one once the new
-    # cells are placed.
+    # net in the new netlist, those of its own module where there are any;
+    # the flow picks the nearest one once the new cells are placed.
     clock_peers = defaultdict(list)
     for name in sorted(new_registers & old_registers):
         clock = new.instances[name]["pins"].get("CLK")
@@ -457,6 +581,9 @@ def main():
     for name in added:
         clock = new.resolve(new.instances[name]["pins"].get("CLK", ""))
         peers = clock_peers.get(clock, [])
+        module = name.rsplit(".", 1)[0] + "." if "." in name else ""
+        local = [peer for peer in peers if peer.startswith(module)] if module else []
+        peers = local or peers
         if not peers:
             print(f"eco_cones: new register {name} shares its clock with no existing register")
             return 1
@@ -471,6 +598,8 @@ def main():
         out.write(f"sinks with a changed function    {len(changed):7d}\n")
         out.write(f"gates added                      {len(patch.added_cells):7d}\n")
         out.write(f"gate inputs joined to routed nets {patch.reused:6d}\n")
+        out.write(f"  of them proved on all inputs   {patch.proven:7d}\n")
+        out.write(f"random matches disproved         {patch.rejected:7d}\n")
         for name in added:
             out.write(f"added     {name}\n")
         for name in removed:
@@ -485,7 +614,8 @@ def main():
         out.write(f"# new netlist    {args.new}\n# routed netlist {args.routed}\n")
         out.write("\n".join(patch.commands) + "\n")
     print(f"eco_cones: {len(added)} registers added, {len(removed)} removed, {len(changed)} sinks changed, "
-          f"{len(patch.added_cells)} gates added, {patch.reused} inputs joined to routed nets")
+          f"{len(patch.added_cells)} gates added, {patch.reused} inputs joined to routed nets, "
+          f"{patch.proven} of them proved, {patch.rejected} random matches disproved")
     return 0
 
 

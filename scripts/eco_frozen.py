@@ -27,7 +27,7 @@ HEADER = """\
 [frozen]
 start  = "build/flow/final/natural_prd.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The registers that the change adds are new sinks of the clock tree, on leaf nets of the existing tree. The gates that the change leaves without a load, among them delay cells of release 1.0 in front of rewired register inputs, are removed."
+reason = "The registers that the change adds are new sinks of the clock tree, on leaf nets of the existing tree. The registers of Wb, which the decision no longer reads, and the gates that the change leaves without a load, among them delay cells of release 1.0 in front of rewired register inputs, are removed."
 """
 
 
@@ -49,7 +49,8 @@ def main():
 
     try:
         added = names(args.cones, r"^added\s+(\S+)")
-        removed = names(args.netlist, r"^removed\s+(\S+)")
+        dropped = names(args.cones, r"^removed\s+(\S+)")
+        removed = [name.replace("\\", "") for name in names(args.netlist, r"^removed\s+(\S+)")]
         counted = names(args.netlist, r"^cells removed\s+(\d+)")
     except OSError as error:
         print(f"eco_frozen.py: {error}")
@@ -59,10 +60,15 @@ def main():
         return 1
 
     lines = [HEADER, "except = ["]
+    if not set(dropped) <= set(removed):
+        print(f"eco_frozen.py: {args.netlist} lacks registers that {args.cones} removes")
+        return 1
     lines.append("  # registers that the change adds")
     lines += [f'  "{name}",' for name in added]
+    lines.append("  # registers that the change no longer needs")
+    lines += [f'  "{name}",' for name in sorted(dropped)]
     lines.append("  # gates left without a load")
-    lines += [f'  "{name}",' for name in sorted(removed)]
+    lines += [f'  "{name}",' for name in sorted(set(removed) - set(dropped))]
     lines.append("]")
     text = "\n".join(lines) + "\n"
 
