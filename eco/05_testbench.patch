@@ -1,0 +1,226 @@
+diff --git a/tb/README.rst b/tb/README.rst
+index ec995f3..c067e91 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -77,7 +77,10 @@ written to ``build/bench/``. The last line is ``N passed, N failed``,
+ and the script exits with 1 when a run fails or cannot be built. The
+ tool commands stand in the script's first functions, ready to move to
+ ``tools/``. ``tools/run_bench.sh --faults`` runs the self-test of
+-section 6 instead.
++section 6 instead. The environment variables ``RTL`` (folder of
++``files.f`` and the design), ``BUILD`` (build folder), ``ONLY`` (the
++runs to take, by name) and ``FOUR_STATE=0`` (no four-state runs) serve
++the check of section 4.8.
+ 
+ A run passes when its last line before the simulator's own closing
+ report is ``BENCH PASS`` and no line holds ``BENCH FAIL``. Each failed
+@@ -124,7 +127,9 @@ Run               Cases                                What is checked
+                   ``u370_625_collision``,              with a second user, users on alias shifts of an
+                   ``unrestricted_alias_users``,        unrestricted root, users in two groups of a
+                   ``restricted_u500_groups``,          restricted root (u = 500, C_2 and C_4) and on the
+-                  ``restricted_second_range``          second range of d_u (u = 9, C_4 and C_6)
++                  ``restricted_second_range``,         second range of d_u (u = 9, C_4 and C_6); the two
++                  ``noise_count_restricted``,          step D cases of the exact noise count (section
++                  ``noise_count_unrestricted``         4.8)
+ ``doppler``       ``restricted_one_user``,             restricted roots at 300, 625 and 1,340 Hz, the      F3
+                   ``restricted_no_shift``,             u = 370 case alone; the restricted root with no
+                   ``restricted_doppler_625``,          cyclic shift (u = 129, N_CS 46): no record with
+@@ -172,6 +177,9 @@ Run               Cases                                What is checked
+                                                        the case's two roots in the order 0 1 1 0 1 0 0 1
+                                                        with ``PREAMBLE_BASE`` rotated by 7 a slot; every
+                                                        staging register of the eight slots read back
++``noise_count``   ``noise_count_restricted``,          the two cases alone, at full rate, for the check    none
++                  ``noise_count_unrestricted``         against release 1.0 (section 4.8); not in
++                                                       ``design.json``, whose bench takes at most 12 runs
+ ================  ===================================  ==================================================  =======================
+ 
+ Every case of ``tests/cases/cases.txt`` is compared bit for bit in at
+@@ -373,6 +381,35 @@ and pass 10 writes the antenna's profile bank. A core reset may cut a
+ block, so the blocks start afresh when the internal reset acts. The
+ runs end with a line that gives the writes and blocks checked.
+ 
++4.8 Exact noise count
++---------------------
++
++The ``multiuser`` and ``noise_count`` runs check the records of the two
++``noise_count`` cases bit for bit like every other case. The cases are
++set so that the step D and detected flags of record 0 differ between the
++exact noise count and the constant denominators of release 1.0 (commit
++add06da), as listed in the test case document, section 2.6. The root of
++the restricted case (u = 802) keeps three loser records in every sweep,
++and the first peak of the unrestricted case has its neighbour q outside
++its window.
++
++``make bench-noise-count`` extracts the ``rtl/`` folder of that commit
++into ``build/bench_release/src``, builds the bench on it and runs
++``noise_count`` in the two-state build, then does the same on ``rtl/``
++in ``build/bench_noise_count``. The target fails unless the release run
++reports exactly two differing beats, beat 0 of record 0 of each case
++with the step D and detected flags as in the following table, and the
++run on ``rtl/`` passes. ``RELEASE_COMMIT`` selects another commit in
++place of add06da. With the commit of the changed decision (91f4eed) in
++its place, the release run passes and the target fails, as it must.
++
++============================  ===========================  ===========================
++Case                          Release 1.0 (got/expected)   Exact count
++============================  ===========================  ===========================
++``noise_count_restricted``    detected 0/1, step D 0/1     detected and step D high
++``noise_count_unrestricted``  detected 1/0, step D 1/0     detected and step D low
++============================  ===========================  ===========================
++
+ 5. Figures
+ ==========
+ 
+@@ -456,7 +493,10 @@ The following behaviour is not checked:
+ * the response to writes to read-only registers, to a ``CTRL`` write of 0
+   and to writes with unused bits set, which the interface does not give,
+ * more than two distinct roots in one occasion, since no case has more,
+-* step D at its threshold in windows other than the nine of section 4.6,
++* step D at its threshold in windows other than the nine of section 4.6
++  and the two of section 4.8, and the loser records of the unit dumps
++  ``restricted_u802`` and ``restricted_u583``, which only the
++  cancellation unit test runs,
+ * ``hclk`` periods other than 2.0 ns and 3.764 ns,
+ * the commit refusal after an AHB reset, because the bench cannot see
+   when the synchronized acknowledge falls,
+diff --git a/tb/natural_prd_tb.sv b/tb/natural_prd_tb.sv
+index c28ebe4..5364e25 100644
+--- a/tb/natural_prd_tb.sv
++++ b/tb/natural_prd_tb.sv
+@@ -12,26 +12,28 @@ module natural_prd_tb;
+   // ===================================================================
+ 
+   // Names as listed in tests/cases/cases.txt
+-  string CASE_UNRESTRICTED    = "unrestricted_one_user";
+-  string CASE_RESTRICTED      = "restricted_one_user";
+-  string CASE_COLLIDING       = "restricted_collision";
+-  string CASE_DOPPLER_625     = "restricted_doppler_625";
+-  string CASE_DOPPLER_1340    = "restricted_doppler_1340";
+-  string CASE_U370_ALONE      = "u370_625_one_user";
+-  string CASE_U370_SECOND     = "u370_625_collision";
+-  string CASE_FULL_SCALE      = "clipped_full_scale";
+-  string CASE_ETU_7           = "etu_slide7";
+-  string CASE_ETU_14          = "etu_slide14";
+-  string CASE_NOISE           = "noise_only";
+-  string CASE_ALIAS_USERS     = "unrestricted_alias_users";
+-  string CASE_U500_GROUPS     = "restricted_u500_groups";
+-  string CASE_SECOND_RANGE    = "restricted_second_range";
+-  string CASE_NO_SHIFT        = "restricted_no_shift";
+-  string CASE_TWO_ROOTS_LOW   = "two_roots_u700_u500";
+-  string CASE_TWO_ROOTS_MIXED = "two_roots_u1_unrestricted_u500";
+-  string CASE_TWO_ROOTS_HIGH  = "two_roots_u370_u838";
+-  string UNIT_RESTRICTED      = "restricted_u500";
+-  string UNIT_UNRESTRICTED    = "unrestricted_u200";
++  string CASE_UNRESTRICTED       = "unrestricted_one_user";
++  string CASE_RESTRICTED         = "restricted_one_user";
++  string CASE_COLLIDING          = "restricted_collision";
++  string CASE_DOPPLER_625        = "restricted_doppler_625";
++  string CASE_DOPPLER_1340       = "restricted_doppler_1340";
++  string CASE_U370_ALONE         = "u370_625_one_user";
++  string CASE_U370_SECOND        = "u370_625_collision";
++  string CASE_FULL_SCALE         = "clipped_full_scale";
++  string CASE_ETU_7              = "etu_slide7";
++  string CASE_ETU_14             = "etu_slide14";
++  string CASE_NOISE              = "noise_only";
++  string CASE_ALIAS_USERS        = "unrestricted_alias_users";
++  string CASE_U500_GROUPS        = "restricted_u500_groups";
++  string CASE_SECOND_RANGE       = "restricted_second_range";
++  string CASE_NO_SHIFT           = "restricted_no_shift";
++  string CASE_TWO_ROOTS_LOW      = "two_roots_u700_u500";
++  string CASE_TWO_ROOTS_MIXED    = "two_roots_u1_unrestricted_u500";
++  string CASE_TWO_ROOTS_HIGH     = "two_roots_u370_u838";
++  string CASE_COUNT_RESTRICTED   = "noise_count_restricted";
++  string CASE_COUNT_UNRESTRICTED = "noise_count_unrestricted";
++  string UNIT_RESTRICTED         = "restricted_u500";
++  string UNIT_UNRESTRICTED       = "unrestricted_u200";
+ 
+   // ===================================================================
+   // Timing
+@@ -2133,11 +2135,15 @@ module natural_prd_tb;
+       "latency":      test_latency();
+       "multiuser":    begin
+                         names = '{CASE_COLLIDING, CASE_U370_SECOND, CASE_ALIAS_USERS, CASE_U500_GROUPS,
+-                                  CASE_SECOND_RANGE};
++                                  CASE_SECOND_RANGE, CASE_COUNT_RESTRICTED, CASE_COUNT_UNRESTRICTED};
+                         run_cases(names, 20);
+                       end
+       "doppler":      test_doppler();
+       "channel":      test_channel();
++      "noise_count":  begin
++                        names = '{CASE_COUNT_RESTRICTED, CASE_COUNT_UNRESTRICTED};
++                        run_cases(names, 0);
++                      end
+       "fullscale":    begin
+                         names = '{CASE_FULL_SCALE};
+                         run_cases(names, 25);
+diff --git a/tb/unit/cancel_tb.sv b/tb/unit/cancel_tb.sv
+index 0eb0e91..aeead8d 100644
+--- a/tb/unit/cancel_tb.sv
++++ b/tb/unit/cancel_tb.sv
+@@ -28,6 +28,7 @@ module cancel_tb;
+   logic                 record_valid;
+   logic [191:0]         record;
+   logic [12:0]          alias_q16;
++  logic [14:0]          alias_q;
+   logic [8:0]           alias_bins;
+   logic [16:0]          window_q;
+   logic [10:0]          window_bins;
+@@ -70,9 +71,9 @@ module cancel_tb;
+     .record_valid   (record_valid),
+     .record         (record),
+     .alias_q16      (alias_q16),
++    .alias_q        (alias_q),
+     .alias_bins     (alias_bins),
+     .window_q       (window_q),
+-    .window_bins    (window_bins),
+     .num_windows    (num_windows),
+     .group_step     (group_step),
+     .wrap_step      (wrap_step),
+@@ -117,6 +118,7 @@ module cancel_tb;
+     .done           (setup_done),
+     .inv            (setup_inverse),
+     .alias_q16      (alias_q16),
++    .alias_q        (alias_q),
+     .alias_bins     (alias_bins),
+     .window_q       (window_q),
+     .window_bins    (window_bins),
+@@ -349,6 +351,7 @@ module cancel_tb;
+   endfunction
+ 
+   task automatic check_fit(input int i);
++    longint nonmember;
+     string names [3];
+     string prefix;
+     names[0] = "m1";
+@@ -381,7 +384,17 @@ module cancel_tb;
+     check({prefix, " sum_win_b"}, dut.u_decision.sum_win_b, value_of(expected, "sum_win_b"));
+     check({prefix, " sum_win_d"}, dut.u_decision.sum_win_d, value_of(expected, "sum_win_d"));
+     check({prefix, " v_m"}, window_value(dut.peak_labelled, dut.peak_preamble), value_of(expected, "v_m"));
+-    check({prefix, " sum_three"}, dut.u_decision.sum_three, value_of(expected, "sum_three"));
++    // The decision adds the powers of SumWinD's positions outside
++    // SumThree's bins to its SumThree, and subtracts SumWinD from that.
++    if (restricted) begin
++      nonmember = (value_of(expected, "member_pl") != 0 ? 0 : value_of(expected, "pl")) +
++                  (value_of(expected, "member_pr") != 0 ? 0 : value_of(expected, "pr"));
++    end else if (value_of(expected, "member_q") != 0) begin
++      nonmember = 0;
++    end else begin
++      nonmember = (value_of(expected, "pm") > value_of(expected, "pp")) ? value_of(expected, "pm") : value_of(expected, "pp");
++    end
++    check({prefix, " sum_three and non-members"}, dut.u_decision.sum_three, value_of(expected, "sum_three") + nonmember);
+     check({prefix, " noise_num"}, dut.u_decision.noise_num, value_of(expected, "noise_num"));
+     check({prefix, " noise_den"}, dut.u_decision.noise_den, value_of(expected, "noise_den"));
+     check({prefix, " step_1"}, dut.u_decision.step_1, value_of(expected, "step_1"));
+diff --git a/tb/unit/run_cancel.sh b/tb/unit/run_cancel.sh
+index 07d525f..ced22c2 100755
+--- a/tb/unit/run_cancel.sh
++++ b/tb/unit/run_cancel.sh
+@@ -9,7 +9,7 @@ set -u
+ 
+ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+ WORK=${1:-$ROOT/build/cancel}
+-SETS="restricted_u500 unrestricted_u200 saturation_u500"
++SETS="restricted_u500 restricted_u802 restricted_u583 unrestricted_u200 saturation_u500"
+ 
+ mkdir -p "$WORK"
+ passed=0
