@@ -31,7 +31,7 @@ SIGNOFF_CONFIG ?= signoff/natural_prd.toml
         route eco-shift eco final gds ci ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
-        signoff-function eco-src eco-gds eco-noise-count eco-function eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
+        signoff-function eco-src eco-gds eco-noise-count eco-model-test eco-function eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
         eco-check-slvt eco-check-utilization FORCE
 .DELETE_ON_ERROR:
 
@@ -348,7 +348,7 @@ early: $(FLOW)/$(EARLY_STAGE)/natural_prd.odb
 
 # CI places no further than global placement, so its early run reads
 # that layout.
-ci: model-test units signoff-function ci-flow
+ci: model-test units signoff-function ci-flow eco-model-test eco-function
 	$(MAKE) --no-print-directory early EARLY_STAGE=global_place
 
 # ---------------------------------------------------------------------
@@ -410,16 +410,23 @@ clone-report: $(FLOW)/final/natural_prd.odb
 	@$(call log_check,$(OWN_BUILD)/clones/clone_report.log,$(PNR_UNMATCHED))
 	@cat $(OWN_BUILD)/clones/clone_report.rpt
 
-# Release 1.0 is built and signed off first, then the ECO on its database.
+# Release 1.0 is built first and the ECO on its database, then both are
+# signed off side by side, each with half the cores, and the project's
+# own checks run on both.
+# ECO_SIGNOFF_FLAGS=--release applies the release bars to the ECO's run.
+ECO_SIGNOFF_JOBS  ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+ECO_SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v $(ECO)/final/natural_prd.gds
+	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(ECO_OWN_CHECKS); do \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) > build/signoff/natural_prd.log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) \
+	    > build/signoff/natural_prd_eco.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat build/signoff/natural_prd.log build/signoff/natural_prd_eco.log; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -582,12 +589,16 @@ eco-noise-count: $(ECO_DESIGN)
 	fi
 	SOURCE=$(ECO_SRC) RTL=$(ECO_SRC)/rtl BUILD=build/bench_eco ONLY=noise_count FOUR_STATE=0 tools/run_bench.sh
 
+# The patched model's own tests, cases and unit dumps, in the copy
+eco-model-test: $(ECO_DESIGN)
+	cd $(ECO_SRC) && $(PYTHON) tests/test_model.py
+
 # The ECO's function checks of the sign-off command, on the patched copy
 eco-function: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(THREADS)
 
 # The ECO's own checks are those of the flow, on the ECO's final views.
-ECO_OWN_CHECKS ?= eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt \
+ECO_OWN_CHECKS ?= eco-noise-count eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt \
                   eco-check-utilization
 
 # The frozen table of the ECO's sign-off names exactly the cells that
