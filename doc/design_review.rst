@@ -330,8 +330,10 @@ restricted and 64 unrestricted), and 100 noise-only occasions.
        first bin of a window can lie outside the preamble's windows
        (about 1 dB of noise bias in one unrestricted example).
      - low
-     - None. The specification states the bias (section 5.9).
-     - --
+     - None in release 1.0, which states the bias. Release 1.1 counts the
+       bins exactly (specification, sections 5.9 and 5.10); its review is
+       section 4.
+     - ``noise_count_restricted``, ``noise_count_unrestricted``
    * - V4
      - The record of an alias peak carried the gains of the preamble's
        own position, which hold noise when the alias holds the energy,
@@ -360,3 +362,103 @@ No case shows that the centring of the fit on the preamble's own
 position (C3) changes a decision: with the centring taken out of the
 model the records change but every case keeps its outcome. This is a
 weakness of the case set, not a fault found.
+
+4. Review of the noise-count change
+===================================
+
+The change of release 1.1, which makes the step D noise reference hold
+exactly the bins that it counts, was reviewed as the plan was: the
+specification and a statement of the change alone, with sections 5.3,
+5.6, 5.9 and 5.10 implemented literally in a script of the review's own
+to work the cases. The RTL, the model and the testbench were not read.
+Cases that showed no fault included windows of Wb - 1 and Wb + 1 bins in
+both sets (N_CS = 13, u = 500), peaks in the first and the last bin of a
+window, peaks in the +D and -D windows, N_CS = 2 (W_q = 156, NoiseDen
+held at 1), a root with Nwin = 0, a position on a bin lost to another
+preamble (u = 367, N_CS = 16), a bin whose two windows belong to one
+preamble (u = 256, N_CS = 59) and the five records of u = 93, N_CS = 8.
+The script also found the enumeration figures of section 5.10 again,
+and the bound-based Bins(v) and labels equal to those of section 5.6 for
+every preamble of every root. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The step table of section 5.10 did not say which two positions an
+       unrestricted root tests. Read with the x_c of section 5.9 they
+       are p - Dr and p + Dr: u = 500, N_CS 46, p = 1023, Pm > Pp gives
+       NoiseDen 55 and NoiseNum 353,984 instead of 54 and 53,984, and
+       step D differs for K_D from 3,232 to 20,806.
+     - medium
+     - The table states p - 1 and p + 1 for an unrestricted root, of
+       which M keeps only q.
+     - ``noise_count_unrestricted`` (peak in the first bin of window 5,
+       larger neighbour in window 6) and the ``unrestricted_u200`` unit
+       dumps, bit-exact; the review's own case is not run
+   * - N2
+     - Nothing stated that the records of release 1.1 are compared with
+       a model of release 1.1, while section 10.1 kept the model of
+       release 1.0. N_CS 13, p = 1009, Pm > Pp: NoiseNum is 0 in 1.0 and
+       32,992 in 1.1, so the detected flag differs at K_D = 8,000.
+     - medium
+     - Section 10.1 states that the patch changes the model, regenerates
+       the cases and dumps, and that the copy's testbench compares every
+       record with it.
+     - the bench of the ECO's sign-off (12 runs); ``make
+       eco-noise-count``, in which both new cases fail on release 1.0 in
+       the step D and detected flags alone
+   * - N3
+     - The ECO's cones are found by random simulation, and no stage was
+       named that proves the result, so a register whose change shows
+       only at a rare input (such as the tie Pm = Pp) could be missed.
+     - medium
+     - Section 10.2 names the sign-off's equivalence of the final netlist
+       with the resynthesized patched netlist, and the cones stage proves
+       every join of a copied gate to a routed net that it can.
+     - sign-off ``equiv``: it failed 17 registers on W7, where unproved
+       joins had taken nets of other functions, and passed on W8
+   * - N4
+     - For a peak in no window, M does not hold p and the bounds formed
+       from start 0 can reach past bin 1023 (u = 420, N_CS 3, Nwin = 0:
+       the -D bound ends at 1026), against the text.
+     - low
+     - The text restricts both to a peak in a window and states that
+       NoiseNum is 0 and NoiseDen 1 otherwise, whatever the bounds give.
+     - ``restricted_no_shift`` (Nwin = 0), bit-exact; a peak in the gap
+       of an unrestricted root is not run by a case
+   * - N5
+     - The step table gave the five loser records steps 3 to 9.
+     - low
+     - Steps 4 to 9: read one a step from step 4, counted a step later.
+     - unit dumps ``restricted_u802`` and ``restricted_u583``, which hold
+       loser records, bit-exact in the cancellation unit testbench
+   * - N6
+     - Two figures for a root's cycles, 35,815 (section 9.2) and 36,672
+       (section 10.3), with the difference unexplained.
+     - low
+     - Section 10.3 names both: 35,815 between roots of one occasion and
+       36,672 across occasions, which includes the next input.
+     - the ``workload`` run prints both
+   * - N7
+     - A merge separator and a second copy of the end of section 9.2
+       were left at the end of the specification.
+     - low
+     - Removed.
+     - the document reads without a warning in docutils (run by hand)
+   * - N8
+     - Section 5.9 cited labels from section 5.6, which did not define
+       them.
+     - low
+     - Section 5.6 defines the label of a bin.
+     - --
+
+The tie Pm = Pp now decides which neighbour counts, and no case or unit
+dump holds a tie, so the rule that a tie takes p + 1 is not exercised on
+the RTL. This is listed as open.

@@ -336,8 +336,10 @@ the offset o = +1 or -1. Every window is W_q long. Bin n lies in the
 window that starts at s when s <= 64n < s + W_q, so a window does not
 wrap past bin 1023. Where windows overlap, which happens only at a bin
 of their edges by rounding, the preamble's own window is taken first,
-then the window at +D, then the window at -D. A bin in no window belongs
-to no preamble. A root with Nwin = 0 has no window at all. A sweep has at
+then the window at +D, then the window at -D. The label of a bin is the
+preamble v and the offset o of the window that takes it, and a bin in no
+window has no label and belongs to no preamble. A root with Nwin = 0 has
+no window at all. A sweep has at
 most 64 runs.
 
 5.7 Fit
@@ -395,9 +397,12 @@ MaxValue is the PeakVal of the first sweep of the root. For iteration i
 with peak p in the window of preamble v at offset o (o = 0 when p lies in
 no window):
 
-* Pl = P(p - (o + 1) Dr) and Pr = P(p - (o - 1) Dr), bins mod 1024, from
-  the residual. With the peak P(p) they are the powers at the preamble's
-  own position and at its two aliases.
+* The positions of the user are x_c = (p + (c - o) Dr) mod 1024 for
+  c = -1, 0, +1, so x_o = p. Pl and Pr are P at the two positions other
+  than p, from the residual, Pl at the lower c. They lie at p - Dr and
+  p + Dr for o = 0, at p - 2 Dr and p - Dr for o = +1, and at p + Dr and
+  p + 2 Dr for o = -1. With the peak they are the powers at the
+  preamble's own position and at its two aliases.
 * SumWinA = PeakVal + max(Pl, Pr), SumWinB = PeakVal + max(Pm, Pp),
   SumWinC = SlideMax.
 * Step 1 passes when 16 SumWinB > K_B Mean, or 16 SumWinC > K_C Mean, or,
@@ -405,11 +410,18 @@ no window):
   four fraction bits.
 * SumThree = 32 times the sum of every run of preamble v, which is the
   preamble's own window for an unrestricted root and its three windows
-  for a restricted root.
-* For a restricted root, SumWinD = PeakVal + Pl + Pr and
-  NoiseDen = 3 Wb - 3. For an unrestricted root, SumWinD = SumWinB and
-  NoiseDen = Wb - 2, because a user between two bins puts its energy into
-  both. NoiseNum = max(0, SumThree - SumWinD).
+  for a restricted root. Bins(v) is the number of bins of 0 to 1023 that
+  carry a label of preamble v (5.6), which are the bins that SumThree sums.
+* For a restricted root, SumWinD = PeakVal + Pl + Pr, the powers at p and
+  the two other positions. For an unrestricted root, SumWinD = SumWinB,
+  the powers at p and at the neighbour q = p - 1 when Pm > Pp, and
+  q = p + 1 otherwise (mod 1024), because a user between two bins puts
+  its energy into both.
+* M is the set of positions of SumWinD whose bin carries a label of
+  preamble v, at any offset. When p lies in a window, M holds p.
+* NoiseNum = max(0, SumThree - sum of P(x) over x in M) and
+  NoiseDen = max(1, Bins(v) - m), where m is the number of positions in
+  M.
 * Step D passes when 16 SumWinD NoiseDen > K_D NoiseNum.
 * Step E passes when 256 PeakVal > K_E MaxValue, with K_E unsigned with
   eight fraction bits.
@@ -421,22 +433,103 @@ advance is TA = 4 tau_p - start(v, o) in 1/64 bin, from the start of the
 window that holds the peak, taken mod 65536 and set to 0 when it lies
 within 64 below 65536. The preamble index is (PREAMBLE_BASE + v) mod 64.
 The metric is min(2^23 - 1, SumWinD >> 5). When p lies in no window, v
-and start are taken as 0, SumThree is 0, and the record's window flag is
-low. A restricted root with no restricted shift therefore gives records
-with the window flag and the detected flag low in every iteration, and
-still runs every step, so its latency is unchanged. The record carries
-the gains g_{a,0} of the preamble's own component. Iteration i takes the
-statistics of sweep i (sweep 0 being the first sweep) and its template is
-subtracted in sweep i + 1.
+and start are taken as 0, SumThree is 0, NoiseNum is 0, NoiseDen is 1
+and the record's window flag is low, so step D passes when SumWinD is
+above 0. A restricted root with no restricted shift therefore gives
+records with the window flag and the detected flag low in every
+iteration, and still runs every step, so its latency is unchanged. The
+record carries the gains g_{a,0} of the preamble's own component.
+Iteration i takes the statistics of sweep i (sweep 0 being the first
+sweep) and its template is subtracted in sweep i + 1.
 
 The alias windows lie D bins either side of the preamble's own window,
-as the reference paper places them. NoiseDen counts Wb bins a window,
-while a window holds Wb - 1, Wb or Wb + 1 whole bins by the rounding of
-its edges, and a position next to the peak can lie outside the
-preamble's windows (for a peak in the first bin of a window). NoiseNum
-then holds one bin of noise more or less than NoiseDen counts, about
-0.1 dB for the windows of the restricted N_CS values. The decision does
-not correct for it.
+as the reference paper places them. The noise reference holds exactly
+the bins that it counts. A window holds Wb - 1, Wb or Wb + 1 whole bins
+by the rounding of its edges, and each of them is counted. A position
+of SumWinD outside the windows of v, such as the neighbour q of a peak
+in the first bin of a window, is neither subtracted from SumThree nor
+taken off Bins(v). Release 1.0 (commit add06da) used the constant
+denominators 3 Wb - 3 and Wb - 2.
+
+5.10 Noise count
+----------------
+
+The decision derives Bins(v) and M from the window bounds and from the
+bins that two windows share, without a label per bin.
+
+The windows of preamble v start at s_o' = (start(v, o) + (o' - o) D_q)
+mod 65536, from the start of the window that holds the peak, for
+o' = 0, +1 and -1 of a restricted root and o' = 0 alone of an
+unrestricted root. A window that starts at s holds the bins from
+first(s) = ceil(s / 64) up to, but not including,
+end(s) = ceil(min(s + W_q, 65536) / 64), so end(s) - first(s) of them.
+
+Where two windows hold one bin, the later window in the order own, +D,
+-D loses it (5.6). This happens only at window edges, by rounding, and
+only for restricted roots. The peak search keeps each such bin of a
+sweep, in bin order, as a loser record: the bin, the preamble of the
+window that loses it, and a same flag that is set when the window that
+keeps it belongs to that preamble too. The list holds 5 records, and a
+further one is dropped. An enumeration of every restricted root (u = 1
+to 838, N_CS = 2 to 839, where each d_u stands for its two roots) finds
+at most 5 shared bins in a root and no bin in three windows. Of the
+58,241 pairs of d_u and N_CS that have windows, 225 share bins, and
+only d_u = 415 with N_CS = 8 (u = 93 and 746) shares 5. Unrestricted
+windows never share a bin. The figures are printed by the model test.
+
+With these records:
+
+* Bins(v) is the sum of end(s_o') - first(s_o') over the windows of v,
+  less the number of loser records of preamble v.
+* A position x carries a label of v when first(s_o') <= x < end(s_o')
+  for some o' and no loser record of bin x and preamble v has its same
+  flag clear.
+
+The same enumeration finds no window that reaches past bin 1023, in
+either set, so end(s) = ceil((s + W_q) / 64). A window therefore holds
+floor(W_q / 64) bins, or one more when the fractions of s and W_q carry
+into another bin.
+
+These bounds, Bins(v) and M are used only when p lies in a window. For a
+peak in no window, or a root with Nwin = 0, the decision still walks the
+bounds formed from start 0 (which can then reach past bin 1023), but
+NoiseNum is 0 and NoiseDen is 1 whatever they give.
+
+The decision computes Bins(v) and M while the fit runs, from values that
+change only in a sweep and so hold from the first fit step to the
+record: the peak, its window and offset, Dr, D_q, W_q, the powers at the
+positions and the loser records. The powers of the positions of SumWinD
+outside M start the window total, so that SumThree less SumWinD, as
+release 1.0 formed it, comes out as SumThree less the powers of M. The
+steps are listed in the following table. They count from the cycle after
+the fit starts, as in the fit itself.
+
+==========  ==========================================================
+Step        Work
+==========  ==========================================================
+1           start of the peak's window (bin and fraction), operands of
+            the two positions other than the peak: x_c for c other
+            than o for a restricted root, p - 1 and p + 1 for an
+            unrestricted root
+2, 3        the two positions, five bits a step
+3 to 11     the windows of v, one every three steps (one window for an
+            unrestricted root), with the start moved by D or 2 D in
+            between: bin count, then membership of both positions
+4 to 9      the five loser records, read one a step from step 4 and
+            taken into the count a step later
+24          choice of the neighbour q (Pm > Pp)
+25          M, in which an unrestricted root keeps only the position
+            that is q
+26 to 29    sum of P over the positions outside M, seven bits a step
+26 to 28    NoiseDen = max(1, Bins(v) - m), or 1 when p lies in no window
+30 to 95    window total, from the powers outside M
+52          NoiseDen enters the step D product
+96          NoiseNum = max(0, SumThree - sum of P over M)
+111         record
+==========  ==========================================================
+
+The fit and decision still take 113 cycles, so every root takes the
+same cycles as in release 1.0.
 
 6. Memories
 ===========
@@ -582,7 +675,11 @@ the cyclic shifts runs on the set-up's divider while the phase recurrence
 runs, and ends before it. A root takes 35,815 cycles, against the bound
 of 40,000. At four lanes a sweep takes 1,040 cycles and a root 26,599. The first record beat leaves
 18,494 cycles after the ``s_axis_tlast`` beat for every root count, so the
-latency per root is at most 18,494.
+latency per root is at most 18,494. The noise count of section 5.10 runs
+within the fit and changes none of these figures. With the patch of
+``eco/`` the testbench measured 18,494 cycles on every occasion of the
+``latency`` run and ``root_cycles`` 36,672 in the ``workload`` run, both
+as on release 1.0.
 
 10. Release 1.1 ECO
 ===================
@@ -596,6 +693,14 @@ functional ECO on the final routed database of release 1.0 (commit
 add06da). The RTL, model, cases, testbench and layout scripts of release
 1.0 stay as they are, so that make rebuilds its database. The change is
 the patch in ``eco/``, which make applies to a copy under ``build/eco``.
+The patch changes the reference model together with the RTL, and
+regenerates the cases and unit dumps from it, so the copy's model is the
+bit-exact model of release 1.1. The copy's testbench compares every
+record of every case with that model, two new cases among them
+(``noise_count_restricted`` and ``noise_count_unrestricted``, in which
+the exact count decides step D), and the same two cases must fail on the
+RTL of release 1.0 in the step D and detected flags alone (``make
+eco-noise-count``).
 
 The ECO keeps the ports, the pin shapes and their order, the outline, the
 placement and the clock tree of release 1.0. Only the cells that the
@@ -617,12 +722,18 @@ source             copy of the frozen sources with the patches of ``eco/``
 synth              synthesis of the patched copy, as for release 1.0
 cones              the registers whose next state changes, found by
                    simulating both netlists on the same random values, and
-                   the gates of their fan-in cones that the database lacks
+                   the gates of their fan-in cones that the database lacks;
+                   a gate joins a routed net only when the two functions
+                   agree on every combination of their inputs (up to 16) or
+                   on 16 further sets of biased values
 netlist            the cones copied into the routed database (register names
-                   match), the changed registers rewired and the gates left
-                   without a load removed
-place              new cells placed with every other cell held, then joined
-                   to the nearest clock leaf, scan enable and scan chain
+                   match), the changed registers rewired, the registers that
+                   the change drops taken out of their scan chains and the
+                   gates left without a load removed
+place              new cells placed with every other cell held, joined to the
+                   nearest clock leaf, scan enable and scan chain, and
+                   repaired for setup at SS with every unchanged cell and net
+                   held
 route              the wires of the touched nets removed, incremental global
                    routing and detailed routing
 repair_shift       hold repair in scan shift, 10 ps margin, as release 1.0
@@ -630,6 +741,15 @@ repair             setup and hold repair in functional mode, 10 ps margin
 final              fill, supplies, netlist and extraction
 gds                stream of the final database
 =================  ==========================================================
+
+The ECO's sign-off configuration then proves the final netlist equal to
+the resynthesized patched netlist, register by register (its ``equiv``
+check), and its ``rtl`` check compares the netlist with the patched RTL.
+A cone that the cones stage misses, or a join to a net of another
+function, fails there: before the joins were proved, that check found 17
+registers whose joined nets differed (run W7 of the run records). The
+same configuration runs the DRC, LVS, placement, routing and timing
+checks on the ECO's layout.
 
 10.3 Targets
 ------------
@@ -648,6 +768,9 @@ Nets rerouted                     at most 4,000
 Setup and hold slack              not negative at SS and FF, with the clocks
                                   and uncertainties of section 2
 Die area                          42,368 um2, as release 1.0
-Cycles a root                     36,672, as release 1.0
+Root start to root start          36,672 across the occasions of the
+                                  workload run (``root_cycles``, which
+                                  includes the next occasion's input) and
+                                  35,815 within an occasion, as release 1.0
 Latency                           18,494 cycles for every root count, spread 0
 ================================  ============================================
