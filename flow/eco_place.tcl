@@ -134,16 +134,18 @@ check_placement -verbose
 # Clock, scan enable and scan chains of the new registers
 # ---------------------------------------------------------------------
 # Each new register takes the clock net of the nearest register that
-# shares its clock in the netlist, which is a leaf of the existing tree.
-# It enters that register's chain just ahead of it, so the chain keeps
-# its clock and its end. Its scan enable comes from a new leaf of the
-# scan enable tree beside that register's leaf, because the existing
-# leaves, loaded with the new registers too, broke the slew limit at 80
-# scan enable pins.
+# shares its clock in the netlist, and enters that register's chain just
+# ahead of it, so the chain keeps its clock and its end. Its clock and
+# scan enable come from new leaves beside that register's leaves of the
+# clock tree and the scan enable tree: loaded with the new registers,
+# the existing leaves broke the 60 ps clock slew limit at TT at 268 clock
+# pins and the 320 ps slew limit at SS at 80 scan enable pins.
 
 set report [open $out_dir/place.rpt w]
 set added_registers 0
 set enable_loads [dict create]
+set clock_loads  [dict create]
+
 foreach inst $new_cells {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
@@ -174,8 +176,8 @@ foreach inst $new_cells {
             lappend held $net
         }
     }
-    [$inst findITerm CLK] connect $clock_net
     [$inst findITerm SI] connect $chain_net
+    dict lappend clock_loads [$clock_net getName] $inst
     dict lappend enable_loads [$enable_net getName] $inst
     set output [[$inst findITerm QN] getNet]
     if {$output eq "NULL"} {
@@ -185,48 +187,61 @@ foreach inst $new_cells {
     [$nearest findITerm SI] disconnect
     [$nearest findITerm SI] connect $output
     foreach net $held { $net setDoNotTouch 1 }
-    foreach net [list $clock_net $chain_net $output] { dict set touched [$net getName] 1 }
+    foreach net [list $chain_net $output] { dict set touched [$net getName] 1 }
     puts $report [format "%-60s clock %-28s before %s" $name [$clock_net getName] [$nearest getName]]
     incr added_registers
 }
 
-# New scan enable leaves, a copy of the nearest leaf's driver on the same
-# input net, each for at most 12 new registers in x order
-set enable_leaves 0
-dict for {leaf_name loads} $enable_loads {
-    set leaf_net [$block findNet $leaf_name]
-    set driver ""
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { error "scan enable net $leaf_name has no buffer driver" }
-    set parent [[$driver findITerm A] getNet]
-    set ordered [lsort -integer -index 1 [lmap inst $loads { list $inst [lindex [centre $inst] 0] }]]
-    for {set first 0} {$first < [llength $ordered]} {incr first 12} {
-        set group [lmap item [lrange $ordered $first [expr {$first + 11}]] { lindex $item 0 }]
-        set buffer [odb::dbInst_create $block [$driver getMaster] "eco_scan_enable_$enable_leaves"]
-        set net [odb::dbNet_create $block "eco_scan_enable_net_$enable_leaves"]
-        set parent_held [$parent isDoNotTouch]
-        $parent setDoNotTouch 0
-        [$buffer findITerm A] connect $parent
-        if {$parent_held} { $parent setDoNotTouch 1 }
-        [$buffer findITerm Y] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach inst $group {
-            [$inst findITerm SE] connect $net
-            lassign [centre $inst] x y
-            incr sum_x $x
-            incr sum_y $y
+# New leaves, each a copy of the nearest leaf's driver on the same input
+# net, for at most 20 new registers in x order
+proc new_leaves {loads pin prefix} {
+    set block [ord::get_db_block]
+    set made 0
+    dict for {leaf_name sinks} $loads {
+        set leaf_net [$block findNet $leaf_name]
+        set driver ""
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        lappend new_cells $buffer
-        foreach touched_net [list $parent $net] { dict set touched [$touched_net getName] 1 }
-        puts $report [format "%-60s scan enable leaf for %d new registers" [$buffer getName] [llength $group]]
-        incr enable_leaves
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} { error "net $leaf_name has no buffer driver" }
+        set parent [[$driver findITerm A] getNet]
+        set output_pin [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]} }] 0]
+        set ordered [lsort -integer -index 1 [lmap inst $sinks { list $inst [lindex [centre $inst] 0] }]]
+        for {set first 0} {$first < [llength $ordered]} {incr first 20} {
+            set group [lmap item [lrange $ordered $first [expr {$first + 19}]] { lindex $item 0 }]
+            set index [expr {$::leaf_count}]
+            set buffer [odb::dbInst_create $block [$driver getMaster] "${prefix}_$index"]
+            set net [odb::dbNet_create $block "${prefix}_net_$index"]
+            if {[$parent getSigType] eq "CLOCK"} { $net setSigType CLOCK }
+            set parent_held [$parent isDoNotTouch]
+            $parent setDoNotTouch 0
+            [$buffer findITerm A] connect $parent
+            if {$parent_held} { $parent setDoNotTouch 1 }
+            [$buffer findITerm $output_pin] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach inst $group {
+                [$inst findITerm $pin] connect $net
+                lassign [centre $inst] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend ::new_cells $buffer
+            foreach touched_net [list $parent $net] { dict set ::touched [$touched_net getName] 1 }
+            puts $::report [format "%-60s %s leaf for %d new registers" [$buffer getName] $pin [llength $group]]
+            incr ::leaf_count
+            incr made
+        }
     }
+    return $made
 }
+
+set leaf_count 0
+set clock_leaves [new_leaves $clock_loads CLK eco_clock_leaf]
+set leaf_count 0
+set enable_leaves [new_leaves $enable_loads SE eco_scan_enable]
 
 global_connect
 
@@ -329,7 +344,7 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $handle
 
-puts [format "ECO place: %d new cells, %d new registers joined to clock and scan, %d scan enable leaves" \
-    [llength $new_cells] $added_registers $enable_leaves]
+puts [format "ECO place: %d new cells, %d new registers joined to clock and scan, %d clock and %d scan enable leaves" \
+    [llength $new_cells] $added_registers $clock_leaves $enable_leaves]
 
 write_db $out_dir/natural_prd.odb

@@ -92,6 +92,12 @@ if {$setup_misses || [dict size $ends]} {
         repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
     }
     dict for {pin slack} $ends {
+        # An output port's end has no pin to pad in front of; it is
+        # reported and left to the port's own budget.
+        if {[llength [get_pins -quiet $pin]] == 0} {
+            puts $handle [format "%-60s hold %6.1f ps  left: a port" $pin $slack]
+            continue
+        }
         set need [expr {$eco_hold_margin - $slack}]
         foreach {cell delay} $sram_hold_cells {
             if {$delay >= $need} break

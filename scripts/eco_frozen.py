@@ -27,7 +27,7 @@ HEADER = """\
 [frozen]
 start  = "build/flow/final/natural_prd.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The registers that the change adds are new sinks of the clock tree, on leaf nets of the existing tree. The registers of Wb, which the decision no longer reads, and the gates that the change leaves without a load, among them delay cells of release 1.0 in front of rewired register inputs, are removed."
+reason = "The registers that the change adds are new sinks of the clock tree, on new leaves that copy the nearest existing leaf's driver on its input net. The registers of Wb, which the decision no longer reads, and the gates that the change leaves without a load, among them delay cells of release 1.0 in front of rewired register inputs, are removed."
 """
 
 
@@ -65,6 +65,8 @@ def main():
         return 1
     lines.append("  # registers that the change adds")
     lines += [f'  "{name}",' for name in added]
+    lines.append("  # clock tree leaves that feed the new registers, placed by the ECO")
+    lines.append('  "eco_clock_leaf_*",')
     lines.append("  # registers that the change no longer needs")
     lines += [f'  "{name}",' for name in sorted(dropped)]
     lines.append("  # gates left without a load")

@@ -7,7 +7,7 @@
 [frozen]
 start  = "build/flow/final/natural_prd.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The registers that the change adds are new sinks of the clock tree, on leaf nets of the existing tree. The registers of Wb, which the decision no longer reads, and the gates that the change leaves without a load, among them delay cells of release 1.0 in front of rewired register inputs, are removed."
+reason = "The registers that the change adds are new sinks of the clock tree, on new leaves that copy the nearest existing leaf's driver on its input net. The registers of Wb, which the decision no longer reads, and the gates that the change leaves without a load, among them delay cells of release 1.0 in front of rewired register inputs, are removed."
 
 except = [
   # registers that the change adds
@@ -313,6 +313,8 @@ except = [
   "u_root_setup.alias_q[7]$_SDFFE_PP0P_",
   "u_root_setup.alias_q[8]$_SDFFE_PP0P_",
   "u_root_setup.alias_q[9]$_SDFFE_PP0P_",
+  # clock tree leaves that feed the new registers, placed by the ECO
+  "eco_clock_leaf_*",
   # registers that the change no longer needs
   "u_cancel.window_bins_held[0]$_DFF_P_",
   "u_cancel.window_bins_held[10]$_DFF_P_",
