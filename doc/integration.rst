@@ -10,13 +10,15 @@ Natural-PRD integration
 ========
 
 Natural-PRD is delivered as one hard block, ``natural_prd``, on ASAP7. It
-contains ten fakeram_256x128 SRAMs and about 56,000 placed standard cells,
+contains ten fakeram_256x128 SRAMs and about 60,000 placed standard cells,
 and runs from two asynchronous clocks (``clk`` at 941 ps and ``hclk`` at
 2.0 ns) in two modes, functional (``func``) and scan shift (``shift``,
 both clocks at 10 ns). ``make handoff`` takes the final database as it
 stands, writes the views into ``build/handoff`` (``HANDOFF``) and reads
-every view back. It never reruns the layout, so ``make gds`` comes first.
-The views are listed in the following table.
+every view back. It never reruns the layout, so ``make gds eco-gds``
+comes first. The views of release 1.1 are those of the ECO's database
+(``build/eco/final``), and section 14 lists what changed against release
+1.0. The views are listed in the following table.
 
 =============================  ===============================================  ===========
 File                           Contents                                         Kind
@@ -321,3 +323,29 @@ The views cannot carry the following, which the top must check itself:
 
 No top-level place and route, LVS or flat timing with these views was run
 here.
+
+14. Changes in release 1.1
+==========================
+
+Release 1.1 changes only the step D noise reference of the decision
+(specification, sections 5.9 and 5.10), as an ECO on the routed database
+of release 1.0. For the integrator:
+
+* the ports, the pin shapes and their order, the outline, the supply
+  pins and the power grid are those of release 1.0, as the ECO's frozen
+  check confirms, so the LEF differs only in its obstructions over the
+  new cells and wires, and a top that placed release 1.0 needs no change
+  of floorplan;
+* the function changes in the step D and detected flags of some records,
+  where the exact count decides step D; the record format, the register
+  map, the latency (18,494 cycles for every root count) and the
+  throughput (36,672 cycles from root to root) are those of release 1.0;
+* the netlist holds 302 more registers and 22 fewer, and the scan chains
+  4 and 5 are 189 and 120 flip-flops longer (section 10 gives the new
+  lengths), so the scan patterns of release 1.0 no longer apply;
+* the timing models, the SPEF and the standalone SDC are written again
+  from the ECO's database; the port budgets and the clock arrivals of
+  sections 5 and 7 are rewritten from that run, and every port keeps its
+  budget;
+* the power on the workload run is rewritten in section 11 from the
+  ECO's sign-off run.

@@ -69,6 +69,19 @@ R9     f9073a9df00e (DEF)  GDS              +21.7    0        +10.0    0        
 F3     f9073a9df00e (DEF)  sign-off, part   +29.8    0        +7.5     --        --    --         --      ``closure.rst``
 V1     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
 V2     f9073a9df00e (DEF)  release          +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
+X2     trial patch         GDS              +21.7    0        +10.0    --        0     23,778     59,064  ``eco.rst``
+X3     not kept            ECO repair       -128.1   -4412.7  +10.0    --        0     --         --      ``eco.rst``
+X4     not kept            ECO repair       +1.2     0        +10.0    --        0     --         --      ``eco.rst``
+X5     not kept            GDS              +19.9    0        +10.0    --        0     24,008     60,585  ``eco.rst``
+W7     not kept            whole sign-off   --       --       --       --        --    --         60,585  ``eco.rst``
+X6     not kept            GDS              +21.7    0        +10.0    --        0     24,014     60,641  ``eco.rst``
+X7     not kept            GDS              -160.3   -1244.0  +10.0    --        0     --         60,475  ``eco.rst``
+X8     bf3ace5e3132 (DEF)  GDS              +21.7    0        +10.0    --        0     --         60,517  ``eco.rst``
+W8     bf3ace5e3132 (DEF)  sign-off, part   --       --       --       --        --    --         60,517  ``eco.rst``
+X9     39bc7e823292 (DEF)  GDS              +21.7    0        +10.0    --        0     23,998     60,559  ``eco.rst``
+F4     39bc7e823292 (DEF)  sign-off, part   --       --       --       --        --    --         60,559  ``eco.rst``
+X10    2ca04f312a77 (DEF)  GDS              +21.7    0        +10.0    --        0     24,003     60,602  ``eco.rst``
+F5     2ca04f312a77 (DEF)  sign-off, part   --       --       --       --        --    --         60,602  ``eco.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -109,6 +122,13 @@ those of size, placement, routing and constrained renewed from R8. The DRC colum
 for the R runs and sign-off's DRC items for the W runs, and the W areas
 are sign-off's (standard cells and SRAMs, fill and taps aside). From R1
 on, the overflow is that of the last global route of the run.
+X2 to X10 are the functional ECO of release 1.1 on layout R9 (patched
+netlist 5f2f0c7d4d86 from X8 on), whose global routing is incremental
+and reports no overflow table; X3 and X4 ran as far as the routed repair.
+W7 (on X5) and W8 (on X8) are sign-off runs of the ECO's configuration,
+W7 stopped by hand once its failures were known and W8 ended by the
+kernel for lack of memory, and F4 and F5 ran the frozen, electrical and
+clocks checks alone on X9 and X10.
 
 2. Records
 ==========
@@ -141,4 +161,7 @@ Record                        Decision
                               figures and the routed hold repair to 10 ps
 ``release.rst``               release 1.0 rebuilt from a clean checkout and
                               signed off
+``eco.rst``                   the exact noise count of release 1.1 as an ECO on
+                              layout R9: narrow RTL steps, proved cone joins,
+                              new-cell repair and new scan enable leaves
 ============================  ====================================================

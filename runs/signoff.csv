@@ -15,3 +15,19 @@ natural_prd,setup_slack_ns,0.028228
 natural_prd,synth_cells,52676
 natural_prd,timed_endpoints,57540
 natural_prd,wire_length_um,356787
+natural_prd_eco,bench_latency_per_root,9247
+natural_prd_eco,bench_latency_spread_cycles,0
+natural_prd_eco,bench_root_cycles,36672
+natural_prd_eco,cell_area_um2,9801.52
+natural_prd_eco,core_area_um2,40474.9
+natural_prd_eco,die_area_um2,42367.7
+natural_prd_eco,excepted_endpoints,1356
+natural_prd_eco,exceptions,20
+natural_prd_eco,hold_slack_ns,0.007042
+natural_prd_eco,max_delays_ns,12.941
+natural_prd_eco,period_ns,0.941
+natural_prd_eco,power_mw,82.7714
+natural_prd_eco,setup_slack_ns,0.029793
+natural_prd_eco,synth_cells,54264
+natural_prd_eco,timed_endpoints,58660
+natural_prd_eco,wire_length_um,374227

@@ -1,0 +1,154 @@
+.. =====================================================================
+.. eco.rst   Functional ECO of release 1.1 on the release 1.0 layout
+.. =====================================================================
+
+=============================================
+Release 1.1 ECO on the release 1.0 layout
+=============================================
+
+1. Inputs
+=========
+
+Every run below starts from the final database of release 1.0 (layout
+R9, DEF f9073a9df00e, commit add06da), which ``make gds`` rebuilds from
+the frozen sources, and applies the patches of ``eco/`` to a copy of the
+sources (specification, section 10). The synthesized netlist of the
+patched copy is named by its own SHA-256 prefix, the result by its DEF.
+Timing is the router's own extraction at SS (setup) and FF (hold) unless
+a sign-off run is named. Every run used 8 threads, and a rebuild from a
+clean checkout gave the same DEF and GDS bit for bit.
+
+2. Runs
+=======
+
+**X2** took a trial patch, one constant of the decision, through every
+stage: 4 registers rewired, 44 gates added and 15 removed, no router
+violation, and the sign-off's frozen check found only the 15 removals
+(138 nets rerouted). It showed the stages work. Synthesis of the patched
+RTL restructures logic far from a change, so the cones stage compares the
+netlists by simulation: structurally, that one constant had changed the
+cones of 5,526 registers.
+
+**X3** was the first RTL of the exact count (174 new registers). Its new
+paths ran 16-bit and 17-bit sums, a 29-bit three-input sum and a 39-bit
+subtraction in single steps, and the copied cells had only synthesis
+behind them:
+
+::
+
+    extracted    slow  setup  worst   -348.5 ps  tns   -14225.0 ps  failing    102
+    repaired     slow  setup  worst   -128.1 ps  tns    -4412.7 ps  failing     69
+
+The decision was rewritten with steps of at most 12 bits, and NoiseNum
+was taken through the existing window total, so that the 39-bit
+subtraction of release 1.0 stays as it was (**X4**: -163.0 ps routed,
++1.2 ps after repair). **X5** added a setup repair of the new cells at
+the place stage, with every cell and net of release 1.0 that the change
+does not touch held, and routed at +20.0 ps.
+
+**W7**, the first sign-off run of the ECO's configuration, on X5, failed
+four checks:
+
+::
+
+    FAIL  design       13 of 14 items passed
+            fail bench/runs: 13 runs (at most 12)
+    ERROR power        power.workload is plusargs, or one of the bench's runs: test=workload,case_dir=cases, ...
+    FAIL  frozen       5 of 6 items passed
+            fail placement: 4 changes: _065177_ (was 180.144 110.43 MX, is 180.09 110.43 MX), ...
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 17 of 13942 registers' next states differ from the synthesised netlist:
+            u_cancel.u_decision.lower_position[9], u_cancel.u_decision.upper_position[9],
+            u_root_setup.alias_q[0], ...
+
+The new cases joined the multiuser run instead of a run of their own,
+and the copy's testbench reads the copy's cases without a plusarg, so
+the run names stay those of the power workload. The four cells had been
+moved by a site when buffer insertion legalized its neighbours, so the
+repair stages now lock every placed cell before they repair. The 17
+registers were the real find: the cones stage had joined copied gates to
+routed nets on random values alone, and a net that equals the reset
+register except where a wide counter holds one value had matched a net
+of the input framing. Every join is now proved on all combinations of
+both cones' inputs (16 or fewer) or tested on 16 further sets of biased
+values, and the sign-off's equivalence check proves the result.
+
+**X6** proved its joins and met timing (+21.7 ps), but added 1,853 cells
+against the ECO's goal of at most 1,800, set before the first run. The
+walk and position operands were taken through registered selects
+instead of 36 copies of held values, and joins were allowed on nets of
+up to 12 loads. In **X7** the place-stage repair took its own work back,
+because an estimated FF hold end read worse, and the routed layout
+missed setup by 160.3 ps. **X8** repairs at SS alone at the place stage
+(the hold ends are repaired on the routed wires at both corners later)
+and routed at +21.7 ps with 1,709 cells added.
+
+**W8**, the sign-off run on X8, passed 14 checks, frozen and slack among
+them, and failed electrical:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 80 pins over; worst u_cancel.u_decision.start_fraction[2]$_DFFE_PP_/SE
+            0.4157 ns (at most 0.32)
+
+The new registers had taken the scan enable leaf of their nearest
+register, and the leaves could not drive them all. W8 was then ended by
+the kernel for lack of memory, with three sign-off runs on the machine
+at once. **X9** gave each group of at most 12 new registers a new scan
+enable leaf, a copy of the leaf's driver on the same input net (43
+leaves). **F4** ran the frozen, electrical and clocks checks alone on
+X9: frozen and electrical passed, and clocks found the same fault on the
+clock leaves:
+
+::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 74.586 ps (at most 60), u_cancel.u_decision.move_down$_DFF_P_/CLK;
+            268 of 13910 pins over
+
+A limit of three new registers a leaf moved them onto leaves that also
+clock the output registers, and 19 ports of the detection stream then
+missed FF hold in shift mode by up to 3.2 ps, so that was not kept.
+**X10** gives the new registers new clock leaves as well, each group of
+at most 20 on one leaf (28 clock and 34 scan enable leaves), and is the
+layout of release 1.1: DEF 2ca04f312a77. **F5** ran the frozen,
+electrical and clocks checks alone on X10.
+
+3. Figures
+==========
+
+The following table gives the ECO's figures before and after, from the
+sign-off's frozen check (F5) and the stage reports of X10.
+
+==============================  ================  ==================
+Figure                          Release 1.0 (R9)  Release 1.1 (X10)
+==============================  ================  ==================
+Registers                       13,630            13,910 (+302, -22)
+Cells, taps and SRAMs aside     59,033            60,602
+Cells added                     --                1,794 (goal 1,800)
+Cells removed                   --                225 (goal 500)
+Cells resized, moved            --                0, 0
+Nets rerouted                   --                3,155 (goal 4,000)
+Setup at SS, router             +21.7 ps          +21.7 ps
+Hold at FF, router              +10.0 ps          +10.0 ps
+Router violations               0                 0
+Scan chains                     1,615 to 1,616    1,615 to 1,804
+==============================  ================  ==================
+
+The cells added are 1,253 copied gates and 302 registers, 28 clock and
+34 scan enable leaves, the buffers of the place-stage repair and 119
+delay cells of the hold repair. The cells removed are the 22 registers
+of Wb, which the decision no longer reads, and the gates that the change
+left without a load, among them delay cells of release 1.0. The new
+registers join the chains beside their nearest register, so chains 4
+and 5 grew by 189 and 120 flip-flops.
+
+4. Not checked
+==============
+
+The cones stage finds changed registers by simulation, so a register
+whose next state changes only at a rare input would be left as it was;
+the sign-off's equivalence check is what rules that out. No case holds
+the tie Pm = Pp of an unrestricted root (design review, finding N3 and
+section 4).
