@@ -25,10 +25,12 @@ A sink's cone is copied gate by gate from the new netlist, up to
 registers, ports and macros. Where a gate's output has the same values
 as a net of the routed database that drives at most a few loads, the
 two functions are compared again: on every combination of their inputs
-where both cones have at most 16 inputs together, and otherwise on 16
-further sets of 4,096 values, each input drawn with its own bias from
-almost always 0 to almost always 1, which finds a difference that only a
-wide condition such as a counter value under a reset shows. The copy
+where both cones have at most 16 inputs together, and otherwise only when
+both cones read exactly the same inputs, on 16 further sets of 4,096
+values, each input drawn with its own bias from almost always 0 to
+almost always 1. Random values miss a difference that only a wide
+condition such as a counter value under a reset shows, and such a pair
+of nets then reads different inputs. The copy
 joins the routed net when they agree, so only the logic that the change
 needs is added, and the sign-off equivalence of the result with the new
 netlist proves every join that rests on values alone. A net of many
@@ -424,6 +426,12 @@ class Patch:
             if routed_support is None:
                 continue
             inputs = sorted(new_support | routed_support)
+            if len(inputs) > PROOF_INPUTS and new_support != routed_support:
+                # Two functions of different inputs can agree on random
+                # values wherever a wide condition is false, so a join
+                # that no proof covers needs the same inputs on both sides.
+                self.rejected += 1
+                continue
             if len(inputs) <= PROOF_INPUTS:
                 size = 1 << len(inputs)
                 index = np.arange(size, dtype=np.int64)
