@@ -422,8 +422,12 @@ every preamble of every root. The findings are listed below.
      - Section 10.2 names the sign-off's equivalence of the final netlist
        with the resynthesized patched netlist, and the cones stage proves
        every join of a copied gate to a routed net that it can.
-     - sign-off ``equiv``: it failed 17 registers on W7, where unproved
-       joins had taken nets of other functions, and passed on W8
+     - sign-off ``equiv`` and ``rtl``: they failed 17 registers on W7,
+       where unproved joins had taken nets of other functions, and 15 on
+       the release run V4, where a join had been accepted on random and
+       biased values alone; such a join now needs the same inputs on
+       both sides, and the equivalence tool proved layout X11 equal to
+       the patched RTL (runs Q1 and V6 of the run records)
    * - N4
      - For a peak in no window, M does not hold p and the bounds formed
        from start 0 can reach past bin 1023 (u = 420, N_CS 3, Nwin = 0:

@@ -33,6 +33,19 @@ Script                      Measures                                     Bound  
                             routing                                      reported
 ==========================  ===========================================  ==========================================  ===========================
 
+The same scripts run on the ECO's final views of release 1.1 (``make
+eco-check-*``), with the chain report of the ECO's place stage. Two
+checks belong to the ECO alone, as the following table shows.
+
+==========================  ===========================================  ==========================================  ===========================
+Script or target            Measures                                     Bound                                       Input
+==========================  ===========================================  ==========================================  ===========================
+``eco_frozen.py --check``   the frozen table of the ECO's sign-off       names exactly the registers that this       cones and netlist reports
+                            configuration                                build adds and the cells that it removes
+``make eco-noise-count``    the two new cases on the RTL of release      1.0 fails in the step D and detected        patched testbench and
+                            1.0 and on the patched RTL                   flags of record 0 alone, 1.1 passes         cases, both RTLs
+==========================  ===========================================  ==========================================  ===========================
+
 The simulator commands of the first two checks are in ``tools/scan_sim.sh``
 and ``tools/reset_sim.sh``. The cell models are the kit's own, read from
 ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` where they lie. The kit
@@ -190,6 +203,8 @@ Reset from X           ``tready_q`` ORed with ``s_axis_tlast`` in a copy of the 
 SLVT share             every RVT master of the routed netlist renamed SLVT                 fails: 81.4%
 Utilization            floorplan DEF with the top fifth of the rows removed                fails: 70.29%
 Utilization            floorplan DEF without rows                                          fails: no ROW statements
+ECO frozen table       committed table with its last line cut                              fails: the table differs from the build
+Exact-count check      the patched RTL on the release 1.0 side of the check                fails: release 1.0 did not fail as expected
 =====================  ==================================================================  ==============================================
 
 8. Not checked

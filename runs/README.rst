@@ -82,6 +82,12 @@ X9     39bc7e823292 (DEF)  GDS              +21.7    0        +10.0    --       
 F4     39bc7e823292 (DEF)  sign-off, part   --       --       --       --        --    --         60,559  ``eco.rst``
 X10    2ca04f312a77 (DEF)  GDS              +21.7    0        +10.0    --        0     24,003     60,602  ``eco.rst``
 F5     2ca04f312a77 (DEF)  sign-off, part   --       --       --       --        --    --         60,602  ``eco.rst``
+V3     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
+V4     2ca04f312a77 (DEF)  release          +29.8    0        +7.0     --        0     --         60,602  ``eco.rst``
+X11    0ea1a89319b2 (DEF)  GDS              +21.7    0        +10.0    --        0     24,002     60,594  ``eco.rst``
+Q1     0ea1a89319b2 (DEF)  equivalence      --       --       --       --        --    --         60,594  ``eco.rst``
+V5     f9073a9df00e (DEF)  whole sign-off   --       0        --       --        0     --         59,033  ``release.rst``
+V6     0ea1a89319b2 (DEF)  release          --       0        --       --        0     --         60,594  ``release.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -122,13 +128,17 @@ those of size, placement, routing and constrained renewed from R8. The DRC colum
 for the R runs and sign-off's DRC items for the W runs, and the W areas
 are sign-off's (standard cells and SRAMs, fill and taps aside). From R1
 on, the overflow is that of the last global route of the run.
-X2 to X10 are the functional ECO of release 1.1 on layout R9 (patched
+X2 to X11 are the functional ECO of release 1.1 on layout R9 (patched
 netlist 5f2f0c7d4d86 from X8 on), whose global routing is incremental
 and reports no overflow table; X3 and X4 ran as far as the routed repair.
 W7 (on X5) and W8 (on X8) are sign-off runs of the ECO's configuration,
 W7 stopped by hand once its failures were known and W8 ended by the
 kernel for lack of memory, and F4 and F5 ran the frozen, electrical and
-clocks checks alone on X9 and X10.
+clocks checks alone on X9 and X10. V3 and V4 are the two sign-off runs of
+``make signoff`` on a clean clone of commit cf6753c: V3 passed, V4 failed
+equiv and rtl. Q1 is the equivalence tool's proof of X11's netlist
+against the patched RTL, and V5 and V6 the two sign-off runs of ``make signoff`` on a clean clone of
+the release commit of 1.1, the ECO's with the release bars.
 
 2. Records
 ==========

@@ -112,32 +112,58 @@ clock the output registers, and 19 ports of the detection stream then
 missed FF hold in shift mode by up to 3.2 ps, so that was not kept.
 **X10** gives the new registers new clock leaves as well, each group of
 at most 20 on one leaf (28 clock and 34 scan enable leaves), and is the
-layout of release 1.1: DEF 2ca04f312a77. **F5** ran the frozen,
-electrical and clocks checks alone on X10.
+layout that was released first: DEF 2ca04f312a77. **F5** ran the frozen,
+electrical and clocks checks alone on X10, and all passed.
+
+The release run on a clean clone of commit cf6753c (``runs/release.rst``)
+then signed off release 1.0 (**V3**, SIGNOFF PASS) but failed the ECO
+(**V4**) in two checks:
+
+::
+
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 15 of 13910 registers' next states differ from the synthesised netlist:
+            u_root_setup.alias_q[0], u_root_setup.alias_q[10], ...
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 15 of 13978 registers' next states differ from the RTL: u_root_setup.alias_q[0], ...
+
+The enable of the set-up's new alias_q register had been joined to a
+routed net that agreed with it on every random and biased value but read
+the input framing's registers beside the reset: the two differ only
+where a wide condition holds, which no sample reached. A join that no
+proof covers now needs both cones to read exactly the same inputs.
+**X11** is the layout of release 1.1 with that rule: DEF 0ea1a89319b2,
+GDS 898070534d47, 1,786 cells added. **Q1** proved its netlist equal to
+the patched RTL with the equivalence tool in 2 minutes (mode replace,
+scan_en held at 0); the sign-off's own equiv and rtl checks ran in the
+release run V6.
 
 3. Figures
 ==========
 
 The following table gives the ECO's figures before and after, from the
-sign-off's frozen check (F5) and the stage reports of X10.
+stage reports of X11 and its DEF against R9's. The frozen check's own
+figures of X11 come from the release run V6, which was running when
+this table was written; on X10, V4 read 1,794 cells added, 225 removed,
+none resized or moved and 3,155 nets rerouted.
 
 ==============================  ================  ==================
-Figure                          Release 1.0 (R9)  Release 1.1 (X10)
+Figure                          Release 1.0 (R9)  Release 1.1 (X11)
 ==============================  ================  ==================
 Registers                       13,630            13,910 (+302, -22)
-Cells, taps and SRAMs aside     59,033            60,602
-Cells added                     --                1,794 (goal 1,800)
+Cells, taps and SRAMs aside     59,033            60,594
+Cells added                     --                1,786 (goal 1,800)
 Cells removed                   --                225 (goal 500)
 Cells resized, moved            --                0, 0
-Nets rerouted                   --                3,155 (goal 4,000)
+Nets rerouted                   --                -- (goal 4,000)
 Setup at SS, router             +21.7 ps          +21.7 ps
 Hold at FF, router              +10.0 ps          +10.0 ps
 Router violations               0                 0
 Scan chains                     1,615 to 1,616    1,615 to 1,804
 ==============================  ================  ==================
 
-The cells added are 1,253 copied gates and 302 registers, 28 clock and
-34 scan enable leaves, the buffers of the place-stage repair and 119
+The cells added are 1,253 copied gates and 302 registers, 26 clock and
+34 scan enable leaves, the buffers of the place-stage repair and 115
 delay cells of the hold repair. The cells removed are the 22 registers
 of Wb, which the decision no longer reads, and the gates that the change
 left without a load, among them delay cells of release 1.0. The new

@@ -1,10 +1,12 @@
 .. =====================================================================
-.. release.rst   Release 1.0: the clean rebuild and its sign-off
+.. release.rst   Releases 1.0 and 1.1: clean rebuilds and sign-off
 .. =====================================================================
 
 ==========================
-Release 1.0
+Releases 1.0 and 1.1
 ==========================
+
+Sections 1 to 4 record release 1.0, section 5 release 1.1.
 
 1. Build
 ========
@@ -131,3 +133,75 @@ The own checks of ``make signoff`` ended with::
     PASS  SLVT share       4782 of 59033 cells, 8.1% (at most 28%)
     PASS  starting utilization 57.41% at the floorplan (window 52 to 58% around 54%)
     PASS  routed utilization   58.74% after routing (502162 fill and decap cells left out)
+
+5. Release 1.1
+==============
+
+5.1 Build
+---------
+
+Release 1.1 is commit 08d6b88. Clean clones, with ``build/`` linked to
+an empty folder and HOME empty, were rebuilt and signed off with::
+
+    make gds eco-gds THREADS=8
+    make signoff THREADS=8 SIGNOFF_JOBS=12 ECO_SIGNOFF_FLAGS=--release
+    make handoff THREADS=8
+
+``make signoff`` runs the two sign-offs side by side, 6 cores each, and
+then the own checks of both. The ECO's run carries the release bars, so
+that it is the ``--release`` run of the ECO's configuration as well.
+Both flows repeat exactly at 8 threads: each clone rebuilt the work
+tree's databases bit for bit, release 1.0's DEF f9073a9df00e (layout R9)
+and the ECO's layout.
+
+5.2 Runs
+--------
+
+**V3** and **V4** are the sign-off runs of a first clone, of commit
+cf6753c. V3 ended ``SIGNOFF PASS natural_prd: 28 passed``. V4, on layout
+X10, failed equiv and rtl on the 15 bits of the set-up's new alias_q
+register, whose enable had been joined to a net of another function
+(``eco.rst``); every other check of V4 passed, frozen, slack, electrical,
+clocks, drc and the goals among them. The cones stage was mended (commit
+08d6b88) and the ECO rebuilt as X11.
+
+**V5** and **V6** are the sign-off runs of a clean clone of commit
+08d6b88 (layouts R9 and X11), and **H2** is ``make handoff`` on it. H2
+ended with every view written and read back within tolerance; its
+MANIFEST names the synthesized netlist 5f2f0c7d4d86, the DEF
+0ea1a89319b2, commit 08d6b88 and a clean tree. V5 and V6 were still
+running when this record was written.
+
+In these clones the folder beside the repository holds no lock, so the
+lock check printed N/A. **L1** ran the lock check alone on clones of
+commits cf6753c and 08d6b88 beside the project's lock folder, and it
+passed for both configurations at both commits.
+
+5.3 DRC windows
+---------------
+
+The sign-off DRC checks 93 of the die's 465 windows a run, drawn by the
+run's seed. No run found a violation, as the following table shows; the
+windows are those that ``scripts/drc_windows.py`` maps the runs' clips
+to (two clips of seed 2 fall in one window by their centres).
+
+=====  ===================  ===============  ==========  =============
+Run    Layout (GDS)         Draw             Violations  Windows, new
+=====  ===================  ===============  ==========  =============
+V4     X10 (ab64994a93c3)   the run's own    0           93
+D1     X10 (ab64994a93c3)   ``--seed 2``     0           55 of 92
+D2     X10 (ab64994a93c3)   ``--seed 3``     0           32 of 92
+V6     X11 (898070534d47)   the run's own    --         93
+D3     X11 (898070534d47)   ``--seed 2``     0     55 of 92
+=====  ===================  ===============  ==========  =============
+
+On layout X10 the three runs covered 180 of the 465 windows (38.7%). On
+release 1.1's own GDS (X11), which differs from X10's in the cells and
+wires of the ECO around the re-joined enable of alias_q and in its hold
+cells, D3 covered 92 windows, and with the run's own draw (as V4's, once V6
+ends) 148 of the 465 (31.8%). The draws overlap (seed 3 added 32
+windows to the 148 of the two runs before it), and a run of 93 windows
+takes about an hour on two or three cores, so covering the die would
+take about fifteen further runs; they were not run in the time of the
+release, and the rest of the die stays unchecked by the deck.
+

@@ -12,80 +12,94 @@ about 50,000 standard cells (`CANCEL_LANES` = 2).
 
 ![Routed layout of natural_prd](doc/layout.png)
 
-The picture is the routed layout of release 1.0 (layout R9, DEF
-`f9073a9df00e`). The block implements restricted set type A as TS 38.211
-defines it (RTL commit `ba06e64`, recorded after the freeze in
-`runs/restricted_windows.rst`) on the locked outline. Rebuilt from a
-clean checkout of the release commit, the whole sign-off run V1 ended
-**SIGNOFF PASS**, and the project's own checks passed (`runs/release.rst`).
-The block is one flat level, so its flat timing is the sign-off timing
-itself.
+The picture is the routed layout of release 1.1 (layout X11 of
+`runs/eco.rst`, DEF `0ea1a89319b2`). Release 1.1 changes the step D noise
+reference so that it counts exactly the bins that it sums
+(specification, sections 5.9 and 5.10), as a functional ECO on the routed
+database of release 1.0. Rebuilt from a clean checkout of commit
+`08d6b88`, both sign-off runs were started (runs V5 and V6; the ECO's
+applies the release bars) and had not ended when this README was
+written. The first release clone, of commit `cf6753c`, signed off
+release 1.0 (V3, **SIGNOFF PASS**) and failed the ECO (V4) in the equiv
+and rtl checks on 15 registers, which layout X11 mends
+(`runs/release.rst`). Release 1.1 is therefore not yet signed off. The block is
+one flat level, so its flat timing is the sign-off timing itself.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `add06da`, tagged `v1.0`. It contains the RTL, the
-testbenches, the reference model and cases, the constraints, the flow
-that rebuilds the block to the GDS, the sign-off configuration and the
-documents; `make signoff` on a clean checkout rebuilds the layout R9 and
-signs it off (run V1, SIGNOFF PASS), `signoff run signoff/natural_prd.toml
---release` judges the release bars (run V2, SIGNOFF PASS), and `make
-handoff` writes the views for the SoC integrator, whose MANIFEST names
-the run (netlist `334214be9c8f`, DEF `f9073a9df00e`) and the commit with
-a clean tree (run H1). The integration notes are `doc/integration.rst`,
-the clone list `doc/clones.rst`. What is open is listed under Status.
-Commits after the tag change documents only.
+Release 1.1 is commit `08d6b88`. The frozen RTL, model, cases,
+testbench and layout scripts of release 1.0 are unchanged, and `make
+signoff` still rebuilds layout R9 and signs it off. The change is the
+patches of `eco/`, which make applies to a copy under `build/eco`: the
+reference model, two new cases (`noise_count_restricted` and
+`noise_count_unrestricted`, in which the exact count decides step D), the
+unit dumps, the RTL and the testbench. The ECO's scripted stages
+(`flow/eco_*.tcl`, `scripts/eco_cones.py`) copy the changed registers'
+cones into the routed database of release 1.0, place the new cells with
+every other cell held, route only the touched nets and repair by the
+margins of release 1.0 (`runs/eco.rst`). Its sign-off configuration is
+`signoff/natural_prd_eco.toml`, with the locked limits, a frozen table
+that keeps the pins, their order, the outline, the placement and the
+clock tree of release 1.0 but for the cells that the change adds or
+removes, and the ECO's own goals. `make handoff` writes the views of
+release 1.1 from the ECO's database (run H2, whose MANIFEST names the
+run and the commit). The integration notes (`doc/integration.rst`,
+section 14) say what changed for the integrator: the function of step
+D, the registers and scan chains, and the rewritten timing models and
+power; ports, pins and outline are those of release 1.0.
+
+Release 1.0 is commit `add06da`. A clone carries no tag, so each release
+is named by its commit.
 
 ## Targets and results
 
-The figures below come from release commit `add06da`, from the whole
-sign-off run V1 on layout R9 unless the last column names another check.
+The figures below come from clean checkouts, as the table's heading
+names the runs.
 The SRAMs have a typical-only abstract view and no layout, so every
 figure that involves them (their timing with a 10% derate, IR drop,
 power) is an estimate.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 layout X10 (V4) | Release 1.0 (V3) |
 |---|---|---|---|
-| Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | slack +29.8 ps (SS), +298.3 ps (FF) | V1 |
-| Hold | at SS and FF, 8 ps uncertainty | slack +7.5 ps (FF), +25.4 ps (SS) | V1 |
-| Bus clock `hclk` | 2.0 ns, asynchronous | met in both modes | V1 |
-| Scan shift | both clocks at 10 ns | setup +7.5 ns; nine chains shift at their lengths | V1, own checks |
-| Port budgets | 330 / 470 / 900 ps | met; port-register skew 12.3 ps | V1 |
-| Cells | about 50,000 | 52,676 synthesized, 59,033 placed after the tree and repair | V1 |
-| Throughput | one root per 40,000 cycles | 36,672 (`root_cycles`) | V1 bench |
-| Latency | fixed per root count, at most 40,000 per root | 18,494 cycles for every root count, spread 0 | V1 bench |
-| Die area | at most 42,400 um2 (locked outline) | 42,368 um2, die 302.346 x 140.13 um | V1 goals |
-| Outline | about 2.2:1, 54% starting utilization | core 298.03 x 135.81 um (2.19:1), 57.41% after the scan swap and taps, 58.74% routed | V1, own checks |
-| Routing layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7, supply on M1, M2, M8, M9 | V1, floorplan check |
-| Static IR drop | 3% per rail, 4 mW per SRAM | 0.97% (6.8 mV), fed at every M9 strap | V1 |
-| SLVT share | at most 28% of cells | 8.1% | own checks |
-| Power | (input to the IR drop) | 82.4 mW on the workload run, 69.9 mW of it in the SRAMs | V1 |
-| DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows that the deck ran on (53,424 markers in 15 rules that stock blocks break too); LVS by tracing, SRAMs as black boxes | V1 |
-| Testbench | every run passes | 12 of 12 runs, RTL and gate level | V1 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught | V1 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | V1 |
-| Equivalence | netlist equal to the RTL | equiv proved; rtl check with 703 of 42,449 points on 20,000 random cycles | V1 |
+| Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | +29.8 ps (SS), +298.3 ps (FF) | +29.8 ps (SS) |
+| Hold | at SS and FF, 8 ps uncertainty | +7.0 ps (FF), +25.4 ps (SS) | +7.5 ps (FF) |
+| Bus clock `hclk` | 2.0 ns, asynchronous | met in both modes | met |
+| Scan shift | both clocks at 10 ns | setup 7.54 ns; nine chains shift at their lengths | setup 7.54 ns |
+| Cells | about 50,000 | 54,264 synthesized, 60,602 placed | 52,676, 59,033 |
+| Throughput | one root per 40,000 cycles | 36,672 (`root_cycles`) | 36,672 |
+| Latency | fixed per root count, at most 40,000 per root | 18,494 cycles for every root count, spread 0 | 18,494, spread 0 |
+| Die area | at most 42,400 um2 (locked outline) | 42,368 um2, die 302.346 x 140.13 um | 42,368 um2 |
+| Utilization | 54% starting | 57.41% at the floorplan, 59.30% routed | 58.74% routed |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.97% (6.8 mV), fed at every M9 strap | 0.97% |
+| SLVT share | at most 28% of cells | 8.0% (router report of X11) | 8.1% |
+| Power | (input to the IR drop) | 82.8 mW on the workload run, 69.9 mW of it in the SRAMs | 82.4 mW |
+| DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows of the run's draw; LVS by tracing, SRAMs as black boxes | 0 |
+| Mutants | 26 of 30 and 14 of 20 | 93.3% and 80.0% caught | 96.7%, 95.0% |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | 99.3%, 99.2% |
+| ECO: cells added, removed | at most 1,800 and 500 | 1,794 and 225 | -- |
+| ECO: cells resized, moved | at most 100; none beyond the resized | 0 and 0 | -- |
+| ECO: nets rerouted | at most 4,000 | 3,155 | -- |
+| ECO: frozen pins, order, outline, placement, clock tree | unchanged but for the cells excepted | frozen check passed | -- |
+| Equivalence | netlist equal to the RTL | V4: equiv and rtl failed on 15 registers (alias_q), mended in X11; X11 proved equal to the patched RTL by the equivalence tool (Q1) | passed |
 
-The thinnest margin is FF hold: +7.5 ps beyond the 8 ps uncertainty, on
-a path into PB0's address register, where the router reads 10.0 ps.
-Setup at SS has 29.8 ps beyond its 30 ps uncertainty, in the transform's
-butterfly.
+Release 1.1's own runs V5 and V6 were still running when this table was
+written, so the release 1.1 column shows V4, the ECO's run on layout X10
+of the first release clone (commit cf6753c), and the release 1.0 column
+V3 of the same clone. X11 differs from X10 by the mended enable of
+alias_q and its hold cells (`runs/eco.rst`).
 
 ## Status
 
 Closed: the specification, interface and review documents (with the
-review of the first full pass, findings C1 to C6, and of the
-restricted-set change, V1 to V6), the bit-exact reference model with
-eighteen cases that all meet their intent, the whole RTL, the
-self-checking testbench with SRAM request checks and a sequencer unit
-test, constraints for the functional and scan-shift modes, synthesis,
-floorplan on the locked outline, power grid, scan insertion of nine
-chains, clock trees, routing, the GDS, the release run with SIGNOFF PASS
+reviews of the first full pass, C1 to C6, of the restricted-set change,
+V1 to V6, and of the noise-count change, N1 to N8), the bit-exact
+reference models of both releases with their cases, the whole RTL, the
+self-checking testbench, constraints for the functional and scan-shift
+modes, synthesis, floorplan on the locked outline, power grid, scan
+insertion, clock trees, routing, the GDS, the functional ECO of release
+1.1 with its frozen table and goals, the release runs with SIGNOFF PASS
 and the project's own checks, the hand-off views, the integration notes
 and the clone list.
-
-The RTL was frozen at commit `42de97c`. The restricted-set change of
-commit `ba06e64` came after freeze and is recorded with its findings in
-`runs/restricted_windows.rst`.
 
 Open:
 
@@ -94,20 +108,34 @@ Open:
   equivalence was reached (`tb/README.rst`, section 8); the sequencer
   tail mutant is caught by the sequencer unit test, which the sign-off's
   mutant check does not run;
+- four mutants of the new logic of release 1.1 survive the sign-off's
+  mutant check on the patched RTL, and no better test was written for
+  them yet: bit 9 of Pp stuck at 0 in the neighbour choice
+  (`minus_larger`), the ring step of the loser records inverted in
+  `loser_held`, `loser_take` stuck at 1 and the step of the positions'
+  low halves inverted (`lower_carry`); the mutant scores stay above
+  their bars (28 of 30 and 16 of 20 against 26 and 14);
 - no case shows that the fit's centring on the preamble's own position
-  changes a decision; the noise reference holds one bin more or less
-  than NoiseDen counts (about 0.1 dB); the record does not say whether
-  the peak was an alias (`doc/design_review.rst`, section 3);
+  changes a decision, and the record does not say whether the peak was
+  an alias (`doc/design_review.rst`, section 3);
+- no case or unit dump holds the tie Pm = Pp, which now decides which
+  neighbour an unrestricted root counts, and no case fills all five loser
+  records (the unit dumps hold three); the ECO's cones stage finds changed
+  registers by simulation, and the sign-off's equivalence check is what
+  proves that none was missed (`doc/design_review.rst`, section 4);
 - the IR drop is fed at every M9 strap, because the SoC's bump plan is
   not known, so the figure is optimistic;
-- the sign-off DRC runs on 93 of 465 windows;
+- the sign-off DRC runs on 93 of 465 windows a run; with further seeds,
+  148 windows (31.8%) were checked on release 1.1's GDS and 180 on that
+  of layout X10, all without a violation, and the rest of the die is
+  unchecked (`runs/release.rst`, section 5.3);
 - the hand-off SPEF is one extraction for SS and FF (the kit has one RC
   corner), the shift-mode models could not be compared with the block's
-  own timing at 418 port sides, which the open timer leaves untimed
-  behind clock gates, and the LEF carries no antenna data
-  (`doc/integration.rst`);
-- no register copies were made: none of the shared lane registers has
-  loads in both lane pairs (`doc/clones.rst`).
+  own timing at the port sides that the open timer leaves untimed behind
+  clock gates, and the LEF carries no antenna data (`doc/integration.rst`);
+- the new registers join the scan chains beside their nearest register,
+  so chains 4 and 5 are longer than the others; no register copies were
+  made (`doc/clones.rst`).
 
 ## Building and testing
 
@@ -118,13 +146,17 @@ The test command, which CI runs, is
 It runs the model's self-test, the unit testbenches, the sign-off
 command's lock, design, bench, mutant and coverage checks, the flow
 through global placement with the equivalence check and the floorplan
-check, and the early sign-off of the constraints on the placed layout.
-`make signoff` rebuilds everything from a clean checkout to the GDS and
-runs the whole sign-off and the project's own checks
-(`doc/own_checks.rst`). `make handoff` writes the views for the SoC
-integrator (GDS, LEF, SS and FF Liberty of the functional and
+check, the early sign-off of the constraints on the placed layout, the
+patched model's tests and the ECO configuration's lock, design and bench
+checks. `make signoff` rebuilds release 1.0 and then the ECO from a
+clean checkout to both GDS, runs both sign-offs side by side
+(`ECO_SIGNOFF_FLAGS=--release` applies the release bars to the ECO's)
+and the project's own checks on both (`doc/own_checks.rst`), the check
+that the two new cases fail on release 1.0 and pass on release 1.1
+(`make eco-noise-count`) among them. `make handoff` writes the views for
+the SoC integrator (GDS, LEF, SS and FF Liberty of the functional and
 scan-shift modes, netlist, SPEF, standalone SDC) into `build/handoff/`
-from the final database of `make gds`. `make clone-report` lists the
+from the final database of `make eco-gds`. `make clone-report` lists the
 register copy candidates on the routed database (`doc/clones.rst`). `make bench` runs the testbench in both
 simulators.
 
@@ -138,12 +170,13 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, microarchitecture, design review, own checks, clone list, integration notes |
-| `model/` | bit-exact reference model and generators of the ROM tables and cases |
+| `model/` | bit-exact reference model and generators of the ROM tables and cases (release 1.0; release 1.1's is patched in by `eco/`) |
+| `eco/` | the change of release 1.1, as patches to the frozen sources |
 | `rtl/` | the RTL, one module per file (`rtl/files.f`) |
 | `tb/` | the top-level testbench and the unit testbenches |
 | `tests/` | the model's self-test, the reset check's testbench and the test cases |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and final scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and final scripts, and the ECO's stages |
 | `tools/` | everything specific to the installed tools |
 | `scripts/` | the project's own checks, the GDS merge and pictures |
 | `signoff/` | sign-off configuration and the locked limits |
