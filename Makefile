@@ -31,7 +31,7 @@ SIGNOFF_CONFIG ?= signoff/natural_prd.toml
         route eco-shift eco final gds ci ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
-        signoff-function eco-src eco-gds eco-noise-count eco-model-test eco-function eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
+        signoff-function eco-src eco-gds eco-noise-count eco-equiv eco-model-test eco-function eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
         eco-check-slvt eco-check-utilization FORCE
 .DELETE_ON_ERROR:
 
@@ -593,12 +593,20 @@ eco-noise-count: $(ECO_DESIGN)
 eco-model-test: $(ECO_DESIGN)
 	cd $(ECO_SRC) && $(PYTHON) tests/test_model.py
 
+# The ECO's final netlist proved equal to the patched RTL, which stands
+# in for the sign-off's equiv check where that leaves the lane
+# multipliers undecided (signoff/pending)
+eco-equiv: $(ECO)/final/natural_prd.odb
+	$(EQUIV_STEP) build/eco_equiv $(ECO_FILE_LIST) $(ECO)/final/natural_prd.v $(ECO)/synth/stages $(SLOW_LIBS) \
+	    > build/eco_equiv.log 2>&1 || { tail -n 20 build/eco_equiv.log; exit 1; }
+	@grep -h '$(EQUIV_VERDICT)' build/eco_equiv.log | tail -n 1 | cut -c1-160
+
 # The ECO's function checks of the sign-off command, on the patched copy
 eco-function: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(THREADS)
 
 # The ECO's own checks are those of the flow, on the ECO's final views.
-ECO_OWN_CHECKS ?= eco-noise-count eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt \
+ECO_OWN_CHECKS ?= eco-noise-count eco-equiv eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt \
                   eco-check-utilization
 
 # The frozen table of the ECO's sign-off names exactly the cells that

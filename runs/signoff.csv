@@ -19,6 +19,7 @@ natural_prd_eco,bench_latency_per_root,9247
 natural_prd_eco,bench_latency_spread_cycles,0
 natural_prd_eco,bench_root_cycles,36672
 natural_prd_eco,cell_area_um2,9801.52
+natural_prd_eco,cells_moved_beyond_resized,0
 natural_prd_eco,core_area_um2,40474.9
 natural_prd_eco,die_area_um2,42367.7
 natural_prd_eco,excepted_endpoints,1356
