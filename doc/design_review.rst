@@ -427,7 +427,8 @@ every preamble of every root. The findings are listed below.
        the release run V4, where a join had been accepted on random and
        biased values alone; such a join now needs the same inputs on
        both sides, and the equivalence tool proved layout X11 equal to
-       the patched RTL (runs Q1 and V6 of the run records)
+       the patched RTL (run Q1); on V6 equiv left 362 multiplier
+       registers undecided (signoff/pending) and rtl passed
    * - N4
      - For a peak in no window, M does not hold p and the bounds formed
        from start 0 can reach past bin 1023 (u = 420, N_CS 3, Nwin = 0:

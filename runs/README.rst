@@ -86,8 +86,8 @@ V3     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --       
 V4     2ca04f312a77 (DEF)  release          +29.8    0        +7.0     --        0     --         60,602  ``eco.rst``
 X11    0ea1a89319b2 (DEF)  GDS              +21.7    0        +10.0    --        0     24,002     60,594  ``eco.rst``
 Q1     0ea1a89319b2 (DEF)  equivalence      --       --       --       --        --    --         60,594  ``eco.rst``
-V5     f9073a9df00e (DEF)  whole sign-off   --       0        --       --        0     --         59,033  ``release.rst``
-V6     0ea1a89319b2 (DEF)  release          --       0        --       --        0     --         60,594  ``release.rst``
+V5     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
+V6     0ea1a89319b2 (DEF)  release          +29.8    0        +7.9     --        0     23,846     60,594  ``release.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set

@@ -142,10 +142,8 @@ release run V6.
 ==========
 
 The following table gives the ECO's figures before and after, from the
-stage reports of X11 and its DEF against R9's. The frozen check's own
-figures of X11 come from the release run V6, which was running when
-this table was written; on X10, V4 read 1,794 cells added, 225 removed,
-none resized or moved and 3,155 nets rerouted.
+sign-off's frozen check of the release run V6 and the stage reports of
+X11.
 
 ==============================  ================  ==================
 Figure                          Release 1.0 (R9)  Release 1.1 (X11)
@@ -155,7 +153,7 @@ Cells, taps and SRAMs aside     59,033            60,594
 Cells added                     --                1,786 (goal 1,800)
 Cells removed                   --                225 (goal 500)
 Cells resized, moved            --                0, 0
-Nets rerouted                   --                -- (goal 4,000)
+Nets rerouted                   --                3,143 (goal 4,000)
 Setup at SS, router             +21.7 ps          +21.7 ps
 Hold at FF, router              +10.0 ps          +10.0 ps
 Router violations               0                 0

@@ -166,11 +166,37 @@ clocks, drc and the goals among them. The cones stage was mended (commit
 08d6b88) and the ECO rebuilt as X11.
 
 **V5** and **V6** are the sign-off runs of a clean clone of commit
-08d6b88 (layouts R9 and X11), and **H2** is ``make handoff`` on it. H2
-ended with every view written and read back within tolerance; its
-MANIFEST names the synthesized netlist 5f2f0c7d4d86, the DEF
-0ea1a89319b2, commit 08d6b88 and a clean tree. V5 and V6 were still
-running when this record was written.
+08d6b88 (layouts R9 and X11), and **H2** is ``make handoff`` on it. V5
+ended ``SIGNOFF PASS natural_prd: 28 passed``. V6, with the release
+bars, passed 27 checks, frozen (1,786 cells added, 225 removed, none
+resized or moved, 3,143 nets rerouted), slack (setup +29.8 ps at SS,
+hold +7.9 ps at FF), rtl, drc and all 20 goals among them, and failed
+two:
+
+::
+
+    ERROR equiv        5 of 6 items passed, 1891 s
+            error registers: 362 of 13910 registers' next states are undecided:
+            u_cancel.g_lane[0].u_lane.product_ii[10], ... and 357 more
+    FAIL  record       17 of 18 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them):
+            cells_moved_beyond_resized
+    SIGNOFF FAIL natural_prd_eco (not signed off): 27 passed; failed: equiv, record
+
+The undecided registers are the lane multipliers, which the ECO keeps
+as release 1.0 built them while the resynthesized patched netlist that
+equiv compares against holds multipliers that synthesis built anew; the
+rtl check, against the patched RTL, passed, and the equivalence tool
+proves the routed netlist equal to the patched RTL (Q1, ``make
+eco-equiv``). The row stands in ``signoff/pending`` with a reason that
+starts with ``tool:``. The recording run had left out the one goal
+figure (``cells_moved_beyond_resized``) that only a whole run computes;
+its value from V6, 0, was added to ``runs/signoff.csv``. Release 1.1 is
+therefore not signed off. H2 ended with every view written and read
+back within tolerance; its MANIFEST names the synthesized netlist
+5f2f0c7d4d86, the DEF 0ea1a89319b2, commit 08d6b88 and a clean tree, and
+it ran before V6 had ended, so its integration figures leave the power
+out.
 
 In these clones the folder beside the repository holds no lock, so the
 lock check printed N/A. **L1** ran the lock check alone on clones of
@@ -191,15 +217,14 @@ Run    Layout (GDS)         Draw             Violations  Windows, new
 V4     X10 (ab64994a93c3)   the run's own    0           93
 D1     X10 (ab64994a93c3)   ``--seed 2``     0           55 of 92
 D2     X10 (ab64994a93c3)   ``--seed 3``     0           32 of 92
-V6     X11 (898070534d47)   the run's own    --         93
+V6     X11 (898070534d47)   the run's own    0           93
 D3     X11 (898070534d47)   ``--seed 2``     0     55 of 92
 =====  ===================  ===============  ==========  =============
 
 On layout X10 the three runs covered 180 of the 465 windows (38.7%). On
 release 1.1's own GDS (X11), which differs from X10's in the cells and
 wires of the ECO around the re-joined enable of alias_q and in its hold
-cells, D3 covered 92 windows, and with the run's own draw (as V4's, once V6
-ends) 148 of the 465 (31.8%). The draws overlap (seed 3 added 32
+cells, V6 and D3 covered 148 of the 465 (31.8%). The draws overlap (seed 3 added 32
 windows to the 148 of the two runs before it), and a run of 93 windows
 takes about an hour on two or three cores, so covering the die would
 take about fifteen further runs; they were not run in the time of the

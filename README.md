@@ -17,12 +17,17 @@ The picture is the routed layout of release 1.1 (layout X11 of
 reference so that it counts exactly the bins that it sums
 (specification, sections 5.9 and 5.10), as a functional ECO on the routed
 database of release 1.0. Rebuilt from a clean checkout of commit
-`08d6b88`, both sign-off runs were started (runs V5 and V6; the ECO's
-applies the release bars) and had not ended when this README was
-written. The first release clone, of commit `cf6753c`, signed off
-release 1.0 (V3, **SIGNOFF PASS**) and failed the ECO (V4) in the equiv
-and rtl checks on 15 registers, which layout X11 mends
-(`runs/release.rst`). Release 1.1 is therefore not yet signed off. The block is
+`08d6b88`, release 1.0 signed off again (run V5, **SIGNOFF PASS**), and
+the ECO's run V6, with the release bars, ended **SIGNOFF FAIL** in two
+checks: equiv left 362 lane multiplier registers undecided between the
+routed netlist, whose multipliers are release 1.0's, and the
+resynthesized one (a pending row whose reason starts with `tool:`; the
+equivalence tool proves the netlist equal to the patched RTL), and
+record missed the one goal figure that the recording run had not
+computed (now recorded). Every other check of V6 passed, frozen, slack,
+rtl, drc and the ECO's goals among them (`runs/release.rst`). **Release
+1.1 is not signed off** until a run of its configuration ends without
+those failures. The block is
 one flat level, so its flat timing is the sign-off timing itself.
 
 ## Release 1.1
@@ -53,19 +58,20 @@ is named by its commit.
 
 ## Targets and results
 
-The figures below come from clean checkouts, as the table's heading
-names the runs.
+The figures below come from the clean checkout of commit `08d6b88`:
+release 1.1 from the ECO's sign-off run V6 on layout X11, release 1.0
+from run V5 on layout R9, both made by `make signoff` in one clean clone.
 The SRAMs have a typical-only abstract view and no layout, so every
 figure that involves them (their timing with a 10% derate, IR drop,
 power) is an estimate.
 
-| Target | Specification | Release 1.1 layout X10 (V4) | Release 1.0 (V3) |
+| Target | Specification | Release 1.1 (V6) | Release 1.0 (V5) |
 |---|---|---|---|
-| Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | +29.8 ps (SS), +298.3 ps (FF) | +29.8 ps (SS) |
-| Hold | at SS and FF, 8 ps uncertainty | +7.0 ps (FF), +25.4 ps (SS) | +7.5 ps (FF) |
+| Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | +29.8 ps (SS), +297.7 ps (FF) | +29.8 ps (SS) |
+| Hold | at SS and FF, 8 ps uncertainty | +7.9 ps (FF), +25.4 ps (SS) | +7.5 ps (FF) |
 | Bus clock `hclk` | 2.0 ns, asynchronous | met in both modes | met |
 | Scan shift | both clocks at 10 ns | setup 7.54 ns; nine chains shift at their lengths | setup 7.54 ns |
-| Cells | about 50,000 | 54,264 synthesized, 60,602 placed | 52,676, 59,033 |
+| Cells | about 50,000 | 54,264 synthesized, 60,594 placed | 52,676, 59,033 |
 | Throughput | one root per 40,000 cycles | 36,672 (`root_cycles`) | 36,672 |
 | Latency | fixed per root count, at most 40,000 per root | 18,494 cycles for every root count, spread 0 | 18,494, spread 0 |
 | Die area | at most 42,400 um2 (locked outline) | 42,368 um2, die 302.346 x 140.13 um | 42,368 um2 |
@@ -76,17 +82,11 @@ power) is an estimate.
 | DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows of the run's draw; LVS by tracing, SRAMs as black boxes | 0 |
 | Mutants | 26 of 30 and 14 of 20 | 93.3% and 80.0% caught | 96.7%, 95.0% |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | 99.3%, 99.2% |
-| ECO: cells added, removed | at most 1,800 and 500 | 1,794 and 225 | -- |
+| ECO: cells added, removed | at most 1,800 and 500 | 1,786 and 225 | -- |
 | ECO: cells resized, moved | at most 100; none beyond the resized | 0 and 0 | -- |
-| ECO: nets rerouted | at most 4,000 | 3,155 | -- |
+| ECO: nets rerouted | at most 4,000 | 3,143 | -- |
 | ECO: frozen pins, order, outline, placement, clock tree | unchanged but for the cells excepted | frozen check passed | -- |
-| Equivalence | netlist equal to the RTL | V4: equiv and rtl failed on 15 registers (alias_q), mended in X11; X11 proved equal to the patched RTL by the equivalence tool (Q1) | passed |
-
-Release 1.1's own runs V5 and V6 were still running when this table was
-written, so the release 1.1 column shows V4, the ECO's run on layout X10
-of the first release clone (commit cf6753c), and the release 1.0 column
-V3 of the same clone. X11 differs from X10 by the mended enable of
-alias_q and its hold cells (`runs/eco.rst`).
+| Equivalence | netlist equal to the RTL | rtl check passed; equiv left 362 lane multiplier registers undecided (pending, tool); the equivalence tool proves the netlist equal to the patched RTL (Q1, `make eco-equiv`) | passed |
 
 ## Status
 
@@ -97,11 +97,18 @@ reference models of both releases with their cases, the whole RTL, the
 self-checking testbench, constraints for the functional and scan-shift
 modes, synthesis, floorplan on the locked outline, power grid, scan
 insertion, clock trees, routing, the GDS, the functional ECO of release
-1.1 with its frozen table and goals, the release runs with SIGNOFF PASS
-and the project's own checks, the hand-off views, the integration notes
-and the clone list.
+1.1 with its frozen table and goals (met in run V6), release 1.0's
+sign-off (V5, SIGNOFF PASS), the hand-off views of release 1.1, the
+integration notes and the clone list.
 
 Open:
+
+- release 1.1's sign-off: V6 failed equiv (362 undecided multiplier
+  registers, `signoff/pending`, with `make eco-equiv` standing in) and
+  record (one goal figure not recorded, since added to
+  `runs/signoff.csv`); no run has yet ended SIGNOFF PASS or OPEN on the
+  ECO's configuration, and the own checks of the ECO in the release
+  clone had not all ended when this was written;
 
 - one transform mutant survives (the valid tag reset in `prd_fft`): it
   is not seen at the ports or the SRAM requests, and no proof of
