@@ -341,8 +341,8 @@ of release 1.0. For the integrator:
   map, the latency (18,494 cycles for every root count) and the
   throughput (36,672 cycles from root to root) are those of release 1.0;
 * the netlist holds 302 more registers and 22 fewer, and the scan chains
-  4 and 5 are 189 and 120 flip-flops longer (section 10 gives the new
-  lengths), so the scan patterns of release 1.0 no longer apply;
+  3, 4 and 5 are 35, 188 and 58 flip-flops longer (1,650, 1,803 and
+  1,673), so the scan patterns of release 1.0 no longer apply;
 * the timing models, the SPEF and the standalone SDC are written again
   from the ECO's database; the port budgets and the clock arrivals of
   sections 5 and 7 are rewritten from that run, and every port keeps its

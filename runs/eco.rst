@@ -157,7 +157,7 @@ Nets rerouted                   --                3,143 (goal 4,000)
 Setup at SS, router             +21.7 ps          +21.7 ps
 Hold at FF, router              +10.0 ps          +10.0 ps
 Router violations               0                 0
-Scan chains                     1,615 to 1,616    1,615 to 1,804
+Scan chains                     1,615 to 1,616    1,615 to 1,803
 ==============================  ================  ==================
 
 The cells added are 1,253 copied gates and 302 registers, 26 clock and
@@ -165,8 +165,8 @@ The cells added are 1,253 copied gates and 302 registers, 26 clock and
 delay cells of the hold repair. The cells removed are the 22 registers
 of Wb, which the decision no longer reads, and the gates that the change
 left without a load, among them delay cells of release 1.0. The new
-registers join the chains beside their nearest register, so chains 4
-and 5 grew by 189 and 120 flip-flops.
+registers join the chains beside their nearest register, so chains 3,
+4 and 5 grew by 35, 188 and 58 flip-flops.
 
 4. Not checked
 ==============

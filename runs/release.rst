@@ -198,6 +198,15 @@ back within tolerance; its MANIFEST names the synthesized netlist
 it ran before V6 had ended, so its integration figures leave the power
 out.
 
+The own checks of release 1.0 all passed in that clone. Those of the
+ECO were still running there when this record was written; in the work
+tree, on the same layout X11, eco_frozen.py, the SLVT share (8.0%), the
+utilization, the reset from X, the scan shift through all nine chains
+and ``make eco-equiv`` passed, and the
+floorplan check failed on one item, the balance of the scan chains
+(``clk chains from 1615 to 1803 long``), because the new registers join
+the chains of their nearest registers. That miss is open.
+
 In these clones the folder beside the repository holds no lock, so the
 lock check printed N/A. **L1** ran the lock check alone on clones of
 commits cf6753c and 08d6b88 beside the project's lock folder, and it

@@ -141,8 +141,11 @@ Open:
   own timing at the port sides that the open timer leaves untimed behind
   clock gates, and the LEF carries no antenna data (`doc/integration.rst`);
 - the new registers join the scan chains beside their nearest register,
-  so chains 4 and 5 are longer than the others; no register copies were
-  made (`doc/clones.rst`).
+  so chains 3, 4 and 5 are longer than the others (up to 1,803), and the
+  floorplan check fails its chain balance on the ECO's layout; the ECO's
+  other own checks passed in the work tree on the same layout, and in
+  the release clone they had not ended when this was written; no
+  register copies were made (`doc/clones.rst`).
 
 ## Building and testing
 
