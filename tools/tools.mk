@@ -26,6 +26,10 @@ TOOL_VERSIONS = { $(SYNTHESIS) --version; $(ROUTER) -version; $(EQUIVALENT) --ve
 SYNTH_STEP  = $(SYNTHESIS) tools/synth.tcl
 SYNTH_FILES = tools/synth.tcl
 
+# ECO synthesis: OUT_DIR FILE_LIST SDC CHOICES [LIKE]
+ECO_SYNTH_STEP  = $(SYNTHESIS) tools/eco_synth.tcl
+ECO_SYNTH_FILES = tools/eco_synth.tcl tools/synth.tcl
+
 # place and route: a script of flow/, read and written with STAGE_IN,
 # STAGE_OUT and NETLIST from the environment
 PNR_STEP    = $(ROUTER) -exit
@@ -55,6 +59,7 @@ PNR_OVERFLOW    = awk '/GRT-0096/ { table = 1; total = "" } table && /^Total/ { 
 # ---------------------------------------------------------------------
 
 SYNTH_SUMMARY = FLOW-040
+ECO_LIKE_SUMMARY = FLOW-063
 EQUIV_VERDICT = Verdict
 
 # a timing model that leaves out -to and -through exceptions
