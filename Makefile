@@ -482,20 +482,39 @@ define run_eco_stage
 	@$(call log_check,$(ECO)/$(1)/stage.log,$(PNR_UNMATCHED))
 endef
 
-ECO_SYNTH_INPUTS = $(ECO_DESIGN) $(shell sed -e 's/\#.*//' -e 's#//.*##' $(ECO_FILE_LIST) 2>/dev/null) \
-                   $(SYNTH_FILES) $(FUNC_SDC) $(SDC_HELP) $(VERSIONS)
+# The frozen sources are built once more, as release 1.0 was, to record
+# how each operator was built. The patched copy is then built with those
+# choices, so that the multipliers and adders which the change leaves keep
+# release 1.0's structure and the equivalence proof can pair them. The
+# record is taken only if that build gives release 1.0's netlist exactly.
+$(ECO)/like/inputs.sha256: FORCE | $(FLOW)/synth/natural_prd.v $(VERSIONS)
+	@$(STAMP) $@ $(SYNTH_INPUTS) $(ECO_SYNTH_FILES) $(FLOW)/synth/natural_prd.v
 
-$(ECO)/synth/inputs.sha256: FORCE | $(ECO_DESIGN) $(VERSIONS)
+$(ECO)/like/choices.txt: $(ECO)/like/inputs.sha256
+	@echo "== eco operator record of release 1.0"
+	@rm -f $@
+	@mkdir -p $(ECO)/like
+	@$(ECO_SYNTH_STEP) $(ECO)/like $(FILE_LIST) $(FUNC_SDC) $@.new > $(ECO)/like/stage.log 2>&1 \
+	    || { tail -n 30 $(ECO)/like/stage.log; rm -f $@.new; exit 1; }
+	@cmp -s $(ECO)/like/natural_prd.v $(FLOW)/synth/natural_prd.v \
+	    || { echo "the rebuild of the frozen sources differs from release 1.0's netlist"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@echo "   frozen sources rebuilt to release 1.0's netlist; $$(wc -l < $@) operators recorded"
+
+ECO_SYNTH_INPUTS = $(ECO_DESIGN) $(shell sed -e 's/\#.*//' -e 's#//.*##' $(ECO_FILE_LIST) 2>/dev/null) \
+                   $(ECO_SYNTH_FILES) $(ECO)/like/choices.txt $(FUNC_SDC) $(SDC_HELP) $(VERSIONS)
+
+$(ECO)/synth/inputs.sha256: FORCE | $(ECO_DESIGN) $(ECO)/like/choices.txt $(VERSIONS)
 	@$(STAMP) $@ $(ECO_SYNTH_INPUTS)
 
 $(ECO)/synth/natural_prd.v: $(ECO)/synth/inputs.sha256
 	@echo "== eco synth"
 	@rm -f $@
 	@mkdir -p $(ECO)/synth
-	@$(SYNTH_STEP) $(ECO)/synth $(ECO_FILE_LIST) $(FUNC_SDC) > $(ECO)/synth/stage.log 2>&1 \
-	    || { tail -n 30 $(ECO)/synth/stage.log; rm -f $@; exit 1; }
+	@$(ECO_SYNTH_STEP) $(ECO)/synth $(ECO_FILE_LIST) $(FUNC_SDC) $(ECO)/synth/choices.txt $(ECO)/like/choices.txt \
+	    > $(ECO)/synth/stage.log 2>&1 || { tail -n 30 $(ECO)/synth/stage.log; rm -f $@; exit 1; }
 	@$(call log_check,$(ECO)/synth/stage.log,$(SYNTH_UNMATCHED))
-	@grep "$(SYNTH_SUMMARY)" $(ECO)/synth/stage.log | sed "s/^/   /"
+	@grep "$(ECO_LIKE_SUMMARY)\|$(SYNTH_SUMMARY)" $(ECO)/synth/stage.log | sed "s/^/   /"
 
 ECO_CONES_INPUTS = scripts/eco_cones.py scripts/cell_models.py $(ECO)/synth/natural_prd.v $(FLOW)/synth/natural_prd.v \
                    $(FLOW)/final/natural_prd.v

@@ -131,41 +131,204 @@ detailed_placement
 check_placement -verbose
 
 # ---------------------------------------------------------------------
+# Scan chains as placed
+# ---------------------------------------------------------------------
+# Each chain is walked from its scan input through buffers to the next
+# scan input pin, up to its scan output port.
+
+proc chain_next {net} {
+    set queue [list $net]
+    for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
+        set next {}
+        foreach current $queue {
+            foreach bterm [$current getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+            }
+            foreach iterm [$current getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+                    return [list flop $inst]
+                }
+                if {[regexp {^(BUF|HB|INV)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set queue $next
+    }
+    return {}
+}
+
+proc walk_chains {} {
+    set block [ord::get_db_block]
+    set ::chain_of [dict create]
+    set ::chain_length [dict create]
+    for {set chain 0} {$chain < 9} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        while 1 {
+            set step [chain_next $net]
+            if {$step eq ""} { error "chain $chain breaks after $length flip-flops" }
+            lassign $step kind object
+            if {$kind eq "port"} break
+            dict set ::chain_of [$object getName] $chain
+            incr length
+            set net [[$object findITerm QN] getNet]
+            if {$length > 20000} { error "chain $chain does not end" }
+        }
+        dict set ::chain_length $chain $length
+    }
+}
+
+walk_chains
+
+# ---------------------------------------------------------------------
 # Clock, scan enable and scan chains of the new registers
 # ---------------------------------------------------------------------
 # Each new register takes the clock net of the nearest register that
-# shares its clock in the netlist, and enters that register's chain just
-# ahead of it, so the chain keeps its clock and its end. Its clock and
-# scan enable come from new leaves beside that register's leaves of the
-# clock tree and the scan enable tree: loaded with the new registers,
-# the existing leaves broke the 60 ps clock slew limit at TT at 268 clock
-# pins and the 320 ps slew limit at SS at 80 scan enable pins.
+# shares its clock in the netlist. Its clock and scan enable come from new
+# leaves beside that register's leaves of the clock tree and the scan
+# enable tree: loaded with the new registers, the existing leaves broke
+# the 60 ps clock slew limit at TT at 268 clock pins and the 320 ps slew
+# limit at SS at 80 scan enable pins.
+#
+# The new registers lie in few places, and joined to their nearest chain
+# they lengthened one chain by 188 flip-flops. Each chain of a clock now
+# takes as many as keep the chains within one flip-flop of each other, as
+# one run that enters the chain ahead of one of its registers, so the
+# chain keeps its clock and its end, and only the run's two ends reach
+# across the strips of the chains.
 
 set report [open $out_dir/place.rpt w]
 set added_registers 0
 set enable_loads [dict create]
 set clock_loads  [dict create]
 
+set new_registers {}
+set nearest_peer [dict create]
 foreach inst $new_cells {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
     set key [string map {\\[ [ \\] ]} $name]
     if {![dict exists $clock_peers $key]} { error "no clock peers for $name" }
-    set nearest ""
-    set best 0
+    lappend new_registers $inst
     foreach peer_name [dict get $clock_peers $key] {
         set peer [db_inst $peer_name]
         set gap [distance $inst $peer]
-        if {$nearest eq "" || $gap < $best} {
-            set nearest $peer
-            set best $gap
+        if {![dict exists $nearest_peer $inst] || $gap < [lindex [dict get $nearest_peer $inst] 1]} {
+            dict set nearest_peer $inst [list $peer $gap]
         }
     }
+    if {![dict exists $nearest_peer $inst]} { error "no placed clock peer for $name" }
+}
+
+# Members of each chain
+set members [dict create]
+dict for {member_name chain} $chain_of {
+    dict lappend members $chain [list [$block findInst $member_name] {*}[centre [$block findInst $member_name]]]
+}
+set group_of [dict create]
+foreach inst $new_registers {
+    set peer [lindex [dict get $nearest_peer $inst] 0]
+    if {![dict exists $chain_of [$peer getName]]} { error "[$peer getName] is in no scan chain" }
+    dict lappend group_of [expr {[dict get $chain_of [$peer getName]] < 8 ? "clk" : "hclk"}] $inst
+}
+
+# Room in each chain, from the chains that share a clock
+set room [dict create]
+set chain_added [dict create]
+set joined [dict create]
+set join_order {}
+foreach {clock group} {clk {0 1 2 3 4 5 6 7} hclk {8}} {
+    set joining [expr {[dict exists $group_of $clock] ? [dict get $group_of $clock] : {}}]
+    set total [llength $joining]
+    foreach chain $group { incr total [dict get $chain_length $chain] }
+    set count [llength $group]
+    set index 0
+    foreach chain $group {
+        set target [expr {$total / $count + ($index < $total % $count ? 1 : 0)}]
+        dict set room $chain [expr {max(0, $target - [dict get $chain_length $chain])}]
+        dict set chain_added $chain 0
+        incr index
+    }
+
+    # Chains and new registers are both taken west to east, so each chain
+    # takes the run of new registers nearest its strip.
+    set west_to_east [lsort -real -index 1 [lmap chain $group {
+        set sum 0
+        foreach entry [dict get $members $chain] { incr sum [lindex $entry 1] }
+        list $chain [expr {double($sum) / [llength [dict get $members $chain]]}]
+    }]]
+    set by_x [lmap item [lsort -integer -index 1 [lmap inst $joining { list $inst [lindex [centre $inst] 0] }]] {
+        lindex $item 0
+    }]
+    set first 0
+    foreach item $west_to_east {
+        set chain [lindex $item 0]
+        set run [lrange $by_x $first [expr {$first + [dict get $room $chain] - 1}]]
+        incr first [llength $run]
+        if {[llength $run] == 0} continue
+
+        # The run enters the chain ahead of the chain's register nearest
+        # to it, and goes on from register to nearest register.
+        set successor ""
+        set start ""
+        set best_gap 0
+        foreach inst $run {
+            lassign [centre $inst] x y
+            foreach entry [dict get $members $chain] {
+                lassign $entry member member_x member_y
+                set gap [expr {abs($x - $member_x) + abs($y - $member_y)}]
+                if {$successor eq "" || $gap < $best_gap} {
+                    set successor $member
+                    set start $inst
+                    set best_gap $gap
+                }
+            }
+        }
+        set order [list $start]
+        set left [lsearch -all -inline -not -exact $run $start]
+        while {[llength $left]} {
+            lassign [centre [lindex $order end]] x y
+            set next ""
+            set next_gap 0
+            foreach inst $left {
+                lassign [centre $inst] other_x other_y
+                set gap [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$next eq "" || $gap < $next_gap} {
+                    set next $inst
+                    set next_gap $gap
+                }
+            }
+            lappend order $next
+            set left [lsearch -all -inline -not -exact $left $next]
+        }
+        set previous $successor
+        foreach inst $order {
+            dict set joined $inst [list $chain $successor [distance $inst $previous]]
+            lappend join_order $inst
+            set previous $inst
+        }
+        dict set chain_added $chain [llength $order]
+    }
+}
+
+foreach inst $new_registers {
+    if {![dict exists $joined $inst]} { error "no chain has room for [$inst getName]" }
+}
+foreach inst $join_order {
+    set name [$inst getName]
+    lassign [dict get $joined $inst] chain successor gap
+    set nearest [lindex [dict get $nearest_peer $inst] 0]
     set clock_net [[$nearest findITerm CLK] getNet]
     set enable_net [[$nearest findITerm SE] getNet]
-    set chain_net [[$nearest findITerm SI] getNet]
+    set chain_net [[$successor findITerm SI] getNet]
     if {$clock_net eq "NULL" || $enable_net eq "NULL" || $chain_net eq "NULL"} {
-        error "[$nearest getName] lacks a clock, scan enable or scan input net"
+        error "[$nearest getName] or [$successor getName] lacks a clock, scan enable or scan input net"
     }
     # The scan enable tree is kept from repair by dont_touch, which also
     # bars this edit.
@@ -184,11 +347,12 @@ foreach inst $new_cells {
         set output [odb::dbNet_create $block "${name}_scan_qn"]
         [$inst findITerm QN] connect $output
     }
-    [$nearest findITerm SI] disconnect
-    [$nearest findITerm SI] connect $output
+    [$successor findITerm SI] disconnect
+    [$successor findITerm SI] connect $output
     foreach net $held { $net setDoNotTouch 1 }
     foreach net [list $chain_net $output] { dict set touched [$net getName] 1 }
-    puts $report [format "%-60s clock %-28s before %s" $name [$clock_net getName] [$nearest getName]]
+    puts $report [format "%-60s clock %-28s chain %d before %s (%.1f um)" $name [$clock_net getName] $chain \
+        [$successor getName] [expr {$gap / double([$block getDbUnitsPerMicron])}]]
     incr added_registers
 }
 
@@ -290,50 +454,12 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------
 # Chain lengths
 # ---------------------------------------------------------------------
-# Each chain is walked from its scan input through buffers to the next
-# scan input pin, up to its scan output port.
-
-proc chain_next {net} {
-    set queue [list $net]
-    for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
-        set next {}
-        foreach current $queue {
-            foreach bterm [$current getBTerms] {
-                if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
-            }
-            foreach iterm [$current getITerms] {
-                if {[$iterm getIoType] ne "INPUT"} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
-                    return [list flop $inst]
-                }
-                if {[regexp {^(BUF|HB|INV)} $master]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-                    }
-                }
-            }
-        }
-        set queue $next
-    }
-    return {}
-}
 
 set chains [open $out_dir/scan_chains.rpt w]
-for {set chain 0} {$chain < 9} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    while 1 {
-        set step [chain_next $net]
-        if {$step eq ""} { error "chain $chain breaks after $length flip-flops" }
-        lassign $step kind object
-        if {$kind eq "port"} break
-        incr length
-        set net [[$object findITerm QN] getNet]
-        if {$length > 20000} { error "chain $chain does not end" }
-    }
-    puts $chains [format "chain %d  clock %-4s  length %5d" $chain [expr {$chain < 8 ? "clk" : "hclk"}] $length]
+walk_chains
+foreach chain [lsort -integer [dict keys $chain_length]] {
+    puts $chains [format "chain %d  clock %-4s  length %5d  new %4d" $chain [expr {$chain < 8 ? "clk" : "hclk"}] \
+        [dict get $chain_length $chain] [dict get $chain_added $chain]]
 }
 close $chains
 close $report

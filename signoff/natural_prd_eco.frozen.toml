@@ -339,11 +339,8 @@ except = [
   "u_root_setup.window_bins[8]$_SDFFE_PP0P_",
   "u_root_setup.window_bins[9]$_SDFFE_PP0P_",
   # gates left without a load
-  "_061486_",
   "_061743_",
   "_061977_",
-  "_062639_",
-  "_062648_",
   "_067287_",
   "_067288_",
   "_067429_",
@@ -412,7 +409,6 @@ except = [
   "_078922_",
   "_078923_",
   "_078924_",
-  "_080941_",
   "_084407_",
   "_084408_",
   "_084409_",
@@ -424,11 +420,10 @@ except = [
   "_085206_",
   "_085207_",
   "_086284_",
-  "_086343_",
   "_086579_",
   "_086580_",
   "_086581_",
-  "_087262_",
+  "_086582_",
   "_088777_",
   "_088780_",
   "_088935_",
