@@ -340,9 +340,10 @@ of release 1.0. For the integrator:
   where the exact count decides step D; the record format, the register
   map, the latency (18,494 cycles for every root count) and the
   throughput (36,672 cycles from root to root) are those of release 1.0;
-* the netlist holds 302 more registers and 22 fewer, and the scan chains
-  3, 4 and 5 are 35, 188 and 58 flip-flops longer (1,650, 1,803 and
-  1,673), so the scan patterns of release 1.0 no longer apply;
+* the netlist holds 302 more registers and 22 fewer, spread over the
+  eight functional scan chains, which hold 1,650 or 1,651 flip-flops
+  (1,615 or 1,616 in release 1.0; the hclk chain keeps its 704), so the
+  scan patterns of release 1.0 no longer apply;
 * the timing models, the SPEF and the standalone SDC are written again
   from the ECO's database; the port budgets and the clock arrivals of
   sections 5 and 7 are rewritten from that run, and every port keeps its

@@ -205,6 +205,7 @@ Utilization            floorplan DEF with the top fifth of the rows removed     
 Utilization            floorplan DEF without rows                                          fails: no ROW statements
 ECO frozen table       committed table with its last line cut                              fails: the table differs from the build
 Exact-count check      the patched RTL on the release 1.0 side of the check                fails: release 1.0 did not fail as expected
+ECO operator record    release 1.0's synthesized netlist with one comment line appended    fails: the rebuild of the frozen sources differs
 =====================  ==================================================================  ==============================================
 
 8. Not checked

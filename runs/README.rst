@@ -88,6 +88,11 @@ X11    0ea1a89319b2 (DEF)  GDS              +21.7    0        +10.0    --       
 Q1     0ea1a89319b2 (DEF)  equivalence      --       --       --       --        --    --         60,594  ``eco.rst``
 V5     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
 V6     0ea1a89319b2 (DEF)  release          +29.8    0        +7.9     --        0     23,846     60,594  ``release.rst``
+X12    ea1f3db38d37 (DEF)  GDS              +21.7    0        +10.0    --        0     24,000     60,551  ``eco.rst``
+F6     ea1f3db38d37 (DEF)  sign-off, part   --       --       --       --        --    --         60,551  ``eco.rst``
+V7     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
+V8     ea1f3db38d37 (DEF)  release          +29.8    0        +7.9     --        0     23,843     60,551  ``release.rst``
+Q2     ea1f3db38d37 (DEF)  equivalence      --       --       --       --        --    --         60,551  ``eco.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -175,3 +180,13 @@ Record                        Decision
                               layout R9: narrow RTL steps, proved cone joins,
                               new-cell repair and new scan enable leaves
 ============================  ====================================================
+
+X12 is the layout of release 1.1 (commit c9ee786): the patched copy
+synthesized with release 1.0's operator record (netlist 7f20ccda1ea4)
+and the new scan registers spread over the chains. F6 ran equiv alone on
+X12, and Q2 is the equivalence tool's proof of X12's netlist against the
+patched RTL. V7 and V8 are the two sign-off runs of ``make signoff`` on a
+clean clone of commit c9ee786, V8 with the release bars; H3 is ``make
+handoff`` and D4 to D10 are drc runs alone on further seeds, all on that
+clone's layouts, which equal the work tree's bit for bit
+(``release.rst``). These runs were made on 2026-12-22 at 8 threads.

@@ -138,41 +138,68 @@ the patched RTL with the equivalence tool in 2 minutes (mode replace,
 scan_en held at 0); the sign-off's own equiv and rtl checks ran in the
 release run V6.
 
+V6 left 362 registers of the lane multipliers undecided in equiv: the
+routed netlist keeps release 1.0's products, while synthesis of the
+patched copy built them anew. The ECO's synthesis now first rebuilds
+the frozen sources, records how each operator was built, takes that
+record only if the rebuild equals release 1.0's netlist byte for byte
+(195 operators), and builds the patched copy with it: 185 of its 208
+operators follow the record (netlist 7f20ccda1ea4, 54,045 cells). The
+ECO placement also spreads the new scan registers over the eight
+functional chains by room (a chain's share of the total less its
+length), joining each chain's new registers west to east, where X11 had
+put them beside their nearest register. **X12** is that layout: DEF
+ea1f3db38d37, GDS 4dea0bfef19e, 302 registers added and 22 removed,
+1,218 copied gates, 295 joins (274 proved), 95 delay cells of the hold
+repair, no router violation. **F6** ran equiv alone on X12: 98
+registers stayed undecided, the products ``product_ii`` and
+``product_rr`` of cancellation lane 1 (22 bits each) and ``product_si``
+and ``product_sr`` of FFT butterfly 1 (27 bits each), whose operators
+are among the 23 that synthesis built anew in spite of the record.
+**Q2** is the equivalence tool's proof of X12's netlist against the
+patched RTL (``make eco-equiv``, in the own checks of the release run),
+which passed.
+
 3. Figures
 ==========
 
 The following table gives the ECO's figures before and after, from the
-sign-off's frozen check of the release run V6 and the stage reports of
-X11.
+sign-off's frozen check of the release runs V6 (X11) and V8 (X12) and
+the stage reports of the layouts.
 
-==============================  ================  ==================
-Figure                          Release 1.0 (R9)  Release 1.1 (X11)
-==============================  ================  ==================
-Registers                       13,630            13,910 (+302, -22)
-Cells, taps and SRAMs aside     59,033            60,594
-Cells added                     --                1,786 (goal 1,800)
-Cells removed                   --                225 (goal 500)
-Cells resized, moved            --                0, 0
-Nets rerouted                   --                3,143 (goal 4,000)
-Setup at SS, router             +21.7 ps          +21.7 ps
-Hold at FF, router              +10.0 ps          +10.0 ps
-Router violations               0                 0
-Scan chains                     1,615 to 1,616    1,615 to 1,803
-==============================  ================  ==================
+==============================  ================  ==================  ==================
+Figure                          Release 1.0 (R9)  X11 (run V6)        Release 1.1 (X12, V8)
+==============================  ================  ==================  ==================
+Registers                       13,630            13,910 (+302, -22)  13,910 (+302, -22)
+Cells, taps and SRAMs aside     59,033            60,594              60,551
+Cells added                     --                1,786 (goal 1,800)  1,738 (goal 1,800)
+Cells removed                   --                225 (goal 500)      220 (goal 500)
+Cells resized, moved            --                0, 0                0, 0
+Nets rerouted                   --                3,143 (goal 4,000)  2,976 (goal 4,000)
+Setup at SS, router             +21.7 ps          +21.7 ps            +21.7 ps
+Hold at FF, router              +10.0 ps          +10.0 ps            +10.0 ps
+Setup at SS, sign-off           +29.8 ps          +29.8 ps            +29.8 ps
+Hold, sign-off (worst)          +7.5 ps           +7.9 ps             +7.9 ps
+Router violations               0                 0                   0
+Scan chains                     1,615 to 1,616    1,615 to 1,803      1,650 to 1,651
+==============================  ================  ==================  ==================
 
 The cells added are 1,253 copied gates and 302 registers, 26 clock and
 34 scan enable leaves, the buffers of the place-stage repair and 115
 delay cells of the hold repair. The cells removed are the 22 registers
 of Wb, which the decision no longer reads, and the gates that the change
-left without a load, among them delay cells of release 1.0. The new
-registers join the chains beside their nearest register, so chains 3,
-4 and 5 grew by 35, 188 and 58 flip-flops.
+left without a load, among them delay cells of release 1.0. On X11 the
+new registers joined the chains beside their nearest register, so
+chains 3, 4 and 5 grew by 35, 188 and 58 flip-flops; on X12 every
+functional chain took 34 to 54 of them and holds 1,650 or 1,651.
 
 4. Not checked
 ==============
 
 The cones stage finds changed registers by simulation, so a register
 whose next state changes only at a rare input would be left as it was;
-the sign-off's equivalence check is what rules that out. No case holds
+the sign-off's equivalence check is what rules that out, and it leaves
+98 registers undecided on X12 (F6, V8), where the equivalence tool's
+proof against the patched RTL (Q2) stands in. No case holds
 the tie Pm = Pp of an unrestricted root (design review, finding N3 and
 section 4).

@@ -239,3 +239,75 @@ takes about an hour on two or three cores, so covering the die would
 take about fifteen further runs; they were not run in the time of the
 release, and the rest of the die stays unchecked by the deck.
 
+6. Release 1.1, layout X12
+==========================
+
+6.1 Runs
+--------
+
+**V7** and **V8** are the sign-off runs of ``make signoff`` on a clean
+clone of commit c9ee786, which rebuilt release 1.0's DEF f9073a9df00e
+(layout R9) and the ECO's DEF ea1f3db38d37 (layout X12) bit for bit; V8
+carries the release bars. V7 ended ``SIGNOFF PASS natural_prd: 28
+passed``. V8 passed 28 checks, frozen (1,738 cells added, 220 removed,
+none resized or moved, 2,976 nets rerouted), slack (setup +29.8 ps at
+SS, hold +7.9 ps at FF), rtl, drc, record and all 20 goals among them,
+and failed one:
+
+::
+
+    OPEN  equiv        5 of 6 items passed, 666 s   (F6, the same check alone)
+            error registers: 98 of 13910 registers' next states are undecided:
+            u_cancel.g_lane[1].u_lane.product_ii[10], ... and 93 more
+    SIGNOFF FAIL natural_prd_eco (not signed off): 28 passed; failed: equiv
+
+The row stands in ``signoff/pending`` with a reason that starts with
+``tool:``; under the release bars nothing may be open, so the verdict is
+FAIL. The undecided registers are the products of cancellation lane 1
+and FFT butterfly 1, whose operators synthesis of the patched copy built
+anew although it was given release 1.0's operator record (``eco.rst``).
+Release 1.1 is therefore not signed off. The own checks of both
+releases ran in that clone after the two runs and all passed: the
+exact-count case failed on release 1.0 in the step D and detected flags
+alone and passed on the ECO, the equivalence tool proved X12's netlist
+equal to the patched RTL (Q2), the frozen table named the 302 added
+registers and 220 removed cells, the floorplan check passed with chains
+of 1,651, 1,651 and six of 1,650 (and 704 on hclk), and the scan shift,
+reset from X, SLVT share (8.0%) and utilization (59.30%) passed.
+``make signoff`` exits 1 because V8 failed.
+
+**H3** is ``make handoff`` on the same clone: every view was written and
+read back within tolerance, and its MANIFEST names the synthesized
+netlist 7f20ccda1ea4, the DEF ea1f3db38d37, commit c9ee786 and a clean
+tree. ``doc/integration_figures.rst`` is its output.
+
+6.2 DRC windows
+---------------
+
+On the GDS of X12 (4dea0bfef19e), the drc check ran alone on seeds 2 to
+8, each in its own output folder, three or four side by side. No run
+found a violation. The windows are those that ``scripts/drc_windows.py``
+maps the runs' clips to.
+
+=====  ===============  ==========  =============  ============
+Run    Draw             Violations  Windows, new   Covered
+=====  ===============  ==========  =============  ============
+V8     the run's own    0           93             93
+D4     ``--seed 2``     0           55 of 92       148
+D5     ``--seed 3``     0           31 of 92       179
+D6     ``--seed 4``     0           16 of 92       195
+D7     ``--seed 5``     0           24 of 92       219
+D8     ``--seed 6``     0           14 of 92       233
+D9     ``--seed 7``     0           5 of 93        238
+D10    ``--seed 8``     0           6 of 91        244
+=====  ===============  ==========  =============  ============
+
+Together they cover 244 of the 465 windows (52.5%). No draw took any of
+the 96 windows that lie wholly over an SRAM, whose layout the deck does
+not hold (the SRAMs are black boxes, taken as their LEF pins), so the
+draws come from the other 369, of which they cover 66%. The last seeds
+added 5 and 6 new windows each, so covering the remaining 125 by further
+draws would take many more runs of about 16 minutes on three cores; they
+were not run in this session, and those windows stay unchecked by the
+deck.
+
