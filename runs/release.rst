@@ -308,6 +308,6 @@ not hold (the SRAMs are black boxes, taken as their LEF pins), so the
 draws come from the other 369, of which they cover 66%. The last seeds
 added 5 and 6 new windows each, so covering the remaining 125 by further
 draws would take many more runs of about 16 minutes on three cores; they
-were not run in this session, and those windows stay unchecked by the
+were not run for this release, and those windows stay unchecked by the
 deck.
 
