@@ -28,7 +28,10 @@ SYNTH_FILES = tools/synth.tcl
 
 # ECO synthesis: OUT_DIR FILE_LIST SDC CHOICES [LIKE]
 ECO_SYNTH_STEP  = $(SYNTHESIS) tools/eco_synth.tcl
-ECO_SYNTH_FILES = tools/eco_synth.tcl tools/synth.tcl
+ECO_SYNTH_FILES = tools/eco_synth.tcl tools/synth.tcl tools/like_map.py
+
+# ECO operator record of the second build: --record --first --out --report
+ECO_LIKE_MAP    = $(PYTHON) tools/like_map.py
 
 # place and route: a script of flow/, read and written with STAGE_IN,
 # STAGE_OUT and NETLIST from the environment
