@@ -507,11 +507,24 @@ ECO_SYNTH_INPUTS = $(ECO_DESIGN) $(shell sed -e 's/\#.*//' -e 's#//.*##' $(ECO_F
 $(ECO)/synth/inputs.sha256: FORCE | $(ECO_DESIGN) $(ECO)/like/choices.txt $(VERSIONS)
 	@$(STAMP) $@ $(ECO_SYNTH_INPUTS)
 
+# The patched copy is built twice. A change of the text can give an
+# operator that it does not touch a new identity in the record, and that
+# operator is then built anew. The first build shows which; each of them
+# that sits at the place of a record operator of the same shape, in the
+# order in which synthesis met them, takes that operator's lines in the
+# record of the second build, which gives the ECO's netlist.
 $(ECO)/synth/natural_prd.v: $(ECO)/synth/inputs.sha256
 	@echo "== eco synth"
 	@rm -f $@
-	@mkdir -p $(ECO)/synth
-	@$(ECO_SYNTH_STEP) $(ECO)/synth $(ECO_FILE_LIST) $(FUNC_SDC) $(ECO)/synth/choices.txt $(ECO)/like/choices.txt \
+	@rm -rf $(ECO)/first
+	@mkdir -p $(ECO)/synth $(ECO)/first
+	@$(ECO_SYNTH_STEP) $(ECO)/first $(ECO_FILE_LIST) $(FUNC_SDC) $(ECO)/first/choices.txt $(ECO)/like/choices.txt \
+	    > $(ECO)/first/stage.log 2>&1 || { tail -n 30 $(ECO)/first/stage.log; exit 1; }
+	@$(call log_check,$(ECO)/first/stage.log,$(SYNTH_UNMATCHED))
+	@grep "$(ECO_LIKE_SUMMARY)" $(ECO)/first/stage.log | sed "s/^/   first build: /"
+	@$(ECO_LIKE_MAP) --record $(ECO)/like/choices.txt --first $(ECO)/first/choices.txt \
+	    --out $(ECO)/synth/like.txt --report $(ECO)/synth/like_map.txt | sed "s/^/   /"
+	@$(ECO_SYNTH_STEP) $(ECO)/synth $(ECO_FILE_LIST) $(FUNC_SDC) $(ECO)/synth/choices.txt $(ECO)/synth/like.txt \
 	    > $(ECO)/synth/stage.log 2>&1 || { tail -n 30 $(ECO)/synth/stage.log; rm -f $@; exit 1; }
 	@$(call log_check,$(ECO)/synth/stage.log,$(SYNTH_UNMATCHED))
 	@grep "$(ECO_LIKE_SUMMARY)\|$(SYNTH_SUMMARY)" $(ECO)/synth/stage.log | sed "s/^/   /"
