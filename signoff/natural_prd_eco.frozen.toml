@@ -339,8 +339,10 @@ except = [
   "u_root_setup.window_bins[8]$_SDFFE_PP0P_",
   "u_root_setup.window_bins[9]$_SDFFE_PP0P_",
   # gates left without a load
+  "_061486_",
   "_061743_",
-  "_061977_",
+  "_062639_",
+  "_062648_",
   "_067287_",
   "_067288_",
   "_067429_",
