@@ -429,8 +429,10 @@ every preamble of every root. The findings are listed below.
        both sides, and the equivalence tool proved layout X11 equal to
        the patched RTL (run Q1), and layout X12 too (run Q2); on V6
        equiv left 362 multiplier registers undecided, and on V8, with
-       the patched netlist built from release 1.0's operator record, 98
-       (signoff/pending); rtl passed on both
+       the patched netlist built from release 1.0's operator record, 98,
+       and on V10, with the products that synthesis had built anew paired
+       back into that record, 54, the two sine products of FFT butterfly
+       1 (signoff/pending); rtl passed on all three
    * - N4
      - For a peak in no window, M does not hold p and the bounds formed
        from start 0 can reach past bin 1023 (u = 420, N_CS 3, Nwin = 0:

@@ -93,6 +93,10 @@ F6     ea1f3db38d37 (DEF)  sign-off, part   --       --       --       --       
 V7     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
 V8     ea1f3db38d37 (DEF)  release          +29.8    0        +7.9     --        0     23,843     60,551  ``release.rst``
 Q2     ea1f3db38d37 (DEF)  equivalence      --       --       --       --        --    --         60,551  ``eco.rst``
+X13    1a704e5a2f2b (DEF)  GDS              +21.3    0        +8.2     --        0     24,002     60,592  ``eco.rst``
+V9     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
+V10    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``release.rst``
+Q3     1a704e5a2f2b (DEF)  equivalence      --       --       --       --        --    --         60,592  ``eco.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -190,3 +194,12 @@ clean clone of commit c9ee786, V8 with the release bars; H3 is ``make
 handoff`` and D4 to D10 are drc runs alone on further seeds, all on that
 clone's layouts, which equal the work tree's bit for bit
 (``release.rst``). These runs were made on 2026-12-22 at 8 threads.
+
+X13 is the layout of the ECO after the second synthesis of the patched
+copy, whose operator record pairs the products built anew with release
+1.0's (netlist a90f0f380028, commit 8ddb9de). V9 and V10 are the two
+sign-off runs of ``make signoff`` on a clean clone of commit 8ddb9de, V10
+with the release bars, and Q3 the equivalence tool's proof of X13 among
+that clone's own checks; D11 to D14 are drc runs alone on seeds 2 to 5
+of X13's GDS (``release.rst``, section 7). These runs were made on
+2026-12-22 at 8 threads.

@@ -160,38 +160,62 @@ are among the 23 that synthesis built anew in spite of the record.
 patched RTL (``make eco-equiv``, in the own checks of the release run),
 which passed.
 
+The first build of the patched copy keeps the order in which synthesis
+meets the operators: its record lists them in release 1.0's order, with
+the new ones of the change inserted. The five lane and butterfly
+products that it built anew sit exactly at the places of five release
+1.0 operators of the same shape, whose identity no longer matches.
+``tools/like_map.py`` gives each such operator the record lines of its
+counterpart, and a second build with that record follows 191 of the 208
+operators (netlist a90f0f380028, 53,988 cells). Of the new products, the
+three of lane 1 then keep release 1.0's structure; the two butterfly
+products ``product_si`` and ``product_sr`` still take the twiddle sine
+into radix-4 digits where release 1.0 takes the data word, which no
+record line changed (``tools/README.rst``, section 6). **X13** is the
+layout of that netlist: DEF 1a704e5a2f2b, GDS 6b5cb8a43945, 302
+registers added and 22 removed, 1,223 copied gates, 274 joins (255
+proved), 107 delay cells of the hold repair, no router violation. Its
+router figures are +21.3 ps of setup at SS and +8.2 ps of hold at FF,
+where the four ends under the 10 ps margin are output ports, which the
+repair leaves to their budget, as on X12.
+
 3. Figures
 ==========
 
 The following table gives the ECO's figures before and after, from the
-sign-off's frozen check of the release runs V6 (X11) and V8 (X12) and
+sign-off's frozen check of the release runs V8 (X12) and V10 (X13) and
 the stage reports of the layouts.
 
 ==============================  ================  ==================  ==================
-Figure                          Release 1.0 (R9)  X11 (run V6)        Release 1.1 (X12, V8)
+Figure                          Release 1.0 (R9)  X12 (run V8)        Release 1.1 (X13, V10)
 ==============================  ================  ==================  ==================
 Registers                       13,630            13,910 (+302, -22)  13,910 (+302, -22)
-Cells, taps and SRAMs aside     59,033            60,594              60,551
-Cells added                     --                1,786 (goal 1,800)  1,738 (goal 1,800)
-Cells removed                   --                225 (goal 500)      220 (goal 500)
+Cells, taps and SRAMs aside     59,033            60,551              60,592
+Cells added                     --                1,738 (goal 1,800)  1,781 (goal 1,800)
+Cells removed                   --                220 (goal 500)      222 (goal 500)
 Cells resized, moved            --                0, 0                0, 0
-Nets rerouted                   --                3,143 (goal 4,000)  2,976 (goal 4,000)
-Setup at SS, router             +21.7 ps          +21.7 ps            +21.7 ps
-Hold at FF, router              +10.0 ps          +10.0 ps            +10.0 ps
+Nets rerouted                   --                2,976 (goal 4,000)  3,060 (goal 4,000)
+Setup at SS, router             +21.7 ps          +21.7 ps            +21.3 ps
+Hold at FF, router              +10.0 ps          +10.0 ps            +8.2 ps (ports)
 Setup at SS, sign-off           +29.8 ps          +29.8 ps            +29.8 ps
-Hold, sign-off (worst)          +7.5 ps           +7.9 ps             +7.9 ps
+Hold, sign-off (worst)          +7.5 ps           +7.9 ps             +7.8 ps
 Router violations               0                 0                   0
-Scan chains                     1,615 to 1,616    1,615 to 1,803      1,650 to 1,651
+Scan chains                     1,615 to 1,616    1,650 to 1,651      1,650 to 1,651
+Equiv, undecided registers      0                 98                  54
 ==============================  ================  ==================  ==================
 
-The cells added are 1,253 copied gates and 302 registers, 26 clock and
-34 scan enable leaves, the buffers of the place-stage repair and 115
+On X13 the cells added are 1,223 copied gates, 302 registers, the clock
+and scan enable leaves, the buffers of the place-stage repair and 107
 delay cells of the hold repair. The cells removed are the 22 registers
 of Wb, which the decision no longer reads, and the gates that the change
-left without a load, among them delay cells of release 1.0. On X11 the
-new registers joined the chains beside their nearest register, so
-chains 3, 4 and 5 grew by 35, 188 and 58 flip-flops; on X12 every
-functional chain took 34 to 54 of them and holds 1,650 or 1,651.
+left without a load, among them delay cells of release 1.0. X13 has 43
+cells more than X12 and 84 more rerouted nets; five of them are copied
+gates and 12 delay cells (107 against 95), and the rest was not broken
+down. On X11 (V6, 1,786 cells added,
+3,143 nets rerouted) the new registers joined the chains beside their
+nearest register, so chains 3, 4 and 5 grew by 35, 188 and 58
+flip-flops; from X12 on every functional chain took 34 to 54 of them
+and holds 1,650 or 1,651.
 
 4. Not checked
 ==============
@@ -199,7 +223,7 @@ functional chain took 34 to 54 of them and holds 1,650 or 1,651.
 The cones stage finds changed registers by simulation, so a register
 whose next state changes only at a rare input would be left as it was;
 the sign-off's equivalence check is what rules that out, and it leaves
-98 registers undecided on X12 (F6, V8), where the equivalence tool's
-proof against the patched RTL (Q2) stands in. No case holds
+54 registers undecided on X13 (V10; 98 on X12), where the equivalence
+tool's proof against the patched RTL (Q3) stands in. No case holds
 the tie Pm = Pp of an unrestricted root (design review, finding N3 and
 section 4).

@@ -311,3 +311,68 @@ draws would take many more runs of about 16 minutes on three cores; they
 were not run for this release, and those windows stay unchecked by the
 deck.
 
+
+7. Release 1.1, layout X13
+==========================
+
+7.1 Runs
+--------
+
+**V9** and **V10** are the sign-off runs of ``make signoff`` on a clean
+clone of commit 8ddb9de, which rebuilt release 1.0's DEF f9073a9df00e
+(layout R9) and the ECO's DEF 1a704e5a2f2b (layout X13) bit for bit; the
+work tree's build gave the same DEF and GDS. V10 carries the release
+bars. V9 ended ``SIGNOFF PASS natural_prd: 28 passed``. V10 passed 28
+checks, frozen (1,781 cells added, 222 removed, none resized or moved,
+3,060 nets rerouted), slack (setup +29.8 ps at SS, hold +7.8 ps at FF),
+rtl, drc, record and all 20 goals among them, and failed one:
+
+::
+
+    ERROR equiv        5 of 6 items passed, 1642 s
+            error registers: 54 of 13910 registers' next states are undecided:
+            u_fft.g_butterfly[1].product_si[10], ... and 49 more
+    SIGNOFF FAIL natural_prd_eco (not signed off): 28 passed; failed: equiv
+
+The undecided registers are now only the two sine products of FFT
+butterfly 1, ``product_si`` and ``product_sr`` (27 bits each). The three
+products of cancellation lane 1, undecided on V8, were proved, as
+synthesis built them from release 1.0's record lines (``eco.rst``).
+The row stands in ``signoff/pending`` with a reason that starts with
+``tool:``; under the release bars nothing may be open, so the verdict is
+FAIL, and release 1.1 is still not signed off. ``make signoff`` exits 1
+because V10 failed.
+
+The own checks of both releases ran in that clone after the two runs
+and all passed: the exact-count case failed on release 1.0 in the step D
+and detected flags alone and passed on the ECO, the equivalence tool
+proved X13's netlist equal to the patched RTL (Q3), the frozen table
+named the 302 added registers and 222 removed cells, the floorplan check
+passed with chains of 1,651, 1,651 and six of 1,650 (and 704 on hclk),
+and the scan shift, reset from X, SLVT share (8.0%) and utilization
+(59.30%) passed. The hand-off (H3) was not run again on X13.
+
+7.2 DRC windows
+---------------
+
+On the GDS of X13 (6b5cb8a43945), the drc check ran alone on seeds 2 to
+5, each in its own output folder, two side by side beside the sign-off
+runs. The windows are those that ``scripts/drc_windows.py`` maps the
+runs' clips to. The runs D4 to D10 of section 6.2 were on X12's GDS,
+which differs from X13's in the cells and wires of the ECO, so they are
+not counted here.
+
+=====  ===============  ==========  =============  ============
+Run    Draw             Violations  Windows, new   Covered
+=====  ===============  ==========  =============  ============
+V10    the run's own    0           93             93
+D11    ``--seed 2``     0           55 of 92       148
+D12    ``--seed 3``     0           32 of 92       180
+D13    ``--seed 4``     0           16 of 92       196
+D14    ``--seed 5``     0           23 of 92       219
+=====  ===============  ==========  =============  ============
+
+Together they cover 219 of the 465 windows (47.1%), none of the 96 that
+lie wholly over an SRAM. The other 150 windows off the SRAMs stay
+unchecked by the deck on X13; seeds 6 to 8, which added 25 windows on
+X12, were not run on X13 in the time of this change.

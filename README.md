@@ -12,26 +12,26 @@ about 50,000 standard cells (`CANCEL_LANES` = 2).
 
 ![Routed layout of natural_prd](doc/layout.png)
 
-The picture is the routed layout of release 1.1 (layout X12 of
-`runs/eco.rst`, DEF `ea1f3db38d37`). Release 1.1 changes the step D noise
+The picture is the routed layout of release 1.1 (layout X13 of
+`runs/eco.rst`, DEF `1a704e5a2f2b`). Release 1.1 changes the step D noise
 reference so that it counts exactly the bins that it sums
 (specification, sections 5.9 and 5.10), as a functional ECO on the routed
 database of release 1.0. Rebuilt from a clean checkout of commit
-`c9ee786`, release 1.0 signed off again (run V7, **SIGNOFF PASS**), and
-the ECO's run V8, with the release bars, ended **SIGNOFF FAIL** in one
-check: equiv left 98 registers undecided, the products of cancellation
-lane 1 and FFT butterfly 1, between the routed netlist, whose products
-are release 1.0's, and the resynthesized one (a pending row whose reason
-starts with `tool:`; the equivalence tool proves the netlist equal to the
-patched RTL, run Q2). Every other check of V8 passed, frozen, slack,
-rtl, drc, record and the ECO's goals among them (`runs/release.rst`,
-section 6). **Release 1.1 is not signed off** until a run of its
+`8ddb9de`, release 1.0 signed off again (run V9, **SIGNOFF PASS**), and
+the ECO's run V10, with the release bars, ended **SIGNOFF FAIL** in one
+check: equiv left 54 registers undecided, the two sine products of FFT
+butterfly 1, between the routed netlist, whose products are release
+1.0's, and the resynthesized one (a pending row whose reason starts with
+`tool:`; the equivalence tool proves the netlist equal to the patched
+RTL, run Q3). The lane 1 products, undecided on V8, were proved on V10.
+Every other check of V10 passed, frozen, slack, rtl, drc, record and the
+ECO's goals among them (`runs/release.rst`, section 7). **Release 1.1 is not signed off** until a run of its
 configuration ends without that failure. The block is
 one flat level, so its flat timing is the sign-off timing itself.
 
 ## Release 1.1
 
-Release 1.1 is commit `c9ee786`. The frozen RTL, model, cases,
+Release 1.1 is commit `8ddb9de`. The frozen RTL, model, cases,
 testbench and layout scripts of release 1.0 are unchanged, and `make
 signoff` still rebuilds layout R9 and signs it off. The change is the
 patches of `eco/`, which make applies to a copy under `build/eco`: the
@@ -46,8 +46,8 @@ margins of release 1.0 (`runs/eco.rst`). Its sign-off configuration is
 that keeps the pins, their order, the outline, the placement and the
 clock tree of release 1.0 but for the cells that the change adds or
 removes, and the ECO's own goals. `make handoff` writes the views of
-release 1.1 from the ECO's database (run H3, whose MANIFEST names the
-run and the commit). The integration notes (`doc/integration.rst`,
+release 1.1 from the ECO's database; its last run, H3, was on layout X12
+of commit `c9ee786` and was not repeated on X13. The integration notes (`doc/integration.rst`,
 section 14) say what changed for the integrator: the function of step
 D, the registers and scan chains, and the rewritten timing models and
 power; ports, pins and outline are those of release 1.0.
@@ -57,35 +57,35 @@ is named by its commit.
 
 ## Targets and results
 
-The figures below come from the clean checkout of commit `c9ee786`:
-release 1.1 from the ECO's sign-off run V8 on layout X12, release 1.0
-from run V7 on layout R9, both made by `make signoff` in one clean clone.
+The figures below come from the clean checkout of commit `8ddb9de`:
+release 1.1 from the ECO's sign-off run V10 on layout X13, release 1.0
+from run V9 on layout R9, both made by `make signoff` in one clean clone.
 The SRAMs have a typical-only abstract view and no layout, so every
 figure that involves them (their timing with a 10% derate, IR drop,
 power) is an estimate.
 
-| Target | Specification | Release 1.1 (V8) | Release 1.0 (V7) |
+| Target | Specification | Release 1.1 (V10) | Release 1.0 (V9) |
 |---|---|---|---|
-| Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | +29.8 ps (SS), +298.4 ps (FF) | +29.8 ps (SS) |
-| Hold | at SS and FF, 8 ps uncertainty | +7.9 ps (FF), +25.4 ps (SS) | +7.5 ps (FF) |
+| Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | +29.8 ps (SS), +298.1 ps (FF) | +29.8 ps (SS) |
+| Hold | at SS and FF, 8 ps uncertainty | +7.8 ps (FF), +25.4 ps (SS) | +7.5 ps (FF) |
 | Bus clock `hclk` | 2.0 ns, asynchronous | met in both modes | met |
 | Scan shift | both clocks at 10 ns | setup 7.54 ns; nine chains shift at their lengths | setup 7.54 ns |
-| Cells | about 50,000 | 54,035 synthesized, 60,551 placed | 52,676, 59,033 |
+| Cells | about 50,000 | 53,978 synthesized, 60,592 placed | 52,676, 59,033 |
 | Throughput | one root per 40,000 cycles | 36,672 (`root_cycles`) | 36,672 |
 | Latency | fixed per root count, at most 40,000 per root | 18,494 cycles for every root count, spread 0 | 18,494, spread 0 |
 | Die area | at most 42,400 um2 (locked outline) | 42,368 um2, die 302.346 x 140.13 um | 42,368 um2 |
 | Utilization | 54% starting | 57.41% at the floorplan, 59.30% routed | 58.74% routed |
 | Static IR drop | 3% per rail, 4 mW per SRAM | 0.97% (6.8 mV), fed at every M9 strap | 0.97% |
-| SLVT share | at most 28% of cells | 8.0% (router report of X12) | 8.1% |
+| SLVT share | at most 28% of cells | 8.0% (router report of X13) | 8.1% |
 | Power | (input to the IR drop) | 82.8 mW on the workload run, 69.9 mW of it in the SRAMs | 82.4 mW |
-| DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows of the run's draw, 0 on 244 windows with seeds 2 to 8; LVS by tracing, SRAMs as black boxes | 0 |
+| DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows of the run's draw, 0 on 219 windows with seeds 2 to 5; LVS by tracing, SRAMs as black boxes | 0 |
 | Mutants | 26 of 30 and 14 of 20 | 93.3% and 80.0% caught | 96.7%, 95.0% |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | 99.3%, 99.2% |
-| ECO: cells added, removed | at most 1,800 and 500 | 1,738 and 220 | -- |
+| ECO: cells added, removed | at most 1,800 and 500 | 1,781 and 222 | -- |
 | ECO: cells resized, moved | at most 100; none beyond the resized | 0 and 0 | -- |
-| ECO: nets rerouted | at most 4,000 | 2,976 | -- |
+| ECO: nets rerouted | at most 4,000 | 3,060 | -- |
 | ECO: frozen pins, order, outline, placement, clock tree | unchanged but for the cells excepted | frozen check passed | -- |
-| Equivalence | netlist equal to the RTL | rtl check passed; equiv left 98 product registers undecided (pending, tool); the equivalence tool proves the netlist equal to the patched RTL (Q2, `make eco-equiv`) | passed |
+| Equivalence | netlist equal to the RTL | rtl check passed; equiv left 54 product registers undecided (pending, tool); the equivalence tool proves the netlist equal to the patched RTL (Q3, `make eco-equiv`) | passed |
 
 ## Status
 
@@ -96,19 +96,23 @@ reference models of both releases with their cases, the whole RTL, the
 self-checking testbench, constraints for the functional and scan-shift
 modes, synthesis, floorplan on the locked outline, power grid, scan
 insertion, clock trees, routing, the GDS, the functional ECO of release
-1.1 with its frozen table and goals (met in run V8), release 1.0's
-sign-off (V7, SIGNOFF PASS), the balance of the scan chains after the
-ECO (1,650 or 1,651 each), the hand-off views of release 1.1, the
-integration notes and the clone list.
+1.1 with its frozen table and goals (met in run V10), release 1.0's
+sign-off (V9, SIGNOFF PASS), the balance of the scan chains after the
+ECO (1,650 or 1,651 each), the integration notes and the clone
+list.
 
 Open:
 
-- release 1.1's sign-off: V8 failed equiv alone (98 undecided product
-  registers of lane 1 and butterfly 1, `signoff/pending`, with `make
-  eco-equiv` standing in); synthesis of the patched copy is given release
-  1.0's operator record, but 23 of its 208 operators were built anew,
-  and no run has yet ended SIGNOFF PASS or OPEN on the ECO's
-  configuration;
+- release 1.1's sign-off: V10 failed equiv alone (54 undecided product
+  registers of FFT butterfly 1, `signoff/pending`, with `make eco-equiv`
+  standing in); synthesis of the patched copy follows release 1.0's
+  operator record for 191 of its 208 operators, these two products
+  among them, but takes the twiddle sine of both into radix-4 digits
+  where release 1.0 takes the data word, and nothing in the record
+  changed that (`tools/README.rst`, section 6); no run has yet ended
+  SIGNOFF PASS or OPEN on the ECO's configuration;
+- the hand-off views of release 1.1 (run H3) are of layout X12 and were
+  not written again from X13;
 
 - one transform mutant survives (the valid tag reset in `prd_fft`): it
   is not seen at the ports or the SRAM requests, and no proof of
@@ -132,10 +136,11 @@ Open:
   proves that none was missed (`doc/design_review.rst`, section 4);
 - the IR drop is fed at every M9 strap, because the SoC's bump plan is
   not known, so the figure is optimistic;
-- the sign-off DRC runs on 93 of 465 windows a run; with seeds 2 to 8,
-  244 windows (52.5%) were checked on release 1.1's GDS, all without a
-  violation; no draw takes the 96 windows wholly over an SRAM, and 125 of
-  the other 369 stay unchecked (`runs/release.rst`, section 6.2);
+- the sign-off DRC runs on 93 of 465 windows a run; with seeds 2 to 5,
+  219 windows (47.1%) were checked on the GDS of X13, all without a
+  violation (244 on X12's with seeds 2 to 8); no draw takes the 96
+  windows wholly over an SRAM, and the rest stay unchecked
+  (`runs/release.rst`, section 7.2);
 - the hand-off SPEF is one extraction for SS and FF (the kit has one RC
   corner), the shift-mode models could not be compared with the block's
   own timing at the port sides that the open timer leaves untimed behind
