@@ -200,6 +200,6 @@ copy, whose operator record pairs the products built anew with release
 1.0's (netlist a90f0f380028, commit 8ddb9de). V9 and V10 are the two
 sign-off runs of ``make signoff`` on a clean clone of commit 8ddb9de, V10
 with the release bars, and Q3 the equivalence tool's proof of X13 among
-that clone's own checks; D11 to D14 are drc runs alone on seeds 2 to 5
+that clone's own checks, H4 ``make handoff`` on that clone; D11 to D14 are drc runs alone on seeds 2 to 5
 of X13's GDS (``release.rst``, section 7). These runs were made on
 2026-12-22 at 8 threads.

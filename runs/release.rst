@@ -350,7 +350,15 @@ proved X13's netlist equal to the patched RTL (Q3), the frozen table
 named the 302 added registers and 222 removed cells, the floorplan check
 passed with chains of 1,651, 1,651 and six of 1,650 (and 704 on hclk),
 and the scan shift, reset from X, SLVT share (8.0%) and utilization
-(59.30%) passed. The hand-off (H3) was not run again on X13.
+(59.30%) passed.
+
+**H4** is ``make handoff`` on the same clone: every view was written and
+read back within tolerance, and its MANIFEST names the synthesized
+netlist a90f0f380028, the DEF 1a704e5a2f2b, commit 8ddb9de and a clean
+tree. ``doc/integration_figures.rst`` is its output; against H3 the clock
+insertion and the port budgets moved by up to 1.9 ps, and the block's
+worst shift-mode hold at FF is now 8.0 ps at ``scan_in[6]`` (11.0 ps at
+``ahb_hwdata[16]`` on H3).
 
 7.2 DRC windows
 ---------------

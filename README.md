@@ -46,8 +46,8 @@ margins of release 1.0 (`runs/eco.rst`). Its sign-off configuration is
 that keeps the pins, their order, the outline, the placement and the
 clock tree of release 1.0 but for the cells that the change adds or
 removes, and the ECO's own goals. `make handoff` writes the views of
-release 1.1 from the ECO's database; its last run, H3, was on layout X12
-of commit `c9ee786` and was not repeated on X13. The integration notes (`doc/integration.rst`,
+release 1.1 from the ECO's database (run H4 on layout X13, whose
+MANIFEST names the run, the layout and commit `8ddb9de`). The integration notes (`doc/integration.rst`,
 section 14) say what changed for the integrator: the function of step
 D, the registers and scan chains, and the rewritten timing models and
 power; ports, pins and outline are those of release 1.0.
@@ -98,8 +98,8 @@ modes, synthesis, floorplan on the locked outline, power grid, scan
 insertion, clock trees, routing, the GDS, the functional ECO of release
 1.1 with its frozen table and goals (met in run V10), release 1.0's
 sign-off (V9, SIGNOFF PASS), the balance of the scan chains after the
-ECO (1,650 or 1,651 each), the integration notes and the clone
-list.
+ECO (1,650 or 1,651 each), the hand-off views of release 1.1 (H4),
+the integration notes and the clone list.
 
 Open:
 
@@ -111,8 +111,6 @@ Open:
   where release 1.0 takes the data word, and nothing in the record
   changed that (`tools/README.rst`, section 6); no run has yet ended
   SIGNOFF PASS or OPEN on the ECO's configuration;
-- the hand-off views of release 1.1 (run H3) are of layout X12 and were
-  not written again from X13;
 
 - one transform mutant survives (the valid tag reset in `prd_fft`): it
   is not seen at the ports or the SRAM requests, and no proof of
