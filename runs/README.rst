@@ -97,6 +97,7 @@ X13    1a704e5a2f2b (DEF)  GDS              +21.3    0        +8.2     --       
 V9     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
 V10    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``release.rst``
 Q3     1a704e5a2f2b (DEF)  equivalence      --       --       --       --        --    --         60,592  ``eco.rst``
+F7     1a704e5a2f2b (DEF)  sign-off, part   --       --       --       --        --    --         60,592  ``eco.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -202,4 +203,6 @@ sign-off runs of ``make signoff`` on a clean clone of commit 8ddb9de, V10
 with the release bars, and Q3 the equivalence tool's proof of X13 among
 that clone's own checks, H4 ``make handoff`` on that clone; D11 to D14 are drc runs alone on seeds 2 to 5
 of X13's GDS (``release.rst``, section 7). These runs were made on
-2026-12-22 at 8 threads.
+2026-12-22 at 8 threads. On 2026-12-23, F7 ran equiv alone on X13 with
+four times the sign-off's time-outs, and D15 to D20 are drc runs alone
+on seeds 6 to 11 of the same GDS, at 3 threads each.

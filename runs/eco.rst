@@ -179,6 +179,44 @@ router figures are +21.3 ps of setup at SS and +8.2 ps of hold at FF,
 where the four ends under the 10 ps margin are output ports, which the
 repair leaves to their budget, as on X12.
 
+**F7** ran equiv alone on X13 with ``patience = 4`` in a scratch copy of
+the ECO's configuration, to see whether the proof of the two butterfly
+products only ran out of time. Its SAT step ran for 40 minutes, four
+times as long as in V10, and the same 54 registers stayed undecided
+(2,458 s in all), so the configuration keeps the default patience.
+
+Probes of the synthesis on 2026-12-23 then showed what decides the
+operand that the butterfly 1 sine products take into radix-4 digits.
+Each probe is a build without a record of a scratch copy of the RTL,
+and the operand is read off the fan-out of the two operand registers
+into the product's cone (the operand in digits feeds about 140 gates,
+the other about 440). The following table lists them.
+
+=====================================================  =========  ==================
+RTL                                                    Operators  Operand in digits
+=====================================================  =========  ==================
+Frozen (release 1.0)                                   194        data word
+Frozen, top module renamed (every identity new)        194        data word
+Frozen, NoiseDen constant or changed constants         191, 194   data word
+Frozen with 1 to 5 added 10-bit sums                   195 to 199 data word
+Frozen with 3 added sums of 7, 9 and 11 bits           197        data word
+Frozen with 5 added 10-bit compares                    199        data word
+Frozen with 6 to 30 added 10-bit sums                  200 to 224 twiddle sine
+Frozen with 6 or 8 added compares                      200, 202   twiddle sine
+Frozen with 6 or 9 added sums of 4 to 12 bits          200, 202   twiddle sine
+Patched, all new logic held constant                   191        data word
+Patched, parts of the new logic held constant          195 to 208 twiddle sine
+Patched (the ECO), also with the decision unit kept    208, 210   twiddle sine
+=====================================================  =========  ==================
+
+The choice therefore follows the design as a whole. No setting of the
+operator record moved it (``tools/README.rst``, section 6), and the
+patched copy takes the twiddle sine even with parts of the new logic
+removed, down to 195 operators, so no form of the change is known that
+keeps release 1.0's choice. The routed products of release 1.0 and the
+resynthesized ones keep different radix-4 operands, and the equivalence
+of their 54 bits stays with Q3.
+
 3. Figures
 ==========
 
@@ -223,7 +261,7 @@ and holds 1,650 or 1,651.
 The cones stage finds changed registers by simulation, so a register
 whose next state changes only at a rare input would be left as it was;
 the sign-off's equivalence check is what rules that out, and it leaves
-54 registers undecided on X13 (V10; 98 on X12), where the equivalence
-tool's proof against the patched RTL (Q3) stands in. No case holds
+54 registers undecided on X13 (V10 and F7; 98 on X12), where the
+equivalence tool's proof against the patched RTL (Q3) stands in. No case holds
 the tie Pm = Pp of an unrestricted root (design review, finding N3 and
 section 4).

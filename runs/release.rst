@@ -364,8 +364,8 @@ worst shift-mode hold at FF is now 8.0 ps at ``scan_in[6]`` (11.0 ps at
 ---------------
 
 On the GDS of X13 (6b5cb8a43945), the drc check ran alone on seeds 2 to
-5, each in its own output folder, two side by side beside the sign-off
-runs. The windows are those that ``scripts/drc_windows.py`` maps the
+11, each in its own output folder: seeds 2 to 5 two side by side beside
+the sign-off runs, seeds 6 to 11 three side by side at 3 threads each. The windows are those that ``scripts/drc_windows.py`` maps the
 runs' clips to. The runs D4 to D10 of section 6.2 were on X12's GDS,
 which differs from X13's in the cells and wires of the ECO, so they are
 not counted here.
@@ -378,9 +378,21 @@ D11    ``--seed 2``     0           55 of 92       148
 D12    ``--seed 3``     0           32 of 92       180
 D13    ``--seed 4``     0           16 of 92       196
 D14    ``--seed 5``     0           23 of 92       219
+D15    ``--seed 6``     0           14 of 92       233
+D16    ``--seed 7``     0           4 of 93        237
+D17    ``--seed 8``     0           6 of 92        243
+D18    ``--seed 9``     0           4 of 93        247
+D19    ``--seed 10``    0           3 of 93        250
+D20    ``--seed 11``    0           3 of 93        253
 =====  ===============  ==========  =============  ============
 
-Together they cover 219 of the 465 windows (47.1%), none of the 96 that
-lie wholly over an SRAM. The other 150 windows off the SRAMs stay
-unchecked by the deck on X13; seeds 6 to 8, which added 25 windows on
-X12, were not run on X13 in the time of this change.
+Together they cover 253 of the 465 windows (54.4%). Of the 212 windows
+that stay unchecked, 64 lie wholly over an SRAM outline of the DEF, 90
+partly over one and 58 clear of the SRAMs; no draw took a window wholly
+over an SRAM, whose layout the deck does not hold. The last four seeds
+added 3 to 6 windows each, so the draws have nearly stopped finding new
+windows, and no further seeds were run. The 148 unchecked windows that
+hold standard cells (partly over an SRAM or clear of one) stay unchecked
+by the deck on X13. The count of 96 windows over the SRAMs in section
+6.2 was an estimate; the SRAM outlines give the 64 above, and 104
+windows that are at least 90% covered by one.

@@ -78,7 +78,7 @@ power) is an estimate.
 | Static IR drop | 3% per rail, 4 mW per SRAM | 0.97% (6.8 mV), fed at every M9 strap | 0.97% |
 | SLVT share | at most 28% of cells | 8.0% (router report of X13) | 8.1% |
 | Power | (input to the IR drop) | 82.8 mW on the workload run, 69.9 mW of it in the SRAMs | 82.4 mW |
-| DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows of the run's draw, 0 on 219 windows with seeds 2 to 5; LVS by tracing, SRAMs as black boxes | 0 |
+| DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows of the run's draw, 0 on 253 windows with seeds 2 to 11; LVS by tracing, SRAMs as black boxes | 0 |
 | Mutants | 26 of 30 and 14 of 20 | 93.3% and 80.0% caught | 96.7%, 95.0% |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | 99.3%, 99.2% |
 | ECO: cells added, removed | at most 1,800 and 500 | 1,781 and 222 | -- |
@@ -108,9 +108,12 @@ Open:
   standing in); synthesis of the patched copy follows release 1.0's
   operator record for 191 of its 208 operators, these two products
   among them, but takes the twiddle sine of both into radix-4 digits
-  where release 1.0 takes the data word, and nothing in the record
-  changed that (`tools/README.rst`, section 6); no run has yet ended
-  SIGNOFF PASS or OPEN on the ECO's configuration;
+  where release 1.0 takes the data word. Probes showed that synthesis
+  picks that operand by the design as a whole (the frozen RTL with 200
+  operators or more takes the twiddle sine too), which no record line
+  changes, and F7, with four times the time-outs, left the same 54
+  undecided (`runs/eco.rst`, `tools/README.rst`, section 6); no run has
+  yet ended SIGNOFF PASS or OPEN on the ECO's configuration;
 
 - one transform mutant survives (the valid tag reset in `prd_fft`): it
   is not seen at the ports or the SRAM requests, and no proof of
@@ -134,10 +137,10 @@ Open:
   proves that none was missed (`doc/design_review.rst`, section 4);
 - the IR drop is fed at every M9 strap, because the SoC's bump plan is
   not known, so the figure is optimistic;
-- the sign-off DRC runs on 93 of 465 windows a run; with seeds 2 to 5,
-  219 windows (47.1%) were checked on the GDS of X13, all without a
-  violation (244 on X12's with seeds 2 to 8); no draw takes the 96
-  windows wholly over an SRAM, and the rest stay unchecked
+- the sign-off DRC runs on 93 of 465 windows a run; with seeds 2 to 11,
+  253 windows (54.4%) were checked on the GDS of X13, all without a
+  violation; no draw takes the 64 windows wholly over an SRAM, the last
+  seeds added 3 to 6 windows each, and the other 148 stay unchecked
   (`runs/release.rst`, section 7.2);
 - the hand-off SPEF is one extraction for SS and FF (the kit has one RC
   corner), the shift-mode models could not be compared with the block's
