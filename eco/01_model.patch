@@ -14,10 +14,10 @@ index 968dba3..04017ee 100644
 +  whose energy spreads over more bins can fail step D at a low K_D with a
 +  small N_CS.
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 5362940..f90e46a 100644
+index 5362940..a7de43a 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -209,6 +209,26 @@ def cases():
+@@ -209,6 +209,48 @@ def cases():
                        config, Occasion([a, b], snr_db=-5.0, seed=34),
                        [Expected(0, a, 55, 48, check_gain=False, restricted=True), Expected(1, b, 13, 0)]))
  
@@ -41,10 +41,32 @@ index 5362940..f90e46a 100644
 +                      Occasion([a], snr_db=-5.0, seed=61),
 +                      []))
 +
++    # The user sits on bin 866, the first of window 5, and seed 1992 gives
++    # Pm = Pp = 5,080 there. The tie takes q = 867 inside the window, and
++    # K_D passes step D only with that choice. 5,080 has bit 9 set, so a
++    # compare that loses that bit takes q = 865 instead.
++    a = user_at(200, 5, 26, delay=43 * 839 / 65536)
++    table.append(Case("noise_count_tie", "u = 200, N_CS 26, Pm = Pp at the first bin of window 5, step D passes "
++                      "only with q = p + 1",
++                      single_root(200, 26, False, 0x35, base=8, thresholds=dict(THRESHOLDS, k_d=1440)),
++                      Occasion([a], snr_db=-5.0, seed=1992),
++                      [Expected(0, a, 26, 8)]))
++
++    # u = 93 (d_u 415) with N_CS 8 has five shared bins, the most of any
++    # root, so every sweep fills all five loser records. K_D sits at the
++    # step D threshold of the noise peaks of iterations 1, 4 and 7, where
++    # Bins(v) and M depend on the records and on the peak's offset.
++    a = user_at(93, 19, 8, True, delay=5.5, doppler=300.0)
++    table.append(Case("noise_count_five_losers", "u = 93, N_CS 8, five loser records, step D at the noise "
++                      "peaks' threshold",
++                      single_root(93, 8, True, 0x36, base=40, thresholds=dict(THRESHOLDS, k_d=85)),
++                      Occasion([a], snr_db=-5.0, seed=19),
++                      [Expected(0, a, 8, 40, restricted=True)]))
++
      return table
  
  
-@@ -252,6 +272,39 @@ def circular_error(value, target):
+@@ -252,6 +294,39 @@ def circular_error(value, target):
      return ((value - target + 32768) % 65536) - 32768
  
  
@@ -84,7 +106,7 @@ index 5362940..f90e46a 100644
  # ---------------------------------------------------------------------
  # Case evaluation
  # ---------------------------------------------------------------------
-@@ -348,6 +401,8 @@ def main():
+@@ -348,6 +423,8 @@ def main():
              print("    detected   " + line)
          for line in gain_notes:
              print("    gain       " + line)
