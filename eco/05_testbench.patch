@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index ec995f3..c067e91 100644
+index ec995f3..a6704da 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -77,7 +77,10 @@ written to ``build/bench/``. The last line is ``N passed, N failed``,
@@ -14,18 +14,20 @@ index ec995f3..c067e91 100644
  
  A run passes when its last line before the simulator's own closing
  report is ``BENCH PASS`` and no line holds ``BENCH FAIL``. Each failed
-@@ -124,7 +127,9 @@ Run               Cases                                What is checked
+@@ -124,7 +127,11 @@ Run               Cases                                What is checked
                    ``u370_625_collision``,              with a second user, users on alias shifts of an
                    ``unrestricted_alias_users``,        unrestricted root, users in two groups of a
                    ``restricted_u500_groups``,          restricted root (u = 500, C_2 and C_4) and on the
 -                  ``restricted_second_range``          second range of d_u (u = 9, C_4 and C_6)
-+                  ``restricted_second_range``,         second range of d_u (u = 9, C_4 and C_6); the two
++                  ``restricted_second_range``,         second range of d_u (u = 9, C_4 and C_6); the four
 +                  ``noise_count_restricted``,          step D cases of the exact noise count (section
-+                  ``noise_count_unrestricted``         4.8)
++                  ``noise_count_unrestricted``,        4.8)
++                  ``noise_count_tie``,
++                  ``noise_count_five_losers``
  ``doppler``       ``restricted_one_user``,             restricted roots at 300, 625 and 1,340 Hz, the      F3
                    ``restricted_no_shift``,             u = 370 case alone; the restricted root with no
                    ``restricted_doppler_625``,          cyclic shift (u = 129, N_CS 46): no record with
-@@ -172,6 +177,9 @@ Run               Cases                                What is checked
+@@ -172,6 +179,9 @@ Run               Cases                                What is checked
                                                         the case's two roots in the order 0 1 1 0 1 0 0 1
                                                         with ``PREAMBLE_BASE`` rotated by 7 a slot; every
                                                         staging register of the eight slots read back
@@ -35,31 +37,38 @@ index ec995f3..c067e91 100644
  ================  ===================================  ==================================================  =======================
  
  Every case of ``tests/cases/cases.txt`` is compared bit for bit in at
-@@ -373,6 +381,35 @@ and pass 10 writes the antenna's profile bank. A core reset may cut a
+@@ -373,6 +383,42 @@ and pass 10 writes the antenna's profile bank. A core reset may cut a
  block, so the blocks start afresh when the internal reset acts. The
  runs end with a line that gives the writes and blocks checked.
  
 +4.8 Exact noise count
 +---------------------
 +
-+The ``multiuser`` and ``noise_count`` runs check the records of the two
-+``noise_count`` cases bit for bit like every other case. The cases are
-+set so that the step D and detected flags of record 0 differ between the
-+exact noise count and the constant denominators of release 1.0 (commit
-+add06da), as listed in the test case document, section 2.6. The root of
-+the restricted case (u = 802) keeps three loser records in every sweep,
-+and the first peak of the unrestricted case has its neighbour q outside
-+its window.
++The ``multiuser`` run checks the records of the four ``noise_count``
++cases bit for bit like every other case, and the ``noise_count`` run
++takes ``noise_count_restricted`` and ``noise_count_unrestricted`` alone.
++These two are set so that the step D and detected flags of record 0
++differ between the exact noise count and the constant denominators of
++release 1.0 (commit add06da), as listed in the test case document,
++section 2.6. The root of the restricted case (u = 802) keeps three loser
++records in every sweep, and the first peak of the unrestricted case has
++its neighbour q outside its window.
 +
-+``make bench-noise-count`` extracts the ``rtl/`` folder of that commit
-+into ``build/bench_release/src``, builds the bench on it and runs
-+``noise_count`` in the two-state build, then does the same on ``rtl/``
-+in ``build/bench_noise_count``. The target fails unless the release run
-+reports exactly two differing beats, beat 0 of record 0 of each case
-+with the step D and detected flags as in the following table, and the
-+run on ``rtl/`` passes. ``RELEASE_COMMIT`` selects another commit in
-+place of add06da. With the commit of the changed decision (91f4eed) in
-+its place, the release run passes and the target fails, as it must.
++``noise_count_tie`` holds the tie Pm = Pp at the first bin of a window,
++where only q = p + 1 lies in the window, and ``noise_count_five_losers``
++(u = 93, N_CS 8) fills all five loser records in every sweep. Their K_D
++is set where the other choice of q, a loser record counted once too
++often or too seldom, or a wrong member position changes the step D flag
++of at least one record, as listed in the test case document, section
++2.7.
++
++``make eco-noise-count`` runs ``noise_count`` in the two-state build on
++the RTL of release 1.0 (``rtl/``) with the patched testbench and cases,
++in ``build/bench_eco_release``, and then on the patched RTL in
++``build/bench_eco``. The target fails unless the release run reports
++exactly two differing beats, beat 0 of record 0 of each case with the
++step D and detected flags as in the following table, and the run on the
++patched RTL passes.
 +
 +============================  ===========================  ===========================
 +Case                          Release 1.0 (got/expected)   Exact count
@@ -71,23 +80,23 @@ index ec995f3..c067e91 100644
  5. Figures
  ==========
  
-@@ -456,7 +493,10 @@ The following behaviour is not checked:
+@@ -456,7 +502,10 @@ The following behaviour is not checked:
  * the response to writes to read-only registers, to a ``CTRL`` write of 0
    and to writes with unused bits set, which the interface does not give,
  * more than two distinct roots in one occasion, since no case has more,
 -* step D at its threshold in windows other than the nine of section 4.6,
 +* step D at its threshold in windows other than the nine of section 4.6
-+  and the two of section 4.8, and the loser records of the unit dumps
-+  ``restricted_u802`` and ``restricted_u583``, which only the
++  and those of the four cases of section 4.8, and a loser record with
++  the same flag set (unit dump ``restricted_u583``), which only the
 +  cancellation unit test runs,
  * ``hclk`` periods other than 2.0 ns and 3.764 ns,
  * the commit refusal after an AHB reset, because the bench cannot see
    when the synchronized acknowledge falls,
 diff --git a/tb/natural_prd_tb.sv b/tb/natural_prd_tb.sv
-index c28ebe4..5364e25 100644
+index c28ebe4..eca84d3 100644
 --- a/tb/natural_prd_tb.sv
 +++ b/tb/natural_prd_tb.sv
-@@ -12,26 +12,28 @@ module natural_prd_tb;
+@@ -12,26 +12,30 @@ module natural_prd_tb;
    // ===================================================================
  
    // Names as listed in tests/cases/cases.txt
@@ -131,17 +140,20 @@ index c28ebe4..5364e25 100644
 +  string CASE_TWO_ROOTS_HIGH     = "two_roots_u370_u838";
 +  string CASE_COUNT_RESTRICTED   = "noise_count_restricted";
 +  string CASE_COUNT_UNRESTRICTED = "noise_count_unrestricted";
++  string CASE_COUNT_TIE          = "noise_count_tie";
++  string CASE_COUNT_LOSERS       = "noise_count_five_losers";
 +  string UNIT_RESTRICTED         = "restricted_u500";
 +  string UNIT_UNRESTRICTED       = "unrestricted_u200";
  
    // ===================================================================
    // Timing
-@@ -2133,11 +2135,15 @@ module natural_prd_tb;
+@@ -2133,11 +2137,16 @@ module natural_prd_tb;
        "latency":      test_latency();
        "multiuser":    begin
                          names = '{CASE_COLLIDING, CASE_U370_SECOND, CASE_ALIAS_USERS, CASE_U500_GROUPS,
 -                                  CASE_SECOND_RANGE};
-+                                  CASE_SECOND_RANGE, CASE_COUNT_RESTRICTED, CASE_COUNT_UNRESTRICTED};
++                                  CASE_SECOND_RANGE, CASE_COUNT_RESTRICTED, CASE_COUNT_UNRESTRICTED,
++                                  CASE_COUNT_TIE, CASE_COUNT_LOSERS};
                          run_cases(names, 20);
                        end
        "doppler":      test_doppler();
