@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index ec995f3..a6704da 100644
+index ec995f3..c503c31 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -77,7 +77,10 @@ written to ``build/bench/``. The last line is ``N passed, N failed``,
@@ -92,6 +92,53 @@ index ec995f3..a6704da 100644
  * ``hclk`` periods other than 2.0 ns and 3.764 ns,
  * the commit refusal after an AHB reset, because the bench cannot see
    when the synchronized acknowledge falls,
+@@ -513,6 +562,46 @@ count stuck at 1                       transform's clock gate stays open until a
+                                        cycles after the done pulse as the bound.
+ =====================================  ==============================================================
+ 
++The same check on the patched RTL of release 1.1 (configuration
++``signoff/natural_prd_eco.toml``) left the five survivors below, with
++the cases as they stood before ``noise_count_tie`` and
++``noise_count_five_losers``. Each mutation was then made by hand in a
++copy of the patched RTL, and the ``multiuser`` run was made on it with
++``tools/run_bench.sh`` (``ONLY=multiuser FOUR_STATE=0``). The unchanged
++patched RTL passes that run with both cases. The first four mutants fail
++it at the record given, and since ``multiuser`` is a run of the
++sign-off's own bench, these kills count for its check.
++
++=====================================  ==============================================================
++Mutant                                 Status
++=====================================  ==============================================================
++``prd_decision.sv`` line 294: bit 9    Killed by ``noise_count_tie``. Pm = Pp = 5,080 has bit 9 set,
++of Pp stuck at 0 in the choice of q    so the mutant takes q = 865, outside window 5. Record 0, beat
++                                       0, got/expected: detected 0/1, step_D 0/1.
++``prd_peak_search.sv`` line 433: the   Killed by ``noise_count_five_losers``. The valid bits fill in
++ring step inverted as the condition    the first five cycles of a sweep and then block every record,
++of the loser valid bits                so the ring keeps its power-up contents as five valid records
++                                       (bin 0, preamble 0 in the two-state build). Record 4 (v = 7)
++                                       loses its record of bin 382. Beat 0, got/expected: step_D 1/0.
++                                       A simulator that starts the ring at random values can miss
++                                       the kill when it draws a record of preamble 7.
++``prd_decision.sv`` line 254:          Killed by ``noise_count_five_losers``. The last record read
++``loser_take`` stuck at 1              in a fit is the oldest of a full ring (bin 133, preamble 19),
++                                       and its match flag is counted twice more at the start of the
++                                       next fit. Record 1 follows the user's peak in preamble 19, so
++                                       its NoiseDen falls from 27 to 25. Beat 0, got/expected:
++                                       step_D 0/1. With fewer than five records the last record
++                                       read is empty, and no earlier case could show it.
++``prd_decision.sv`` line 157: the      Killed by ``noise_count_five_losers``. The carry is then taken
++position step inverted for             a step early, with the offset of the previous fit. Record 7
++``lower_carry``                        (o = 0) follows record 6 (o = -1), so its lower position lands
++                                       32 bins off, outside M. Beat 0, got/expected: step_D 1/0.
++``prd_fft.sv`` line 104: the core      Not killed. The transform is unchanged by the ECO, and the
++reset does not clear one of the        reasoning for release 1.0 above holds: the internal reset
++transform's pipeline valid tags        lasts at least two cycles in the functional mode, so the tag
++                                       is clear after it.
++=====================================  ==============================================================
++
+ 9. Sequencer unit test
+ ======================
+ 
 diff --git a/tb/natural_prd_tb.sv b/tb/natural_prd_tb.sv
 index c28ebe4..eca84d3 100644
 --- a/tb/natural_prd_tb.sv
