@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index ec995f3..c503c31 100644
+index ec995f3..d75d81b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -77,7 +77,10 @@ written to ``build/bench/``. The last line is ``N passed, N failed``,
@@ -92,7 +92,7 @@ index ec995f3..c503c31 100644
  * ``hclk`` periods other than 2.0 ns and 3.764 ns,
  * the commit refusal after an AHB reset, because the bench cannot see
    when the synchronized acknowledge falls,
-@@ -513,6 +562,46 @@ count stuck at 1                       transform's clock gate stays open until a
+@@ -513,6 +562,70 @@ count stuck at 1                       transform's clock gate stays open until a
                                         cycles after the done pulse as the bound.
  =====================================  ==============================================================
  
@@ -134,6 +134,30 @@ index ec995f3..c503c31 100644
 +reset does not clear one of the        reasoning for release 1.0 above holds: the internal reset
 +transform's pipeline valid tags        lasts at least two cycles in the functional mode, so the tag
 +                                       is clear after it.
++=====================================  ==============================================================
++
++The check was then run again on the patched RTL with the two cases in
++``multiuser`` (``signoff run signoff/natural_prd_eco.toml --only
++mutants``). It caught 29 of the 30 mutants over all modules and 19 of
++the 20 in control logic, proved two more in control logic equivalent,
++and reports the four decision mutants above as caught by
++``multiuser``. Two mutants survive, as the following table shows.
++Neither lies in a module that the ECO changes.
++
++=====================================  ==============================================================
++Mutant                                 Status
++=====================================  ==============================================================
++``prd_fft.sv`` line 104                The transform tag above, not killed.
++``prd_sequencer.sv`` line 293: bit 1   The release 1.0 survivor above, not seen at the ports. On a
++of the decremented transform tail      copy of the patched sequencer with the bit forced, the
++count stuck at 1                       sequencer unit test fails 4 of its 6 scenarios, and the
++                                       unchanged sequencer passes all 6. Its first reports are steps
++                                       that start one or two cycles after the budget ("correlate 1
++                                       of root 0 started at budget cycle 5289, the budget gives
++                                       5288"), then "transform clock on during a sweep or fit". Why
++                                       the stubbed schedule moves while the latency at the ports
++                                       does not was not traced. The unit test is not part of the
++                                       sign-off's bench.
 +=====================================  ==============================================================
 +
  9. Sequencer unit test
