@@ -31,7 +31,7 @@ SIGNOFF_CONFIG ?= signoff/natural_prd.toml
         route eco-shift eco final gds ci ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
-        signoff-function eco-src eco-gds eco-noise-count eco-equiv eco-model-test eco-function eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
+        signoff-function eco-src eco-gds eco-noise-count eco-equiv eco-model-test eco-units eco-function eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
         eco-check-slvt eco-check-utilization FORCE
 .DELETE_ON_ERROR:
 
@@ -348,7 +348,7 @@ early: $(FLOW)/$(EARLY_STAGE)/natural_prd.odb
 
 # CI places no further than global placement, so its early run reads
 # that layout.
-ci: model-test units signoff-function ci-flow eco-model-test eco-function
+ci: model-test units signoff-function ci-flow eco-model-test eco-units eco-function
 	$(MAKE) --no-print-directory early EARLY_STAGE=global_place
 
 # ---------------------------------------------------------------------
@@ -625,6 +625,14 @@ eco-noise-count: $(ECO_DESIGN)
 eco-model-test: $(ECO_DESIGN)
 	cd $(ECO_SRC) && $(PYTHON) tests/test_model.py
 
+# The unit testbenches of the copy, on the patched RTL and unit dumps
+ECO_UNITS := $(abspath build/eco_units)
+
+eco-units: $(ECO_DESIGN)
+	BUILD=$(ECO_UNITS)/front JOBS=$(THREADS) $(ECO_SRC)/tb/unit/run_front.sh
+	JOBS=$(THREADS) $(ECO_SRC)/tb/unit/run_cancel.sh $(ECO_UNITS)/cancel
+	BUILD=$(ECO_UNITS)/sequencer JOBS=$(THREADS) $(ECO_SRC)/tb/unit/run_sequencer.sh
+
 # The ECO's final netlist proved equal to the patched RTL, which stands
 # in for the sign-off's equiv check where that leaves the lane
 # multipliers undecided (signoff/pending)
@@ -638,7 +646,7 @@ eco-function: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(THREADS)
 
 # The ECO's own checks are those of the flow, on the ECO's final views.
-ECO_OWN_CHECKS ?= eco-noise-count eco-equiv eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt \
+ECO_OWN_CHECKS ?= eco-noise-count eco-units eco-equiv eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt \
                   eco-check-utilization
 
 # The frozen table of the ECO's sign-off names exactly the cells that

@@ -34,7 +34,7 @@ Script                      Measures                                     Bound  
 ==========================  ===========================================  ==========================================  ===========================
 
 The same scripts run on the ECO's final views of release 1.1 (``make
-eco-check-*``), with the chain report of the ECO's place stage. Two
+eco-check-*``), with the chain report of the ECO's place stage. Three
 checks belong to the ECO alone, as the following table shows.
 
 ==========================  ===========================================  ==========================================  ===========================
@@ -44,6 +44,8 @@ Script or target            Measures                                     Bound  
                             configuration                                build adds and the cells that it removes
 ``make eco-noise-count``    the two new cases on the RTL of release      1.0 fails in the step D and detected        patched testbench and
                             1.0 and on the patched RTL                   flags of record 0 alone, 1.1 passes         cases, both RTLs
+``make eco-units``          the unit testbenches of the patched copy     every run and dump set passes, and every    patched RTL, unit dumps
+                            (front end, cancellation, sequencer)         corrupted dump is caught
 ==========================  ===========================================  ==========================================  ===========================
 
 The simulator commands of the first two checks are in ``tools/scan_sim.sh``

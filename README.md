@@ -158,8 +158,8 @@ It runs the model's self-test, the unit testbenches, the sign-off
 command's lock, design, bench, mutant and coverage checks, the flow
 through global placement with the equivalence check and the floorplan
 check, the early sign-off of the constraints on the placed layout, the
-patched model's tests and the ECO configuration's lock, design and bench
-checks. `make signoff` rebuilds release 1.0 and then the ECO from a
+patched model's tests, the patched copy's unit testbenches and the ECO
+configuration's lock, design and bench checks. `make signoff` rebuilds release 1.0 and then the ECO from a
 clean checkout to both GDS, runs both sign-offs side by side
 (`ECO_SIGNOFF_FLAGS=--release` applies the release bars to the ECO's)
 and the project's own checks on both (`doc/own_checks.rst`), the check
