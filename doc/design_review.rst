@@ -447,7 +447,9 @@ every preamble of every root. The findings are listed below.
      - low
      - Steps 4 to 9: read one a step from step 4, counted a step later.
      - unit dumps ``restricted_u802`` and ``restricted_u583``, which hold
-       loser records, bit-exact in the cancellation unit testbench
+       loser records, bit-exact in the cancellation unit testbench (``make
+       eco-units``); the case ``noise_count_five_losers``, whose sweeps
+       fill all five records, bit-exact in the bench's ``multiuser`` run
    * - N6
      - Two figures for a root's cycles, 35,815 (section 9.2) and 36,672
        (section 10.3), with the difference unexplained.
@@ -468,6 +470,8 @@ every preamble of every root. The findings are listed below.
      - Section 5.6 defines the label of a bin.
      - --
 
-The tie Pm = Pp now decides which neighbour counts, and no case or unit
-dump holds a tie, so the rule that a tie takes p + 1 is not exercised on
-the RTL. This is listed as open.
+The tie Pm = Pp now decides which neighbour counts. The case
+``noise_count_tie`` (Pm = Pp = 5,080, at the first bin of a window) runs
+it bit-exact through the RTL in the bench's ``multiuser`` run, so the
+rule that a tie takes p + 1 is exercised there. No unit dump holds a
+tie.

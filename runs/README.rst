@@ -98,6 +98,9 @@ V9     f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --       
 V10    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``release.rst``
 Q3     1a704e5a2f2b (DEF)  equivalence      --       --       --       --        --    --         60,592  ``eco.rst``
 F7     1a704e5a2f2b (DEF)  sign-off, part   --       --       --       --        --    --         60,592  ``eco.rst``
+V11    f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
+V12    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``release.rst``
+Q4     1a704e5a2f2b (DEF)  equivalence      --       --       --       --        --    --         60,592  ``release.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -205,4 +208,9 @@ that clone's own checks, H4 ``make handoff`` on that clone; D11 to D14 are drc r
 of X13's GDS (``release.rst``, section 7). These runs were made on
 2026-12-22 at 8 threads. On 2026-12-23, F7 ran equiv alone on X13 with
 four times the sign-off's time-outs, and D15 to D20 are drc runs alone
-on seeds 6 to 11 of the same GDS, at 3 threads each.
+on seeds 6 to 11 of the same GDS, at 3 threads each. V11 and V12 are
+the sign-off runs of ``make signoff`` on a clean clone of commit
+b4aa601, which adds two cases to the patched copy and rebuilt the same
+layouts bit for bit, V12 with the release bars; Q4 is the equivalence
+tool's proof among that clone's own checks and H5 ``make handoff`` on
+that clone (``release.rst``, section 8).

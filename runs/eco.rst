@@ -262,6 +262,8 @@ The cones stage finds changed registers by simulation, so a register
 whose next state changes only at a rare input would be left as it was;
 the sign-off's equivalence check is what rules that out, and it leaves
 54 registers undecided on X13 (V10 and F7; 98 on X12), where the
-equivalence tool's proof against the patched RTL (Q3) stands in. No case holds
-the tie Pm = Pp of an unrestricted root (design review, finding N3 and
-section 4).
+equivalence tool's proof against the patched RTL (Q3) stands in. The
+tie Pm = Pp of an unrestricted root is run by the case
+``noise_count_tie`` and the full ring of five loser records by
+``noise_count_five_losers``; no unit dump holds either (design review,
+findings N3 and N5 and section 4).

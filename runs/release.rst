@@ -396,3 +396,64 @@ hold standard cells (partly over an SRAM or clear of one) stay unchecked
 by the deck on X13. The count of 96 windows over the SRAMs in section
 6.2 was an estimate; the SRAM outlines give the 64 above, and 104
 windows that are at least 90% covered by one.
+
+
+8. Release 1.1, commit b4aa601
+==============================
+
+8.1 Runs
+--------
+
+Commit b4aa601 adds the cases ``noise_count_tie`` and
+``noise_count_five_losers`` to the patched copy, with the ``multiuser``
+run of the patched testbench taking both, and ``make eco-units``, which
+runs the copy's unit testbenches. The RTL, the scripts and the layouts
+are those of commit 8ddb9de. **V11** and **V12** are the sign-off runs
+of ``make signoff`` on a clean clone of b4aa601 (48 minutes at 8
+threads, 14 sign-off cores), which rebuilt DEF f9073a9df00e (R9), DEF
+1a704e5a2f2b and GDS 6b5cb8a43945 (X13) and netlist a90f0f380028 bit
+for bit. V12 carries the release bars. V11 ended ``SIGNOFF PASS
+natural_prd: 28 passed``. V12 passed 28 checks and all 20 goals and
+failed equiv alone, on the same 54 registers as V10:
+
+::
+
+    ERROR equiv        5 of 6 items passed, 965 s
+    PASS  mutants      2 of 2 items passed, 1780 s
+    PASS  goals        20 of 20 items passed, 0 s
+    SIGNOFF FAIL natural_prd_eco (not signed off): 28 passed; failed: equiv
+
+The new cases kill the four mutants of the new logic that survived V10,
+as the following table shows. The survivors of V12 are the transform's
+valid tag reset and the sequencer's tail count, both release 1.0 logic
+(``tb/README.rst``, section 8).
+
+==============================  ==========  ==========
+Figure                          V10         V12
+==============================  ==========  ==========
+Mutants, all                    93.3%       96.7%
+Mutants, control                80.0%       95.0%
+Line coverage                   99.37%      99.37%
+Branch coverage                 99.16%      99.16%
+Bench runs                      16 passed   16 passed
+==============================  ==========  ==========
+
+The own checks of both releases ran in that clone after the two runs and
+all passed: ``make eco-noise-count`` (release 1.0 fails in the step D
+and detected flags alone, the ECO passes), ``make eco-units`` (6, 14 and
+6 passed), the equivalence tool's proof of X13 against the patched RTL
+(**Q4**, EQUIVALENT), the frozen table (302 added registers, 222
+removed cells), and the floorplan, scan shift, reset from X, SLVT share
+and utilization checks of both layouts. ``make signoff`` exits 1 because
+V12 failed. The DRC runs of section 7.2 hold for this GDS, which is the
+same file.
+
+
+8.2 Hand-off
+------------
+
+**H5** is ``make handoff`` on the same clone after V11 and V12 (8
+minutes 46 seconds). Its MANIFEST names the synthesized netlist
+a90f0f380028, the layout 1a704e5a2f2b and commit b4aa601 with a clean
+tree. The views and figures are those of H4 but for the commit that the
+integration figures name (``doc/integration_figures.rst``).

@@ -17,26 +17,28 @@ The picture is the routed layout of release 1.1 (layout X13 of
 reference so that it counts exactly the bins that it sums
 (specification, sections 5.9 and 5.10), as a functional ECO on the routed
 database of release 1.0. Rebuilt from a clean checkout of commit
-`8ddb9de`, release 1.0 signed off again (run V9, **SIGNOFF PASS**), and
-the ECO's run V10, with the release bars, ended **SIGNOFF FAIL** in one
+`b4aa601`, release 1.0 signed off again (run V11, **SIGNOFF PASS**), and
+the ECO's run V12, with the release bars, ended **SIGNOFF FAIL** in one
 check: equiv left 54 registers undecided, the two sine products of FFT
 butterfly 1, between the routed netlist, whose products are release
 1.0's, and the resynthesized one (a pending row whose reason starts with
 `tool:`; the equivalence tool proves the netlist equal to the patched
-RTL, run Q3). The lane 1 products, undecided on V8, were proved on V10.
-Every other check of V10 passed, frozen, slack, rtl, drc, record and the
-ECO's goals among them (`runs/release.rst`, section 7). **Release 1.1 is not signed off** until a run of its
+RTL, runs Q3 and Q4). Every other check of V12 passed, frozen, slack,
+rtl, drc, mutants, record and the ECO's goals among them
+(`runs/release.rst`, section 8). **Release 1.1 is not signed off** until a run of its
 configuration ends without that failure. The block is
 one flat level, so its flat timing is the sign-off timing itself.
 
 ## Release 1.1
 
-Release 1.1 is commit `8ddb9de`. The frozen RTL, model, cases,
+Release 1.1 is commit `b4aa601`. The frozen RTL, model, cases,
 testbench and layout scripts of release 1.0 are unchanged, and `make
 signoff` still rebuilds layout R9 and signs it off. The change is the
 patches of `eco/`, which make applies to a copy under `build/eco`: the
 reference model, two new cases (`noise_count_restricted` and
-`noise_count_unrestricted`, in which the exact count decides step D), the
+`noise_count_unrestricted`, in which the exact count decides step D) and
+two more for the new logic's corners (`noise_count_tie`, Pm = Pp, and
+`noise_count_five_losers`, a full ring of loser records), the
 unit dumps, the RTL and the testbench. The ECO's scripted stages
 (`flow/eco_*.tcl`, `scripts/eco_cones.py`) copy the changed registers'
 cones into the routed database of release 1.0, place the new cells with
@@ -46,8 +48,8 @@ margins of release 1.0 (`runs/eco.rst`). Its sign-off configuration is
 that keeps the pins, their order, the outline, the placement and the
 clock tree of release 1.0 but for the cells that the change adds or
 removes, and the ECO's own goals. `make handoff` writes the views of
-release 1.1 from the ECO's database (run H4 on layout X13, whose
-MANIFEST names the run, the layout and commit `8ddb9de`). The integration notes (`doc/integration.rst`,
+release 1.1 from the ECO's database (run H5 on layout X13, whose
+MANIFEST names the run, the layout and commit `b4aa601`). The integration notes (`doc/integration.rst`,
 section 14) say what changed for the integrator: the function of step
 D, the registers and scan chains, and the rewritten timing models and
 power; ports, pins and outline are those of release 1.0.
@@ -57,14 +59,14 @@ is named by its commit.
 
 ## Targets and results
 
-The figures below come from the clean checkout of commit `8ddb9de`:
-release 1.1 from the ECO's sign-off run V10 on layout X13, release 1.0
-from run V9 on layout R9, both made by `make signoff` in one clean clone.
+The figures below come from the clean checkout of commit `b4aa601`:
+release 1.1 from the ECO's sign-off run V12 on layout X13, release 1.0
+from run V11 on layout R9, both made by `make signoff` in one clean clone.
 The SRAMs have a typical-only abstract view and no layout, so every
 figure that involves them (their timing with a 10% derate, IR drop,
 power) is an estimate.
 
-| Target | Specification | Release 1.1 (V10) | Release 1.0 (V9) |
+| Target | Specification | Release 1.1 (V12) | Release 1.0 (V11) |
 |---|---|---|---|
 | Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | +29.8 ps (SS), +298.1 ps (FF) | +29.8 ps (SS) |
 | Hold | at SS and FF, 8 ps uncertainty | +7.8 ps (FF), +25.4 ps (SS) | +7.5 ps (FF) |
@@ -79,13 +81,13 @@ power) is an estimate.
 | SLVT share | at most 28% of cells | 8.0% (router report of X13) | 8.1% |
 | Power | (input to the IR drop) | 82.8 mW on the workload run, 69.9 mW of it in the SRAMs | 82.4 mW |
 | DRC, LVS | no marker beyond a stock block's | 0 violations on the 93 of 465 windows of the run's draw, 0 on 253 windows with seeds 2 to 11; LVS by tracing, SRAMs as black boxes | 0 |
-| Mutants | 26 of 30 and 14 of 20 | 93.3% and 80.0% caught | 96.7%, 95.0% |
+| Mutants | 26 of 30 and 14 of 20 | 96.7% and 95.0% caught | 96.7%, 95.0% |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | 99.3%, 99.2% |
 | ECO: cells added, removed | at most 1,800 and 500 | 1,781 and 222 | -- |
 | ECO: cells resized, moved | at most 100; none beyond the resized | 0 and 0 | -- |
 | ECO: nets rerouted | at most 4,000 | 3,060 | -- |
 | ECO: frozen pins, order, outline, placement, clock tree | unchanged but for the cells excepted | frozen check passed | -- |
-| Equivalence | netlist equal to the RTL | rtl check passed; equiv left 54 product registers undecided (pending, tool); the equivalence tool proves the netlist equal to the patched RTL (Q3, `make eco-equiv`) | passed |
+| Equivalence | netlist equal to the RTL | rtl check passed; equiv left 54 product registers undecided (pending, tool); the equivalence tool proves the netlist equal to the patched RTL (Q3 and Q4, `make eco-equiv`) | passed |
 
 ## Status
 
@@ -96,15 +98,15 @@ reference models of both releases with their cases, the whole RTL, the
 self-checking testbench, constraints for the functional and scan-shift
 modes, synthesis, floorplan on the locked outline, power grid, scan
 insertion, clock trees, routing, the GDS, the functional ECO of release
-1.1 with its frozen table and goals (met in run V10), release 1.0's
-sign-off (V9, SIGNOFF PASS), the balance of the scan chains after the
-ECO (1,650 or 1,651 each), the hand-off views of release 1.1 (H4),
+1.1 with its frozen table and goals (met in run V12), release 1.0's
+sign-off (V11, SIGNOFF PASS), the balance of the scan chains after the
+ECO (1,650 or 1,651 each), the hand-off views of release 1.1 (H5),
 the integration notes and the clone list.
 
 Open:
 
-- release 1.1's sign-off: V10 failed equiv alone (54 undecided product
-  registers of FFT butterfly 1, `signoff/pending`, with `make eco-equiv`
+- release 1.1's sign-off: V12 failed equiv alone, as V10 did (54
+  undecided product registers of FFT butterfly 1, `signoff/pending`, with `make eco-equiv`
   standing in); synthesis of the patched copy follows release 1.0's
   operator record for 191 of its 208 operators, these two products
   among them, but takes the twiddle sine of both into radix-4 digits
@@ -120,19 +122,18 @@ Open:
   equivalence was reached (`tb/README.rst`, section 8); the sequencer
   tail mutant is caught by the sequencer unit test, which the sign-off's
   mutant check does not run;
-- four mutants of the new logic of release 1.1 survive the sign-off's
-  mutant check on the patched RTL, and no better test was written for
-  them yet: bit 9 of Pp stuck at 0 in the neighbour choice
-  (`minus_larger`), the ring step of the loser records inverted in
-  `loser_held`, `loser_take` stuck at 1 and the step of the positions'
-  low halves inverted (`lower_carry`); the mutant scores stay above
-  their bars (28 of 30 and 16 of 20 against 26 and 14);
+- the four mutants of the new logic of release 1.1 that survived V10
+  are now caught by the two new cases in the bench's `multiuser` run
+  (V12: 29 of 30 and 19 of 20); the kill of the inverted ring step in
+  `loser_held` rests on the loser ring starting at zero, as the
+  two-state build does, so a simulator that starts it at random values
+  can miss it (`tb/README.rst`, section 8);
 - no case shows that the fit's centring on the preamble's own position
   changes a decision, and the record does not say whether the peak was
   an alias (`doc/design_review.rst`, section 3);
-- no case or unit dump holds the tie Pm = Pp, which now decides which
-  neighbour an unrestricted root counts, and no case fills all five loser
-  records (the unit dumps hold three); the ECO's cones stage finds changed
+- no unit dump holds the tie Pm = Pp or a full ring of five loser
+  records (the cases `noise_count_tie` and `noise_count_five_losers` run
+  both through the RTL); the ECO's cones stage finds changed
   registers by simulation, and the sign-off's equivalence check is what
   proves that none was missed (`doc/design_review.rst`, section 4);
 - the IR drop is fed at every M9 strap, because the SoC's bump plan is
