@@ -101,6 +101,9 @@ F7     1a704e5a2f2b (DEF)  sign-off, part   --       --       --       --       
 V11    f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
 V12    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``release.rst``
 Q4     1a704e5a2f2b (DEF)  equivalence      --       --       --       --        --    --         60,592  ``release.rst``
+V13    f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
+V14    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``release.rst``
+Q5     1a704e5a2f2b (DEF)  equivalence      --       --       --       --        --    --         60,592  ``release.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -213,4 +216,9 @@ the sign-off runs of ``make signoff`` on a clean clone of commit
 b4aa601, which adds two cases to the patched copy and rebuilt the same
 layouts bit for bit, V12 with the release bars; Q4 is the equivalence
 tool's proof among that clone's own checks and H5 ``make handoff`` on
-that clone (``release.rst``, section 8).
+that clone (``release.rst``, section 8). V13 and V14 are the sign-off runs of ``make
+signoff`` on a clean clone of commit 13dc7f8 on 2026-12-23, after the
+build folder was lost with its machine; they rebuilt the same layouts
+bit for bit, V14 with the release bars, which retried the pending equiv
+row. Q5 is the equivalence tool's proof among that clone's own checks
+and H6 ``make handoff`` on that clone (``release.rst``, section 9).

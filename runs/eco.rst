@@ -209,6 +209,33 @@ Patched, parts of the new logic held constant          195 to 208 twiddle sine
 Patched (the ECO), also with the decision unit kept    208, 210   twiddle sine
 =====================================================  =========  ==================
 
+Later probes on 2026-12-23 built the patched copy with release 1.0's
+operator record as the ECO does, and changed one thing each, read in
+the same way (fan-out of the twiddle sine registers of butterfly 1 into
+the cone: about 390 where they are taken whole, under 120 where they
+are in digits):
+
+=====================================================  =========  ==================
+Patched copy with the record, and                      Followed   Operand in digits
+=====================================================  =========  ==================
+nothing else (the ECO's netlist)                       191        twiddle sine (75)
+the FFT kept as a module built apart                   152        twiddle sine (113)
+the FFT kept as a module in place                      147        twiddle sine (88)
+the clock tree estimated as for release 1.0            191        twiddle sine (87, 104)
+the lowest effort of synthesis                         185        twiddle sine (81)
+=====================================================  =========  ==================
+
+"Followed" is the count of the 208 operators that synthesis builds as
+the record tells. The clock tree probe answers the one figure of the
+layout estimate that differs between release 1.0's build and the
+patched copy's (a tree of 160 against 161 ps, from the 280 registers
+more), at two settings that bring it back to 160 ps. Keeping the FFT
+apart gives its operators new identities, so fewer follow the record.
+The records of these builds list every operator twice, under two
+kinds, where release 1.0's lists each once, but for the build with the
+FFT in place, which lists each once and still takes the twiddle sine;
+the second kind is therefore not what decides the operand.
+
 The choice therefore follows the design as a whole. No setting of the
 operator record moved it (``tools/README.rst``, section 6), and the
 patched copy takes the twiddle sine even with parts of the new logic

@@ -457,3 +457,44 @@ minutes 46 seconds). Its MANIFEST names the synthesized netlist
 a90f0f380028, the layout 1a704e5a2f2b and commit b4aa601 with a clean
 tree. The views and figures are those of H4 but for the commit that the
 integration figures name (``doc/integration_figures.rst``).
+
+
+9. Release 1.1 again, commit 13dc7f8
+====================================
+
+The build folder of the work tree was lost with its machine, so every
+result was rebuilt. **V13** and **V14** are the sign-off runs of ``make
+signoff`` on a clean clone of commit 13dc7f8, which changes only
+records over b4aa601 (115 minutes at 8 threads and 14 sign-off cores,
+the two sign-offs side by side for about an hour of it).
+The clone rebuilt DEF f9073a9df00e (R9), DEF 1a704e5a2f2b and GDS
+6b5cb8a43945 (X13) and netlist a90f0f380028 bit for bit. V14 carries
+the release bars and retried the pending equiv row with the same
+sign-off version (1.6d). V13 ended ``SIGNOFF PASS natural_prd: 28
+passed``; V14 passed 28 checks and all 20 goals and failed equiv alone,
+on the same 54 registers as V10 and V12:
+
+::
+
+    ERROR equiv        5 of 6 items passed, 969 s
+            error registers: 54 of 13910 registers' next states are undecided:
+            u_fft.g_butterfly[1].product_si[10], ... and 49 more [open: tool: ...]
+    PASS  goals        20 of 20 items passed, 0 s
+    SIGNOFF FAIL natural_prd_eco (not signed off): 28 passed; failed: equiv
+
+Every figure of V13 and V14 equals that of V11 and V12: setup +29.8 ps,
+hold +7.5 ps (1.0) and +7.8 ps (1.1), power 82.4 and 82.8 mW, IR drop
+0.97%, mutants 96.7% and 95.0% on both, cells added 1,781, removed 222,
+resized and moved 0, nets rerouted 3,060, no DRC violation in the run's
+draw. The own checks of both releases ran in the clone after the two
+runs and all passed, **Q5** (the equivalence tool's proof of X13 against
+the patched RTL, EQUIVALENT) among them; ``make eco-noise-count`` again
+showed release 1.0 failing in the step D and detected flags alone.
+``make signoff`` exits 1 because V14 failed. The probes of the
+synthesis that ran beside this clone are in ``eco.rst``, section 2.
+
+**H6** is ``make handoff`` on the same clone after V13 and V14 (21
+minutes). Its MANIFEST names the synthesized netlist a90f0f380028, the
+layout 1a704e5a2f2b and commit 13dc7f8 with a clean tree; the GDS is
+6b5cb8a43945 again, and the figures are those of H5 but for the commit
+that the integration figures name (``doc/integration_figures.rst``).

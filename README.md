@@ -17,21 +17,23 @@ The picture is the routed layout of release 1.1 (layout X13 of
 reference so that it counts exactly the bins that it sums
 (specification, sections 5.9 and 5.10), as a functional ECO on the routed
 database of release 1.0. Rebuilt from a clean checkout of commit
-`b4aa601`, release 1.0 signed off again (run V11, **SIGNOFF PASS**), and
-the ECO's run V12, with the release bars, ended **SIGNOFF FAIL** in one
+`13dc7f8`, release 1.0 signed off again (run V13, **SIGNOFF PASS**), and
+the ECO's run V14, with the release bars, ended **SIGNOFF FAIL** in one
 check: equiv left 54 registers undecided, the two sine products of FFT
 butterfly 1, between the routed netlist, whose products are release
 1.0's, and the resynthesized one (a pending row whose reason starts with
 `tool:`; the equivalence tool proves the netlist equal to the patched
-RTL, runs Q3 and Q4). Every other check of V12 passed, frozen, slack,
+RTL, runs Q3 to Q5). Every other check of V14 passed, frozen, slack,
 rtl, drc, mutants, record and the ECO's goals among them
-(`runs/release.rst`, section 8). **Release 1.1 is not signed off** until a run of its
+(`runs/release.rst`, section 9; V11 and V12 at commit `b4aa601` gave the
+same figures). **Release 1.1 is not signed off** until a run of its
 configuration ends without that failure. The block is
 one flat level, so its flat timing is the sign-off timing itself.
 
 ## Release 1.1
 
-Release 1.1 is commit `b4aa601`. The frozen RTL, model, cases,
+Release 1.1 is commit `13dc7f8`, which differs from `b4aa601` in
+records alone and rebuilds the same layouts bit for bit. The frozen RTL, model, cases,
 testbench and layout scripts of release 1.0 are unchanged, and `make
 signoff` still rebuilds layout R9 and signs it off. The change is the
 patches of `eco/`, which make applies to a copy under `build/eco`: the
@@ -48,8 +50,8 @@ margins of release 1.0 (`runs/eco.rst`). Its sign-off configuration is
 that keeps the pins, their order, the outline, the placement and the
 clock tree of release 1.0 but for the cells that the change adds or
 removes, and the ECO's own goals. `make handoff` writes the views of
-release 1.1 from the ECO's database (run H5 on layout X13, whose
-MANIFEST names the run, the layout and commit `b4aa601`). The integration notes (`doc/integration.rst`,
+release 1.1 from the ECO's database (run H6 on layout X13, whose
+MANIFEST names the run, the layout and commit `13dc7f8`). The integration notes (`doc/integration.rst`,
 section 14) say what changed for the integrator: the function of step
 D, the registers and scan chains, and the rewritten timing models and
 power; ports, pins and outline are those of release 1.0.
@@ -59,14 +61,14 @@ is named by its commit.
 
 ## Targets and results
 
-The figures below come from the clean checkout of commit `b4aa601`:
-release 1.1 from the ECO's sign-off run V12 on layout X13, release 1.0
-from run V11 on layout R9, both made by `make signoff` in one clean clone.
+The figures below come from the clean checkout of commit `13dc7f8`:
+release 1.1 from the ECO's sign-off run V14 on layout X13, release 1.0
+from run V13 on layout R9, both made by `make signoff` in one clean clone.
 The SRAMs have a typical-only abstract view and no layout, so every
 figure that involves them (their timing with a 10% derate, IR drop,
 power) is an estimate.
 
-| Target | Specification | Release 1.1 (V12) | Release 1.0 (V11) |
+| Target | Specification | Release 1.1 (V14) | Release 1.0 (V13) |
 |---|---|---|---|
 | Core clock `clk`, setup | 941 ps at SS, 30 ps uncertainty | +29.8 ps (SS), +298.1 ps (FF) | +29.8 ps (SS) |
 | Hold | at SS and FF, 8 ps uncertainty | +7.8 ps (FF), +25.4 ps (SS) | +7.5 ps (FF) |
@@ -87,7 +89,7 @@ power) is an estimate.
 | ECO: cells resized, moved | at most 100; none beyond the resized | 0 and 0 | -- |
 | ECO: nets rerouted | at most 4,000 | 3,060 | -- |
 | ECO: frozen pins, order, outline, placement, clock tree | unchanged but for the cells excepted | frozen check passed | -- |
-| Equivalence | netlist equal to the RTL | rtl check passed; equiv left 54 product registers undecided (pending, tool); the equivalence tool proves the netlist equal to the patched RTL (Q3 and Q4, `make eco-equiv`) | passed |
+| Equivalence | netlist equal to the RTL | rtl check passed; equiv left 54 product registers undecided (pending, tool); the equivalence tool proves the netlist equal to the patched RTL (Q3 to Q5, `make eco-equiv`) | passed |
 
 ## Status
 
@@ -98,14 +100,14 @@ reference models of both releases with their cases, the whole RTL, the
 self-checking testbench, constraints for the functional and scan-shift
 modes, synthesis, floorplan on the locked outline, power grid, scan
 insertion, clock trees, routing, the GDS, the functional ECO of release
-1.1 with its frozen table and goals (met in run V12), release 1.0's
-sign-off (V11, SIGNOFF PASS), the balance of the scan chains after the
-ECO (1,650 or 1,651 each), the hand-off views of release 1.1 (H5),
+1.1 with its frozen table and goals (met in run V14), release 1.0's
+sign-off (V13, SIGNOFF PASS), the balance of the scan chains after the
+ECO (1,650 or 1,651 each), the hand-off views of release 1.1 (H6),
 the integration notes and the clone list.
 
 Open:
 
-- release 1.1's sign-off: V12 failed equiv alone, as V10 did (54
+- release 1.1's sign-off: V14 failed equiv alone, as V10 and V12 did (54
   undecided product registers of FFT butterfly 1, `signoff/pending`, with `make eco-equiv`
   standing in); synthesis of the patched copy follows release 1.0's
   operator record for 191 of its 208 operators, these two products
@@ -113,8 +115,10 @@ Open:
   where release 1.0 takes the data word. Probes showed that synthesis
   picks that operand by the design as a whole (the frozen RTL with 200
   operators or more takes the twiddle sine too), which no record line
-  changes, and F7, with four times the time-outs, left the same 54
-  undecided (`runs/eco.rst`, `tools/README.rst`, section 6); no run has
+  changes, nor did keeping the FFT as a module, the clock tree estimate
+  of release 1.0 or the lowest effort; F7, with four times the time-outs,
+  left the same 54 undecided (`runs/eco.rst`, `tools/README.rst`,
+  section 6); no run has
   yet ended SIGNOFF PASS or OPEN on the ECO's configuration;
 
 - one transform mutant survives (the valid tag reset in `prd_fft`): it
@@ -124,7 +128,7 @@ Open:
   mutant check does not run;
 - the four mutants of the new logic of release 1.1 that survived V10
   are now caught by the two new cases in the bench's `multiuser` run
-  (V12: 29 of 30 and 19 of 20); the kill of the inverted ring step in
+  (V12 and V14: 29 of 30 and 19 of 20); the kill of the inverted ring step in
   `loser_held` rests on the loser ring starting at zero, as the
   two-state build does, so a simulator that starts it at random values
   can miss it (`tb/README.rst`, section 8);
