@@ -223,6 +223,7 @@ the FFT kept as a module built apart                   152        twiddle sine (
 the FFT kept as a module in place                      147        twiddle sine (88)
 the clock tree estimated as for release 1.0            191        twiddle sine (87, 104)
 the lowest effort of synthesis                         185        twiddle sine (81)
+the two sine products' operands written in turn        191        twiddle sine (75)
 =====================================================  =========  ==================
 
 "Followed" is the count of the 208 operators that synthesis builds as
@@ -230,7 +231,11 @@ the record tells. The clock tree probe answers the one figure of the
 layout estimate that differs between release 1.0's build and the
 patched copy's (a tree of 160 against 161 ps, from the 280 registers
 more), at two settings that bring it back to 160 ps. Keeping the FFT
-apart gives its operators new identities, so fewer follow the record.
+apart gives its operators new identities, so fewer follow the record. With
+the operands of both sine products written the other way round, the
+patched copy gives netlist a90f0f380028 byte for byte and the frozen
+RTL release 1.0's netlist 334214be9c8f byte for byte (data word), so the
+order in the text does not decide either.
 The records of these builds list every operator twice, under two
 kinds, where release 1.0's lists each once, but for the build with the
 FFT in place, which lists each once and still takes the twiddle sine;
