@@ -28,7 +28,7 @@ STAMP     := scripts/stamp.sh
 SIGNOFF_CONFIG ?= signoff/natural_prd.toml
 
 .PHONY: clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
-        route eco-shift eco final gds ci ci-flow equiv check-floorplan early signoff \
+        route eco-shift eco final gds ci ci-function ci-tests ci-layout ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
         signoff-function eco-src eco-gds eco-noise-count eco-equiv eco-model-test eco-units eco-function eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
@@ -347,9 +347,21 @@ early: $(FLOW)/$(EARLY_STAGE)/natural_prd.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW)/$(EARLY_STAGE)/natural_prd.def --out $(FLOW)/early -j $(THREADS)
 
 # CI places no further than global placement, so its early run reads
-# that layout.
-ci: model-test units signoff-function ci-flow eco-model-test eco-units eco-function
-	$(MAKE) --no-print-directory early EARLY_STAGE=global_place
+# that layout. Its three parts write separate folders and run side by
+# side, each in order within itself; each part's output is printed when
+# it ends.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function ci-tests ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory -j 1 signoff-function
+
+ci-tests:
+	$(MAKE) --no-print-directory -j 1 model-test units eco-model-test eco-units eco-function
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 ci-flow
+	$(MAKE) --no-print-directory -j 1 early EARLY_STAGE=global_place
 
 # ---------------------------------------------------------------------
 # Model, unit tests and testbench
@@ -634,8 +646,8 @@ eco-units: $(ECO_DESIGN)
 	BUILD=$(ECO_UNITS)/sequencer JOBS=$(THREADS) $(ECO_SRC)/tb/unit/run_sequencer.sh
 
 # The ECO's final netlist proved equal to the patched RTL, which stands
-# in for the sign-off's equiv check where that leaves the lane
-# multipliers undecided (signoff/pending)
+# in for the sign-off's equiv check where that leaves the sine products
+# of FFT butterfly 1 undecided (signoff/pending)
 eco-equiv: $(ECO)/final/natural_prd.odb
 	$(EQUIV_STEP) build/eco_equiv $(ECO_FILE_LIST) $(ECO)/final/natural_prd.v $(ECO)/synth/stages $(SLOW_LIBS) \
 	    > build/eco_equiv.log 2>&1 || { tail -n 20 build/eco_equiv.log; exit 1; }

@@ -164,7 +164,9 @@ command's lock, design, bench, mutant and coverage checks, the flow
 through global placement with the equivalence check and the floorplan
 check, the early sign-off of the constraints on the placed layout, the
 patched model's tests, the patched copy's unit testbenches and the ECO
-configuration's lock, design and bench checks. `make signoff` rebuilds release 1.0 and then the ECO from a
+configuration's lock, design and bench checks, in three parts side by
+side (the sign-off checks; the model and unit tests; the flow and the
+early sign-off), each part printed when it ends. `make signoff` rebuilds release 1.0 and then the ECO from a
 clean checkout to both GDS, runs both sign-offs side by side
 (`ECO_SIGNOFF_FLAGS=--release` applies the release bars to the ECO's)
 and the project's own checks on both (`doc/own_checks.rst`), the check
