@@ -70,7 +70,10 @@ set_reset_inputs {rst_n hresetn}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium -stages $out_dir/stages
+# The effort comes from make (SYNTH_EFFORT): medium for the releases
+# built at 941 ps, high for the grade at 869 ps.
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out_dir/stages
 
 # ---------------------------------------------------------------------
 # Results

@@ -23,7 +23,7 @@ TOOL_VERSIONS = { $(SYNTHESIS) --version; $(ROUTER) -version; $(EQUIVALENT) --ve
 # ---------------------------------------------------------------------
 
 # synthesis: OUT_DIR FILE_LIST SDC
-SYNTH_STEP  = $(SYNTHESIS) tools/synth.tcl
+SYNTH_STEP  = SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTHESIS) tools/synth.tcl
 SYNTH_FILES = tools/synth.tcl
 
 # ECO synthesis: OUT_DIR FILE_LIST SDC CHOICES [LIKE]
