@@ -7,6 +7,7 @@ include tools/tools.mk
 SHELL     := /bin/bash
 FLOW      := build/flow
 ECO       := build/eco
+GRADE     := build/fast
 PYTHON    ?= python3
 OPENROAD  ?= openroad
 SIGNOFF   ?= signoff
@@ -21,13 +22,30 @@ LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS := $(foreach vt,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
              $(LIB_DIR)/fakeram_256x128.lib
 
-FLOW_TCL  := flow/config.tcl flow/views.tcl flow/checks.tcl
+# A speed grade adds its own settings file, which config.tcl reads last.
+GRADE_CONFIG ?=
+ifneq ($(GRADE_CONFIG),)
+export GRADE_CONFIG
+endif
+FLOW_TCL  := flow/config.tcl $(GRADE_CONFIG) flow/views.tcl flow/checks.tcl
+CONFIG_ARGS := $(addprefix --config ,flow/config.tcl $(GRADE_CONFIG))
 VERSIONS  := $(FLOW)/tool_versions.txt
 STAMP     := scripts/stamp.sh
 
 SIGNOFF_CONFIG ?= signoff/natural_prd.toml
 
-.PHONY: clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
+# The speed grade at 869 ps (see the section of that name below)
+GRADE_PERIOD_NS      := 0.869
+GRADE_SDC            := constraints/natural_prd_fast_func.sdc
+GRADE_SETTINGS       := flow/config_fast.tcl
+GRADE_DESIGN         := $(GRADE)/design.json
+GRADE_SIGNOFF_CONFIG := signoff/natural_prd_fast.toml
+GRADE_SIGNOFF_OUT    := build/signoff/natural_prd_fast
+GRADE_VARS            = FLOW=$(GRADE) FILE_LIST=$(ECO_FILE_LIST) FUNC_SDC=$(GRADE_SDC) GRADE_CONFIG=$(GRADE_SETTINGS) SYNTH_EFFORT=high \
+                        SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) OWN_BUILD=build/own_fast
+
+
+.PHONY: ci-grade fast-function path-classes clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
         route eco-shift eco final gds ci ci-function ci-tests ci-layout ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
@@ -75,9 +93,19 @@ endef
 # Synthesis
 # ---------------------------------------------------------------------
 
-SYNTH_INPUTS := $(FILE_LIST) $(RTL_FILES) $(SYNTH_FILES) $(FUNC_SDC) $(SDC_HELP) $(VERSIONS)
+# The effort of synthesis is a setting of make, stamped through a file
+# of its own so that a change of it reruns the stage.
+SYNTH_EFFORT   ?= medium
+SYNTH_SETTINGS := $(FLOW)/synth/settings.txt
 
-$(FLOW)/synth/inputs.sha256: FORCE | $(VERSIONS)
+$(SYNTH_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "effort $(SYNTH_EFFORT)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+SYNTH_INPUTS := $(FILE_LIST) $(RTL_FILES) $(SYNTH_FILES) $(SYNTH_SETTINGS) $(FUNC_SDC) $(SDC_HELP) $(VERSIONS)
+
+$(FLOW)/synth/inputs.sha256: FORCE | $(VERSIONS) $(SYNTH_SETTINGS)
 	@$(STAMP) $@ $(SYNTH_INPUTS)
 
 $(FLOW)/synth/natural_prd.v: $(FLOW)/synth/inputs.sha256
@@ -328,7 +356,7 @@ CHECK_STAGE ?= detail_place
 
 check-floorplan:
 	@$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/$(CHECK_STAGE)/natural_prd.def \
-	    --config flow/config.tcl $(addprefix --lef ,$(CHECK_LEFS)) $(if $(filter global_place,$(CHECK_STAGE)),--global)
+	    $(CONFIG_ARGS) $(addprefix --lef ,$(CHECK_LEFS)) $(if $(filter global_place,$(CHECK_STAGE)),--global)
 
 # ---------------------------------------------------------------------
 # Continuous integration
@@ -347,11 +375,13 @@ early: $(FLOW)/$(EARLY_STAGE)/natural_prd.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW)/$(EARLY_STAGE)/natural_prd.def --out $(FLOW)/early -j $(THREADS)
 
 # CI places no further than global placement, so its early run reads
-# that layout. Its three parts write separate folders and run side by
+# that layout. Its four parts write separate folders and run side by
 # side, each in order within itself; each part's output is printed when
-# it ends.
-ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function ci-tests ci-layout
+# it ends. The grade's part runs its function checks and then its flow,
+# with the patched copy that its design description names.
+# The patched copy is made once, ahead of the parts that read it.
+ci: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-function ci-tests ci-layout ci-grade
 
 ci-function:
 	$(MAKE) --no-print-directory -j 1 signoff-function
@@ -362,6 +392,11 @@ ci-tests:
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 ci-flow
 	$(MAKE) --no-print-directory -j 1 early EARLY_STAGE=global_place
+
+ci-grade:
+	$(MAKE) --no-print-directory -j 1 fast-function
+	$(MAKE) --no-print-directory -j 1 fast-ci-flow
+	$(MAKE) --no-print-directory -j 1 fast-early EARLY_STAGE=global_place
 
 # ---------------------------------------------------------------------
 # Model, unit tests and testbench
@@ -413,6 +448,17 @@ check-utilization: $(FLOW)/final/natural_prd.odb
 	$(PYTHON) scripts/check_utilization.py --floorplan $(FLOW)/floorplan/natural_prd.def \
 	    --routed $(FLOW)/final/natural_prd.def $(addprefix --lef ,$(CHECK_LEFS))
 
+# Worst setup slack at SS by path class on one stage's database: placed
+# stages on placement wires with ideal clocks, the final one on its
+# extraction with the built tree.
+CLASS_STAGE ?= detail_place
+
+path-classes: $(FLOW)/$(CLASS_STAGE)/natural_prd.odb
+	@STAGE_IN=$(FLOW)/$(CLASS_STAGE) STAGE_OUT=$(FLOW)/$(CLASS_STAGE) $(PNR_STEP) flow/path_classes.tcl \
+	    > $(FLOW)/$(CLASS_STAGE)/path_classes.log 2>&1 || { tail -n 20 $(FLOW)/$(CLASS_STAGE)/path_classes.log; exit 1; }
+	@$(call log_check,$(FLOW)/$(CLASS_STAGE)/path_classes.log,$(PNR_UNMATCHED))
+	@cat $(FLOW)/$(CLASS_STAGE)/path_classes.rpt
+
 # The copy candidates and the copies on the routed database, with their
 # worst slack at SS on the extracted wires (doc/clones.rst).
 clone-report: $(FLOW)/final/natural_prd.odb
@@ -422,23 +468,28 @@ clone-report: $(FLOW)/final/natural_prd.odb
 	@$(call log_check,$(OWN_BUILD)/clones/clone_report.log,$(PNR_UNMATCHED))
 	@cat $(OWN_BUILD)/clones/clone_report.rpt
 
-# Release 1.0 is built first and the ECO on its database, then both are
-# signed off side by side, each with half the cores, and the project's
-# own checks run on both.
-# ECO_SIGNOFF_FLAGS=--release applies the release bars to the ECO's run.
-ECO_SIGNOFF_JOBS  ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
-ECO_SIGNOFF_FLAGS ?=
+# Release 1.0 is built first, the ECO on its database and the grade from
+# the patched copy, then the three are signed off side by side, each with
+# a third of the cores, and the project's own checks run on all three.
+# ECO_SIGNOFF_FLAGS=--release and GRADE_SIGNOFF_FLAGS=--release apply the
+# release bars to those runs.
+ECO_SIGNOFF_JOBS    ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 2) / 3 )))
+ECO_SIGNOFF_FLAGS   ?=
+GRADE_SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v $(ECO)/final/natural_prd.gds
+signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v $(ECO)/final/natural_prd.gds fast-gds
 	@mkdir -p build/signoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) > build/signoff/natural_prd.log 2>&1 & first=$$!; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) \
 	    > build/signoff/natural_prd_eco.log 2>&1 & second=$$!; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) \
+	    > build/signoff/natural_prd_fast.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	cat build/signoff/natural_prd.log build/signoff/natural_prd_eco.log; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	wait $$third || status=1; \
+	cat build/signoff/natural_prd.log build/signoff/natural_prd_eco.log build/signoff/natural_prd_fast.log; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(addprefix fast-,$(GRADE_OWN_CHECKS)); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -688,6 +739,30 @@ eco-check-slvt: $(ECO)/final/natural_prd.odb
 eco-check-utilization: $(ECO)/final/natural_prd.odb
 	$(PYTHON) scripts/check_utilization.py --floorplan $(FLOW)/floorplan/natural_prd.def \
 	    --routed $(ECO)/final/natural_prd.def $(addprefix --lef ,$(CHECK_LEFS))
+
+# ---------------------------------------------------------------------
+# Speed grade at 869 ps
+# ---------------------------------------------------------------------
+
+# The grade is release 1.1's function laid out afresh at 1.15 GHz. The
+# flow above runs once more, on the patched copy under build/eco, with
+# the grade's constraints and settings and into a folder of its own:
+# make fast-TARGET runs TARGET of this file for the grade, with the
+# settings at the top of this file.
+$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/grade_design.py $(ECO_DESIGN) $(GRADE_PERIOD_NS) $(GRADE_SDC) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+fast-%: $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+# The grade's function checks of the sign-off command
+fast-function: $(GRADE_DESIGN)
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/fast_function -j $(THREADS)
+
+# The grade's own checks are those of the flow, on the grade's views.
+GRADE_OWN_CHECKS ?= $(OWN_CHECKS)
 
 # ---------------------------------------------------------------------
 # Pictures

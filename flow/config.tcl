@@ -230,3 +230,12 @@ set core_chains        8
 set bus_chain          8
 set scan_enable_port   scan_en
 set scan_fanout        24
+
+# ---------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------
+
+# A speed grade's own settings are read last and override the ones above.
+if {[info exists ::env(GRADE_CONFIG)]} {
+    source $::env(GRADE_CONFIG)
+}

@@ -3,7 +3,7 @@
 # check_floorplan.py   Placed design against floorplan and scan targets
 # =====================================================================
 
-"""Usage: check_floorplan.py --def PLACED.def --config flow/config.tcl --lef FILE [--lef FILE ...] [--global]
+"""Usage: check_floorplan.py --def PLACED.def --config flow/config.tcl [--config GRADE.tcl] --lef FILE [--lef FILE ...] [--global]
 
 Holds a placed DEF (floorplan, global or detailed placement, with the
 scan chains stitched) and the flow's settings to the floorplan and scan
@@ -530,15 +530,18 @@ def check_scan(design, masters, config, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--global", dest="global_placement", action="store_true")
     arguments = parser.parse_args()
 
     report = Report()
     try:
-        config = read_config(arguments.config)
-        config["macro_pairs_text"] = next(line for line in open(arguments.config) if line.startswith("set macro_pairs"))
+        config = {}
+        for path in arguments.config:
+            config.update(read_config(path))
+        config["macro_pairs_text"] = next(line for path in reversed(arguments.config) for line in open(path)
+                                          if line.startswith("set macro_pairs"))
         masters = read_lefs(arguments.lef)
         design = read_def(arguments.def_file)
         if not design["rows"]:

@@ -10,3 +10,14 @@ synth = "build/flow/synth/natural_prd.v"
 def   = "build/flow/final/natural_prd.def"
 gds   = "build/flow/final/natural_prd.gds"
 
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/natural_prd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/natural_prd_shift.sdc"]

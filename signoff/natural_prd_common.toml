@@ -1,18 +1,6 @@
 # =====================================================================
-# natural_prd_common.toml   Sign-off settings shared by 1.0 and its ECO
+# natural_prd_common.toml   Sign-off settings shared by every release
 # =====================================================================
-
-# ---------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/natural_prd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/natural_prd_shift.sdc"]
 
 # ---------------------------------------------------------------------
 # Macros

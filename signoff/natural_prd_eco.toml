@@ -71,3 +71,15 @@ max    = 18494
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max    = 0
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/natural_prd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/natural_prd_shift.sdc"]
