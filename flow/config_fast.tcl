@@ -4,3 +4,13 @@
 
 # Read at the end of config.tcl when GRADE_CONFIG names this file. Only
 # the settings that the grade changes stand here.
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+
+# The transform's channel between the work banks is 4 um wider than at
+# 941 ps. At 36 um, global routing of the grade left one edge over its
+# capacity inside that channel, at the hot spots of the two butterflies'
+# products (run K2); the row keeps an east margin of 20.4 um.
+set channel_width      [dict create IB0 12.0 IB2 12.0 WB0 40.0 PB0 23.0 PB2 23.0]
