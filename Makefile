@@ -38,14 +38,18 @@ SIGNOFF_CONFIG ?= signoff/natural_prd.toml
 GRADE_PERIOD_NS      := 0.869
 GRADE_SDC            := constraints/natural_prd_fast_func.sdc
 GRADE_SETTINGS       := flow/config_fast.tcl
+GRADE_PINS           := flow/frozen_pins.tcl
 GRADE_DESIGN         := $(GRADE)/design.json
 GRADE_SIGNOFF_CONFIG := signoff/natural_prd_fast.toml
 GRADE_SIGNOFF_OUT    := build/signoff/natural_prd_fast
 GRADE_VARS            = FLOW=$(GRADE) FILE_LIST=$(ECO_FILE_LIST) FUNC_SDC=$(GRADE_SDC) GRADE_CONFIG=$(GRADE_SETTINGS) SYNTH_EFFORT=high \
-                        SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) OWN_BUILD=build/own_fast
+                        FLOORPLAN_EXTRA=$(GRADE_PINS) \
+                        SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) OWN_BUILD=build/own_fast \
+                        FINAL=$(GRADE)/final FINAL_SYNTH=$(GRADE)/synth/natural_prd.v HANDOFF=build/handoff_fast \
+                        FIGURES=doc/integration_figures_fast.rst
 
 
-.PHONY: ci-grade fast-function path-classes clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
+.PHONY: check-frozen-pins frozen-pins ci-grade fast-function path-classes clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
         route eco-shift eco final gds ci ci-function ci-tests ci-layout ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
@@ -120,7 +124,8 @@ synth: $(FLOW)/synth/natural_prd.v
 # Floorplan, power grid and scan swap
 # ---------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_TCL) $(FUNC_SDC) \
+FLOORPLAN_EXTRA  ?=
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_TCL) $(FUNC_SDC) $(FLOORPLAN_EXTRA) \
                     $(FLOW)/synth/natural_prd.v $(VERSIONS)
 
 $(FLOW)/floorplan/inputs.sha256: FORCE | $(FLOW)/synth/natural_prd.v $(VERSIONS)
@@ -489,7 +494,7 @@ signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v $(ECO)/final/
 	wait $$second || status=1; \
 	wait $$third || status=1; \
 	cat build/signoff/natural_prd.log build/signoff/natural_prd_eco.log build/signoff/natural_prd_fast.log; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(addprefix fast-,$(GRADE_OWN_CHECKS)); do \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) check-frozen-pins $(addprefix fast-,$(GRADE_OWN_CHECKS)); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -756,6 +761,18 @@ $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py FORCE
 
 fast-%: $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+# The grade's pins are generated from release 1.1's final DEF and
+# committed, so that the grade's flow runs without release 1.1's layout.
+# This check writes them again and compares.
+check-frozen-pins: $(ECO)/final/natural_prd.odb
+	@$(PYTHON) scripts/frozen_pins.py $(ECO)/final/natural_prd.def > $(ECO)/final/frozen_pins.tcl
+	@diff -q $(ECO)/final/frozen_pins.tcl $(GRADE_PINS) > /dev/null \
+	    || { echo "$(GRADE_PINS) differs from the pins of $(ECO)/final/natural_prd.def"; exit 1; }
+	@echo "$(GRADE_PINS): $$(grep -c '^place_pin' $(GRADE_PINS)) pins, as in $(ECO)/final/natural_prd.def"
+
+frozen-pins: $(ECO)/final/natural_prd.odb
+	$(PYTHON) scripts/frozen_pins.py $(ECO)/final/natural_prd.def > $(GRADE_PINS)
 
 # The grade's function checks of the sign-off command
 fast-function: $(GRADE_DESIGN)

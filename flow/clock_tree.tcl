@@ -158,6 +158,17 @@ report_corners $out_dir/timing.rpt tree
 # The scan_en tree below its first level stays as the stitch built it,
 # but the port's own net spans the die and is opened for repair.
 unset_dont_touch [get_nets $scan_enable_port]
+
+# A grade may open the upper nets of the tree too, those that feed only
+# its own buffers and span the die, so that repair buffers them where
+# their slew is over the limit.
+if {[info exists scan_enable_open_upper] && $scan_enable_open_upper} {
+    foreach net [get_nets -quiet scan_enable_l*_net] {
+        if {[regexp {^scan_enable_l([1-9][0-9]*)_[0-9]+_net$} [get_full_name $net]]} {
+            unset_dont_touch $net
+        }
+    }
+}
 repair_design -max_utilization $repair_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 report_corners $out_dir/timing.rpt setup

@@ -14,3 +14,16 @@
 # capacity inside that channel, at the hot spots of the two butterflies'
 # products (run K2); the row keeps an east margin of 20.4 um.
 set channel_width      [dict create IB0 12.0 IB2 12.0 WB0 40.0 PB0 23.0 PB2 23.0]
+
+# The pins are those of release 1.1, whose slot the grade takes
+# (scripts/frozen_pins.py writes the file from that release's final DEF).
+set frozen_pins_script flow/frozen_pins.tcl
+
+# ---------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------
+
+# The two top nets of the scan_en tree each reach about twelve buffers
+# across the die, and their slew at SS was 0.40 ns against the limit of
+# 0.32 ns (run F8). They are opened for repair with the port's own net.
+set scan_enable_open_upper 1

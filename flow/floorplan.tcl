@@ -176,12 +176,18 @@ foreach bterm [$block getBTerms] {
 # lower part of both side edges.
 set side_low  [format %.3f [expr {$sram_top + 2.0}]]
 set side_high [format %.3f [expr {$die_ury - 4.0}]]
-set_io_pin_constraint -pin_names $west_ports  -region left:$side_low-$side_high
-set_io_pin_constraint -pin_names $east_ports  -region right:$side_low-$side_high
-set_io_pin_constraint -pin_names $north_ports -region top:*
-place_pin -pin_name clk -layer $pin_layer_ver \
-    -location [list [expr {$die_urx / 2.0}] $die_ury] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+# A drop-in grade places the pin shapes of the release that it replaces,
+# which its settings name, instead of placing pins afresh.
+if {[info exists frozen_pins_script]} {
+    source $frozen_pins_script
+} else {
+    set_io_pin_constraint -pin_names $west_ports  -region left:$side_low-$side_high
+    set_io_pin_constraint -pin_names $east_ports  -region right:$side_low-$side_high
+    set_io_pin_constraint -pin_names $north_ports -region top:*
+    place_pin -pin_name clk -layer $pin_layer_ver \
+        -location [list [expr {$die_urx / 2.0}] $die_ury] -force_to_die_boundary
+    place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+}
 
 # ---------------------------------------------------------------------
 # Power grid

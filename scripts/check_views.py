@@ -189,6 +189,27 @@ def supply_straps(block):
     return rows
 
 
+def power_shares(path):
+    """Internal, switching and leakage power in mW of the SRAMs and of the
+    standard cells, from a sign-off run's power of each instance."""
+    shares = {"sram": [0.0, 0.0, 0.0], "cells": [0.0, 0.0, 0.0], "srams": 0}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:5] != ["instance", "cell", "internal_w", "switching_w", "leakage_w"]:
+            raise ValueError(f"{path}: header not understood: {header}")
+        for line in handle:
+            words = line.rstrip("\n").split("\t")
+            if len(words) != len(header):
+                raise ValueError(f"{path}: line not understood: {line.strip()}")
+            kind = "sram" if words[1].startswith("fakeram_") else "cells"
+            shares["srams"] += kind == "sram"
+            for index in range(3):
+                shares[kind][index] += float(words[2 + index]) * 1000.0
+    if not shares["srams"]:
+        raise ValueError(f"{path}: no SRAM instance")
+    return shares
+
+
 def chosen_signoff(paths, def_hash):
     """The newest whole sign-off report of this layout, or None."""
     best = None
@@ -463,16 +484,34 @@ def main():
         else:
             _, path, signoff = chosen
             figures = signoff["figures"]
+            shares = power_shares(os.path.join(os.path.dirname(path), "power", "instances.tsv"))
+            sram_view = sum(shares["sram"])
+            cells = sum(shares["cells"])
+            allowance = figures["macro_power_mw"] - sram_view
+            for index, name in enumerate(["internal", "switching", "leakage"]):
+                both = shares["sram"][index] + shares["cells"][index]
+                if abs(both - figures[f"{name}_power_mw"]) > 0.05:
+                    faults.append(f"power: {name} of the instances adds to {both:.2f} mW, "
+                                  f"the report gives {figures[name + '_power_mw']:.2f} mW")
+            if abs(figures["power_mw"] - allowance - sram_view - cells) > 0.05:
+                faults.append(f"power: SRAMs and standard cells add to {allowance + sram_view + cells:.2f} mW, "
+                              f"the report gives {figures['power_mw']:.2f} mW")
             rows = [["Total", ps(figures["power_mw"]), "estimate"],
                     ["SRAMs", ps(figures["macro_power_mw"]), "estimate"],
-                    ["Standard cells, internal", ps(figures["internal_power_mw"]), ""],
-                    ["Standard cells, switching", ps(figures["switching_power_mw"]), ""],
-                    ["Standard cells, leakage", ps(figures["leakage_power_mw"]), ""],
-                    ["Clock network (part of the above)", ps(figures["clock_power_mw"]), ""]]
+                    ["SRAMs, fixed allowance", ps(allowance), f"{shares['srams']} SRAMs"],
+                    ["SRAMs, own view, internal", ps(shares["sram"][0]), "typical view"],
+                    ["SRAMs, own view, switching", ps(shares["sram"][1]), "typical view"],
+                    ["SRAMs, own view, leakage", ps(shares["sram"][2]), "typical view"],
+                    ["Standard cells", ps(cells), ""],
+                    ["Standard cells, internal", ps(shares["cells"][0]), ""],
+                    ["Standard cells, switching", ps(shares["cells"][1]), ""],
+                    ["Standard cells, leakage", ps(shares["cells"][2]), ""],
+                    ["Clock network (part of the standard cells)", ps(figures["clock_power_mw"]), ""]]
             text = table(["Share", "Power (mW)", "Note"], rows)
             text += (f"\n\nThe figures come from ``{path}`` (sign-off {signoff.get('version', '')}, verdict "
                      f"{signoff.get('verdict', '')}), over a workload of {figures['workload_ns'] / 1000:.1f} us "
-                     f"({figures['workload_energy_nj'] / 1000:.2f} uJ).")
+                     f"({figures['workload_energy_nj'] / 1000:.2f} uJ). The shares of the SRAMs' own view "
+                     f"and of the standard cells are the sums of the run's power of each instance.")
             block_of("power", text)
             note(f"{'power':<28} {figures['power_mw']:.1f} mW from {path}")
 
