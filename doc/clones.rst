@@ -127,7 +127,47 @@ through the copy came out slower or because the legalization around it
 cost the design up to 54 ps, and the worst slack of the design stayed at
 +20.4 ps. That layout was not used.
 
-6. Not checked
+6. The 1.15 GHz grade
+====================
+
+The grade runs the same copy stage on its own placement at 869 ps, with
+the same candidates. No copy was made: every candidate has all its loads
+in one lane pair. The before column is the copy stage on the grade's
+placement (layout K5 of the grade's record, ideal clocks, placement
+wires), the after column ``make fast-clone-report`` on its final
+database (DEF aa0bfeb35a8d), at SS with propagated clocks on the
+router's extraction, where the worst slack of the whole design is
++23.8 ps. There every candidate has at least 54 ps more than the
+critical path.
+
+==================================  =====  =====  ===============  ==============
+Register                            Near   Far    Before ps (K5)   After ps (K5)
+==================================  =====  =====  ===============  ==============
+``kernel_index[0]``                 11     0      169.5            97.0
+``kernel_index[1]``                 23     0      178.7            78.6
+``kernel_index[2]``                 54     0      190.5            124.2
+``kernel_index[3]``                 51     0      138.8            125.0
+``kernel_index[4]``                 24     0      177.2            110.7
+``kernel_index[5]``                 27     0      193.5            149.1
+``kernel_index[6]``                 34     0      241.0            175.8
+``kernel_index[7]``                 11     0      212.6            170.5
+``template_component[0]``           4      0      78.8             80.2
+``template_component[1]``           6      0      81.5             96.3
+``template_component[2]``           9      0      67.0             80.2
+``template_phase``                  8      0      85.2             98.9
+``token_slot[4][0]``                9      0      198.1            188.0
+``token_slot[4][1]``                9      0      208.2            199.4
+``token_phase[4]``                  10     0      212.6            212.6
+==================================  =====  =====  ===============  ==============
+
+The gain registers are held per lane, so they feed one lane each and are
+no candidates of this rule. Inside a lane each gain bit drives about 17
+partial-product gates of the template multiply. That class ends at
++25.6 ps on the final database, 1.8 ps above the worst path of the
+design (a butterfly product), so a copy of a gain bit could raise the
+design's slack by no more than that and was not made.
+
+7. Not checked
 ==============
 
 A copy of a gate cone was not tried, since no candidate path is near the

@@ -236,9 +236,12 @@ the ASAP7 scan flip-flop has only an inverted output.
 
 The power of the sign-off run on the workload of the testbench is listed
 in the following generated table, where a whole sign-off report of the
-final DEF exists. The SRAMs have a typical view only and are taken at a
-fixed power, so their share and the total are estimates. The figures are
-at the sign-off's typical corner.
+final DEF exists. The SRAMs' share is the power of their own typical
+view on the workload plus the fixed allowance of 4 mW for each SRAM that
+the specification sets for the IR drop, so their share and the total
+are estimates. The standard cells' share is the sum of their own
+internal, switching and leakage power, without the SRAMs. The figures
+are at the sign-off's typical corner.
 
 .. include:: integration_figures.rst
    :start-after: .. begin power
@@ -350,3 +353,69 @@ of release 1.0. For the integrator:
   budget;
 * the power on the workload run is rewritten in section 11 from the
   ECO's sign-off run.
+
+15. Release 1.2, the 1.15 GHz grade
+===================================
+
+Release 1.2 is a faster grade of release 1.1 for the same slot, with
+``clk`` at 869 ps (1.15 GHz). It is laid out afresh from release 1.1's
+RTL, not changed by an ECO, and ``make fast-handoff`` writes its views
+into ``build/handoff_fast`` from its final database (``build/fast/final``)
+in the same set and form as section 1 lists. The following is identical
+for the integrator:
+
+* the function, the register map, the record format, the latency (18,494
+  cycles for every root count) and the throughput (36,672 cycles from
+  root to root) of release 1.1, measured by the same testbench at the
+  grade's period;
+* the ports, the pin shapes and their order, the outline and the supply
+  pins, which the grade's floorplan takes from release 1.1's final
+  layout and its sign-off's frozen check confirms, so a top that placed
+  release 1.1 needs no change of floorplan;
+* the port budgets of section 7 (330 ps west, 470 ps east, 900 ps
+  north), the scan-shift mode at 10 ns and the ``hclk`` period.
+
+The following differs:
+
+* the clock: ``clk`` at 869 ps with the same 30 ps setup and 8 ps hold
+  uncertainty, and the bounds that count one core period (``rst_n``,
+  the scan ports in functional mode and the clock crossings) at 869 ps;
+  the clock arrivals of the grade's tree are those of the generated
+  table below, from which the port budgets count;
+* the timing models, the SPEF, the netlist, the LEF's obstructions and
+  the standalone SDC, all of a layout of their own;
+* the netlist, built at the higher effort of synthesis with more
+  low-threshold cells (11.9% SLVT against 8.0%), so the scan chains,
+  while of the same lengths (1,650 or 1,651 flip-flops in the eight
+  core chains, 704 in the ``hclk`` chain), link the flip-flops in
+  another order and the scan patterns of release 1.1 do not apply;
+* the power, in the generated table below;
+* register copies: none in either release (Natural-PRD register copies,
+  section 6).
+
+The clock arrivals of the grade at its port registers are listed in the
+following generated table.
+
+.. include:: integration_figures_fast.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The power of the grade's sign-off run on the workload is listed in the
+following generated table.
+
+.. include:: integration_figures_fast.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The worst port slacks of the grade's block and models are listed in the
+following generated table.
+
+.. include:: integration_figures_fast.rst
+   :start-after: .. begin worst
+   :end-before: .. end worst
+
+All of the grade's generated tables come from the run named below.
+
+.. include:: integration_figures_fast.rst
+   :start-after: .. begin run
+   :end-before: .. end run

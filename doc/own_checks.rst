@@ -48,6 +48,14 @@ Script or target            Measures                                     Bound  
                             (front end, cancellation, sequencer)         corrupted dump is caught
 ==========================  ===========================================  ==========================================  ===========================
 
+The same scripts run on the final views of the 1.15 GHz grade (``make
+fast-check-*``), where ``check_floorplan.py`` also reads the grade's
+settings file after the flow's. One check belongs to the grade alone:
+``make check-frozen-pins`` writes the pin placement again from the final
+DEF of release 1.1 and requires ``flow/frozen_pins.tcl``, which the
+grade's floorplan places, to equal it. It was seen to fail with one pin
+of the committed file moved by 0.048 um.
+
 The simulator commands of the first two checks are in ``tools/scan_sim.sh``
 and ``tools/reset_sim.sh``. The cell models are the kit's own, read from
 ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` where they lie. The kit

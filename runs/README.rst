@@ -104,6 +104,15 @@ Q4     1a704e5a2f2b (DEF)  equivalence      --       --       --       --       
 V13    f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``release.rst``
 V14    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``release.rst``
 Q5     1a704e5a2f2b (DEF)  equivalence      --       --       --       --        --    --         60,592  ``release.rst``
+K1     c7c198d3b5fb (DEF)  GDS              +22.8    0        +10.0    0         0     24,094     61,635  ``grade.rst``
+Y1     c7c198d3b5fb (DEF)  whole sign-off   --       --       --       --        0     --         61,635  ``grade.rst``
+K2     not kept            global route     +17.6    0        --       1         --    23,605     55,755  ``grade.rst``
+T1     not kept            global route     +18.9    0        --       1         --    23,612     55,914  ``grade.rst``
+K3     f8635c9b90bd (DEF)  GDS              +22.1    0        +10.0    0         0     23,923     59,592  ``grade.rst``
+K4     977a26dbfe15 (DEF)  GDS              +24.2    0        +10.1    0         0     --         59,903  ``grade.rst``
+F8     977a26dbfe15 (DEF)  sign-off, part   +29.2    0        +7.9     --        --    --         59,903  ``grade.rst``
+K5     aa0bfeb35a8d (DEF)  GDS              +23.8    0        +10.1    0         0     23,947     59,905  ``grade.rst``
+F9     aa0bfeb35a8d (DEF)  sign-off, part   +29.1    0        +8.2     --        --    --         59,905  ``grade.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -222,3 +231,13 @@ build folder was lost with its machine; they rebuilt the same layouts
 bit for bit, V14 with the release bars, which retried the pending equiv
 row. Q5 is the equivalence tool's proof among that clone's own checks
 and H6 ``make handoff`` on that clone (``release.rst``, section 9).
+
+K1 to F9 are the 1.15 GHz grade, laid out afresh from the patched copy
+at 869 ps on 2026-12-23 (``grade.rst``): K1 at the default synthesis
+effort, K2 at high effort, T1 a trial of lower placement density and K3
+the wider transform channel, K4 the pins of release 1.1 and K5 the
+scan_en tree opened for repair, which is the grade's layout. For K2 and
+T1, which stopped at global routing on one overflowing edge, the WNS is
+that of the placement with ideal clocks. Y1 is a whole sign-off run on
+K1, whose synthesized netlist was rebuilt while it ran, and F8 and F9
+ran the frozen, electrical and slack checks alone on K4 and K5.

@@ -32,3 +32,19 @@ natural_prd_eco,setup_slack_ns,0.029793
 natural_prd_eco,synth_cells,54264
 natural_prd_eco,timed_endpoints,58660
 natural_prd_eco,wire_length_um,374227
+natural_prd_fast,bench_latency_per_root,9247
+natural_prd_fast,bench_latency_spread_cycles,0
+natural_prd_fast,bench_root_cycles,36680
+natural_prd_fast,cell_area_um2,9745.4
+natural_prd_fast,core_area_um2,40474.9
+natural_prd_fast,die_area_um2,42367.7
+natural_prd_fast,excepted_endpoints,1356
+natural_prd_fast,exceptions,20
+natural_prd_fast,hold_slack_ns,0.008166
+natural_prd_fast,max_delays_ns,12.869
+natural_prd_fast,period_ns,0.869
+natural_prd_fast,power_mw,86.184
+natural_prd_fast,setup_slack_ns,0.029073
+natural_prd_fast,synth_cells,53314
+natural_prd_fast,timed_endpoints,58660
+natural_prd_fast,wire_length_um,361709

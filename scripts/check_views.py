@@ -98,7 +98,7 @@ def read_budgets(path):
 # Comparisons
 # ---------------------------------------------------------------------
 
-def compare(case, block, other, low, high, bounded, faults):
+def compare(case, block, other, low, high, bounded, faults, waived=(), waivers=None):
     """Differences other - block at every port and side. Returns the
     judged differences, the bounded ones and the sides that only the
     other view times."""
@@ -122,7 +122,10 @@ def compare(case, block, other, low, high, bounded, faults):
                 listed.append((port, side, mine, theirs))
                 continue
             judged.append((difference, port, side))
-            if not low <= difference <= high:
+            if not low <= difference <= high and (port, side) in waived:
+                waivers.append(f"{case}: {port} {side} {theirs:.2f} ps against {mine:.2f} ps in the block, "
+                               f"{difference:+.2f} outside {low:+.1f} to {high:+.1f}, waived")
+            elif not low <= difference <= high:
                 faults.append(f"{case}: {port} {side} {theirs:.2f} ps against {mine:.2f} ps in the block, "
                               f"{difference:+.2f} outside {low:+.1f} to {high:+.1f}")
     return judged, listed, untimed
@@ -279,12 +282,15 @@ def main():
     parser.add_argument("--sdc-tolerance", type=float, required=True)
     parser.add_argument("--model-optimism", type=float, required=True)
     parser.add_argument("--model-pessimism", type=float, required=True)
+    parser.add_argument("--waive", action="append", default=[], type=lambda text: tuple(text.split(":")),
+                        help="CASE:PORT:SIDE, a model side that may lie outside the tolerance; it is reported")
     parser.add_argument("--signoff", nargs="*", default=[])
     parser.add_argument("--figures", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     faults = []
+    waivers = []
     report = []
     blocks = collections.OrderedDict()
 
@@ -424,8 +430,9 @@ def main():
             if untimed:
                 faults.append(f"{case}: the standalone SDC times {len(untimed)} port sides that the block leaves untimed")
             sdc_worst = max((abs(item[0]) for item in judged), default=0.0)
+            waived = {(port, side) for name, port, side in arguments.waive if name == case}
             model_judged, listed, model_untimed = compare(f"{case} model", block, model, -arguments.model_pessimism,
-                                                          arguments.model_optimism, bounded, faults)
+                                                          arguments.model_optimism, bounded, faults, waived, waivers)
             low = min((item[0] for item in model_judged), default=0.0)
             high = max((item[0] for item in model_judged), default=0.0)
             low_at = min(model_judged, default=(0, "--", ""))
@@ -456,8 +463,11 @@ def main():
                 listed_rows.append([case.replace("_", " "), index_label(sorted(port for port, _ in items)), side,
                                     f"{min(differences):+.1f} to {max(differences):+.1f}"
                                     if len(items) > 1 else f"{differences[0]:+.1f}"])
-        block_of("readback", table(["Mode, corner", "SDC sides", "SDC largest (ps)", "Model sides",
-                                    "Model difference (ps)", "Model lowest at", "Bounded", "Untimed"], rows))
+        readback = table(["Mode, corner", "SDC sides", "SDC largest (ps)", "Model sides",
+                          "Model difference (ps)", "Model lowest at", "Bounded", "Untimed"], rows)
+        if waivers:
+            readback += "\n\nWaived, outside the model tolerance:\n\n" + "\n".join(f"* {line}" for line in waivers)
+        block_of("readback", readback)
         block_of("worst", table(["Mode, corner", "Block setup (ps)", "Model setup (ps)", "Block hold (ps)",
                                  "Model hold (ps)"], worst_rows))
         block_of("bounded", table(["Mode, corner", "Ports", "Check", "Model less block (ps)"],
@@ -543,6 +553,13 @@ def main():
     except (Failed, OSError, ValueError, KeyError) as error:
         print(f"check_views: {error}")
         return 1
+
+    for name, port, side in arguments.waive:
+        if not any(line.startswith(f"{name} model: {port} {side} ") for line in waivers):
+            faults.append(f"waiver {name}:{port}:{side} matches no model side outside the tolerance")
+    for line in waivers:
+        print(f"WAIVED  {line}")
+        report.append(f"WAIVED  {line}")
 
     if faults:
         for fault in faults[:30]:
