@@ -56,7 +56,7 @@ GRADE_VARS            = FLOW=$(GRADE) FILE_LIST=$(ECO_FILE_LIST) FUNC_SDC=$(GRAD
 GRADE_MODEL_WAIVERS := shift_ss:scan_in[7]:hold
 
 
-.PHONY: check-frozen-pins frozen-pins ci-grade fast-function path-classes clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
+.PHONY: power-table check-frozen-pins frozen-pins ci-grade fast-function path-classes clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
         route eco-shift eco final gds ci ci-function ci-tests ci-layout ci-flow equiv check-floorplan early signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
         picture layout-picture congestion-picture clean-flow model-test units bench \
@@ -1052,3 +1052,12 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/readback.rpt $(addprefix $(HANDOFF)/,$(VIEW
 handoff: $(HANDOFF)/MANIFEST
 	@sed 's/^/   /' $(HANDOFF_WORK)/readback.rpt
 	@sed 's/^/   /' $(HANDOFF)/MANIFEST
+
+# Power of every release from the whole sign-off runs of make signoff,
+# the SRAMs' and the standard cells' shares apart (doc/power_releases.rst,
+# included by the integration notes). Run it after make signoff.
+POWER_TABLE ?= doc/power_releases.rst
+power-table:
+	@$(PYTHON) scripts/power_table.py --release "Release 1.0=$(SIGNOFF_OUT)" \
+	    --release "Release 1.1=$(ECO_SIGNOFF_OUT)" --release "Release 1.2 (grade)=$(GRADE_SIGNOFF_OUT)" \
+	    --out $(POWER_TABLE)

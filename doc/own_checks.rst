@@ -56,6 +56,14 @@ DEF of release 1.1 and requires ``flow/frozen_pins.tcl``, which the
 grade's floorplan places, to equal it. It was seen to fail with one pin
 of the committed file moved by 0.048 um.
 
+``make power-table`` (``scripts/power_table.py``) writes the power of
+every release from the whole sign-off runs of ``make signoff`` with the
+SRAMs' and the standard cells' shares apart, and stops if a run is not
+whole, a file or figure is missing, or the shares of a release do not
+add up to its total and to its internal, switching and leakage figures
+within 0.05 mW. It was seen to fail on the folder of a drc-only run (not
+a whole run) and on an argument without a folder.
+
 The simulator commands of the first two checks are in ``tools/scan_sim.sh``
 and ``tools/reset_sim.sh``. The cell models are the kit's own, read from
 ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` where they lie. The kit
