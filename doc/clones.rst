@@ -160,6 +160,10 @@ Register                            Near   Far    Before ps (K5)   After ps (K5)
 ``token_phase[4]``                  10     0      212.6            212.6
 ==================================  =====  =====  ===============  ==============
 
+K5 is the layout of release 1.2 (commit 7fcff29), signed off with the
+release bars in run V20 (The 1.15 GHz grade, section 5), so the list above is that
+of the release: it holds no copy.
+
 The gain registers are held per lane, so they feed one lane each and are
 no candidates of this rule. Inside a lane each gain bit drives about 17
 partial-product gates of the template multiply. That class ends at
