@@ -113,6 +113,15 @@ K4     977a26dbfe15 (DEF)  GDS              +24.2    0        +10.1    0        
 F8     977a26dbfe15 (DEF)  sign-off, part   +29.2    0        +7.9     --        --    --         59,903  ``grade.rst``
 K5     aa0bfeb35a8d (DEF)  GDS              +23.8    0        +10.1    0         0     23,947     59,905  ``grade.rst``
 F9     aa0bfeb35a8d (DEF)  sign-off, part   +29.1    0        +8.2     --        --    --         59,905  ``grade.rst``
+Y2     aa0bfeb35a8d (DEF)  whole sign-off   +29.1    0        +8.2     --        0     23,790     59,905  ``grade.rst``
+V15    f9073a9df00e (DEF)  whole sign-off   --       --       --       --        --    --         59,033  ``grade.rst``
+V16    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``grade.rst``
+V17    aa0bfeb35a8d (DEF)  release          +29.1    0        +8.2     --        0     23,790     59,905  ``grade.rst``
+D21    aa0bfeb35a8d (DEF)  drc, seeds 2-11  --       --       --       --        0     --         59,905  ``grade.rst``
+V18    f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --        0     23,618     59,033  ``grade.rst``
+V19    1a704e5a2f2b (DEF)  release          --       --       --       --        --    --         60,592  ``grade.rst``
+V20    aa0bfeb35a8d (DEF)  release          +29.1    0        +8.2     --        0     23,790     59,905  ``grade.rst``
+V21    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``grade.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -199,6 +208,11 @@ Record                        Decision
 ``eco.rst``                   the exact noise count of release 1.1 as an ECO on
                               layout R9: narrow RTL steps, proved cone joins,
                               new-cell repair and new scan enable leaves
+``grade.rst``                 the 1.15 GHz grade laid out afresh: high synthesis
+                              effort, a 40 um work-bank channel, release 1.1's
+                              pins and the scan_en top nets opened for repair,
+                              up to SIGNOFF PASS of release 1.2 with the
+                              release bars, and its DRC windows
 ============================  ====================================================
 
 X12 is the layout of release 1.1 (commit c9ee786): the patched copy
@@ -241,3 +255,19 @@ T1, which stopped at global routing on one overflowing edge, the WNS is
 that of the placement with ideal clocks. Y1 is a whole sign-off run on
 K1, whose synthesized netlist was rebuilt while it ran, and F8 and F9
 ran the frozen, electrical and slack checks alone on K4 and K5.
+
+Y2 is the whole sign-off run on K5 in the work tree, with ``--record``.
+V15 to V17 are the three sign-off runs of ``make signoff`` on a clean
+clone of commit 93d9cbf, which rebuilt R9, X13 and K5 bit for bit: the
+kernel ended V15 (release 1.0) for lack of memory while drc runs ran
+beside it, V16 (release 1.1, release bars) failed equiv alone once more,
+and V17 (the grade, release bars) passed. The row D21 stands for the ten
+drc runs alone on K5's GDS, D21 to D30 with seeds 2 to 11, all without
+a violation. V18 to V20 are the three sign-off runs of ``make signoff``
+on a clean clone of commit 7fcff29, release 1.2: V18 on release 1.0
+passed, the kernel ended V19 (release 1.1, release bars) for lack of
+memory, and V20 (the grade, release bars) passed. V21 is release 1.1's
+sign-off with the release bars alone in the same clone. H7 is ``make fast-handoff`` on K5 in the work tree, which
+found the one model side that the grade waives, and H8 and H9 are
+``make fast-handoff`` and ``make handoff`` on the clean clone of V18 to
+V20 (``grade.rst``, section 5).

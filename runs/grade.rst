@@ -122,9 +122,181 @@ without it, and the hold cells and clock checks that it would cost were
 not weighed. The SLVT share rose from 9.7% (K1) to 11.9% (K5), within
 the 28% of the specification.
 
-5. Not checked
+5. Release 1.2
+==============
+
+5.1 Sign-off on K5
+------------------
+
+**Y2** is the whole sign-off run of ``signoff/natural_prd_fast.toml`` on
+K5 in the work tree, with ``--record``, which wrote the grade's rows of
+``signoff.csv``. It ended ``SIGNOFF PASS natural_prd_fast: 29 passed``
+(record had no row to compare, so it passed on the rows that it wrote).
+Its figures are those of V17 and V20 below. The power on the
+workload at 869 ps was 86.2 mW: 72.3 mW in the SRAMs (the fixed
+allowance of 40.0 mW and 32.3 mW of their own view) and 13.9 mW in the
+standard cells (9.3 internal, 4.5 switching, 0.1 leakage, 3.2 of it in
+the clock network), against 12.9 mW in release 1.1's standard cells at
+941 ps (V21) (``doc/power_releases.rst`` gives the three releases from V18 to
+V20). The IR drop was 1.09% (7.6 mV) and the SLVT share 11.9%.
+
+5.2 Clean checkouts
+-------------------
+
+**V15**, **V16** and **V17** are the three sign-off runs of ``make
+signoff THREADS=8 SIGNOFF_JOBS=14 ECO_SIGNOFF_FLAGS=--release
+GRADE_SIGNOFF_FLAGS=--release`` on a clean clone of commit 93d9cbf. The
+clone rebuilt release 1.0 (netlist 334214be9c8f, DEF f9073a9df00e),
+release 1.1 (netlist a90f0f380028, DEF 1a704e5a2f2b, GDS 6b5cb8a43945)
+and the grade (netlist 27e808fe6e77, DEF aa0bfeb35a8d, GDS
+3e0f8bd500d8) bit for bit, in 20 minutes. The drc runs of section 5.3
+ran beside the three sign-offs, and the kernel ended V15, release 1.0's
+run, for lack of memory 20 minutes in, after its equiv had passed.
+V16, with the release bars, retried the pending equiv row with sign-off
+1.6d and failed it again, on the same 54 registers, with every other
+check passed (``SIGNOFF FAIL natural_prd_eco: 28 passed; failed:
+equiv``). V17, with the release bars, ended ``SIGNOFF PASS
+natural_prd_fast: 29 passed; not applicable: lock, antenna, rebuilt,
+levels, faults`` after 91 minutes (V16 took 94); lock had nothing to compare from that clone's
+location, and ``signoff lock`` in the work tree at the same commit
+ended ``LOCK PASS`` (23 locked files, no pending row beyond the list).
+
+**V18**, **V19** and **V20** are the three sign-off runs of the same
+``make signoff`` command line on a clean clone of commit 7fcff29,
+release 1.2, which adds ``make power-table`` and its script to 93d9cbf
+and changes nothing that the flows read. The clone lay beside the
+project's shared folder, so lock had the locked files to compare. It
+rebuilt the three layouts bit for bit again (20 minutes), and nothing
+ran beside the three sign-offs but the end of V15 to V17's own checks.
+The kernel ended V19, release 1.1's run, for lack of memory 9 minutes
+in, after size, structure and design had passed. V18 ended ``SIGNOFF
+PASS natural_prd: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` (setup +29.8 ps, hold +7.5 ps, 82.4 mW, IR drop
+0.97%). V20, with the release bars, ended ``SIGNOFF PASS
+natural_prd_fast: 30 passed; not applicable: antenna, rebuilt, levels,
+faults`` in 72 minutes, with the figures of V17:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 419 s
+    PASS  frozen       4 of 4 items passed, 430 s
+    PASS  slack        45 of 45 items passed, 920 s
+    PASS  drc          3 of 3 items passed, 4149 s
+    PASS  mutants      2 of 2 items passed, 4349 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS natural_prd_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +29.1 ps at SS and +217.5 ps at FF, hold +8.2 ps at FF and
++24.6 ps at SS, shift setup 7.53 ns, 53,314 synthesized and 59,905
+placed cells, 59.17% utilization, IR drop 1.09%, 86.2 mW, mutants 96.7%
+and 95.0%, coverage 99.4% of lines and 99.2% of branches, 36,680 cycles
+from root to root across occasions and 18,494 cycles of latency for
+every root count. The own checks of the three releases ran after V18
+and V20 in the same ``make signoff``: all passed. For the grade: the floorplan and scan check (locked
+outline, 59.2% of the core routed, every row piece with a tap, signals
+on M2 to M7, SLVT 7,121 of 59,893 cells, 11.9%, nine chains of 1,650,
+1,650, 1,650, 1,651, 1,650, 1,650, 1,650, 1,651 and 704 with pure
+clocks), the scan shift through all nine chains (1,715 cycles at 10 ns,
+every ``scan_out`` as traced), the four-state reset (446 ``clk`` and 209
+``hclk`` samples, no control output unknown, ``ID`` read as 0x50524431),
+the SLVT share (11.9%), the utilization (57.80% at the floorplan within
+the window of 52 to 58%, 59.17% routed) and ``make check-frozen-pins``
+(316 pins, as in release 1.1's final DEF). For release 1.1: the
+equivalence tool's proof of X13 against the patched RTL (EQUIVALENT),
+the frozen table (302 added registers, 222 removed cells), ``make
+eco-noise-count`` (release 1.0 fails in the step D and detected flags
+alone), ``make eco-units`` and the floorplan, scan shift, reset, SLVT
+and utilization checks; for release 1.0 the same five. ``make signoff``
+exited 1, because V19 had been ended.
+
+**V21** is release 1.1's sign-off alone in the same clone, with the
+command line that ``make signoff`` gives it but 4 jobs (``signoff run
+signoff/natural_prd_eco.toml --release --out
+build/signoff/natural_prd_eco -j 4``), started when V18 and V20 were in
+their last checks. It ended ``SIGNOFF FAIL natural_prd_eco (not signed
+off): 29 passed; failed: equiv; not applicable: antenna, rebuilt,
+levels, faults`` after 100 minutes: lock passed, equiv left the same 54
+product registers of FFT butterfly 1 undecided as V10 to V16 (the
+pending row, retried with sign-off 1.6d), and every other check and all
+20 goals passed, drc and mutants among them.
+
+Three sign-offs side by side at 5 jobs each, with anything else
+running, need more than the 47 GB of this host: each run's own process
+held 7 to 10 GB, and its timing and routing tools up to 6 GB each.
+``make signoff`` runs them side by side as committed; with less memory,
+the runs that the kernel ends must be run again alone, as V21 was.
+
+
+5.3 DRC windows
+---------------
+
+On the GDS of K5 (3e0f8bd500d8), the drc check ran alone on seeds 2 to
+11, the seeds of release 1.1, each in its own output folder
+(``signoff run signoff/natural_prd_fast.toml --only drc --seed N --out
+build/signoff/fast_DN -j 2``): seeds 2 to 4 three side by side, seeds 5
+to 7 three side by side beside V15 to V17, and seeds 8 to 11 four side
+by side. Each took 45 to 68 minutes. The windows are those that
+``scripts/drc_windows.py`` maps the runs' clips to; V17 stands for the
+draw of a whole run, which is the same in every run.
+
+=====  ===============  ==========  =============  ============
+Run    Draw             Violations  Windows, new   Covered
+=====  ===============  ==========  =============  ============
+V17    the run's own    0           93             93
+D21    ``--seed 2``     0           52 of 93       145
+D22    ``--seed 3``     0           32 of 92       177
+D23    ``--seed 4``     0           12 of 92       189
+D24    ``--seed 5``     0           24 of 92       213
+D25    ``--seed 6``     0           10 of 92       223
+D26    ``--seed 7``     0           8 of 92        231
+D27    ``--seed 8``     0           5 of 91        236
+D28    ``--seed 9``     0           4 of 93        240
+D29    ``--seed 10``    0           6 of 92        246
+D30    ``--seed 11``    0           4 of 92        250
+=====  ===============  ==========  =============  ============
+
+Together they cover 250 of the 465 windows (53.8%), against 253 on
+release 1.1's GDS with the same seeds. Of the 215 windows that stay
+unchecked, 48 lie wholly over an SRAM outline of K5's DEF, 110 partly
+over one and 57 clear of the SRAMs (the share of each window's area
+under the outlines, computed from the DEF and the SRAM's LEF size). No
+run found a violation; the deck's markers in the rules that stock
+blocks break too (about 56,000 a run) are not judged.
+
+5.4 Hand-off
+------------
+
+**H7** is ``make fast-handoff`` on K5 in the work tree (4 threads),
+which found the grade's SS model of scan shift reading the hold at
+``scan_in[7]`` 1.01 ps better than the block (72.52 ps against
+71.51 ps, 0.01 ps over the tolerance of 1.0 ps); that side is waived by
+name (``GRADE_MODEL_WAIVERS`` in the Makefile) and listed as waived in
+the read-back and the integration figures. **H8** is ``make
+fast-handoff THREADS=4`` on the clean clone of V18 to V20, after V20
+(26 minutes, beside V21): it passed its read-back with that one waived
+side, and its MANIFEST names the synthesized netlist 27e808fe6e77, the
+layout aa0bfeb35a8d and commit 7fcff29 with a clean tree; the GDS is
+3e0f8bd500d8. The models give a least period of 845 ps for ``clk`` in
+the functional mode at SS. **H9** is ``make handoff THREADS=4`` of
+release 1.1 on the same clone, whose read-back
+was run again once V21 had written release 1.1's sign-off report (17
+minutes; the first pass, beside V21, found no whole report of the ECO's
+DEF). Its MANIFEST names the synthesized netlist a90f0f380028, the
+layout 1a704e5a2f2b and commit 7fcff29 with a modified tree: the one
+modified file is ``doc/integration_figures.rst``, which the first pass
+of the same hand-off had written. The GDS is 6b5cb8a43945, and the
+power table of the integration figures now gives the SRAMs' and the
+standard cells' shares apart (12.9 mW in the standard cells of 82.8 mW).
+``make power-table`` then wrote ``doc/power_releases.rst`` from V18,
+V21 and V20.
+
+
+6. Not checked
 ==============
 
 T1 and K2 stopped at global routing. Y1's equiv, rtl and gatesim items
 are not counted, for the reason above. The density trial was not
-repeated with the wider channel.
+repeated with the wider channel. The 57 windows clear of the SRAMs and
+the 110 partly over one that no draw took stay unchecked by the deck.
