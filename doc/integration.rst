@@ -247,6 +247,15 @@ are at the sign-off's typical corner.
    :start-after: .. begin power
    :end-before: .. end power
 
+The power of every release, from the three sign-off runs of ``make
+signoff`` on one clean checkout, is listed with the SRAMs' and the
+standard cells' shares apart in the following table, which ``make
+power-table`` generates from those runs. The internal power that the
+sign-off report gives holds the SRAMs' own view as well as the standard
+cells' internal power; the table splits it by instance.
+
+.. include:: power_releases.rst
+
 12. Read-back
 =============
 
@@ -361,13 +370,22 @@ Release 1.2 is a faster grade of release 1.1 for the same slot, with
 ``clk`` at 869 ps (1.15 GHz). It is laid out afresh from release 1.1's
 RTL, not changed by an ECO, and ``make fast-handoff`` writes its views
 into ``build/handoff_fast`` from its final database (``build/fast/final``)
-in the same set and form as section 1 lists. The following is identical
-for the integrator:
+in the same set and form as section 1 lists. Release 1.2 is commit
+7fcff29: its layout (DEF aa0bfeb35a8d, GDS 3e0f8bd500d8) ended SIGNOFF
+PASS with the release bars in run V20 of ``make signoff`` on a clean
+clone of that commit, and its views are those of ``make fast-handoff``
+on the same clone (run H8; The 1.15 GHz grade, the runs' record,
+section 5). The following is identical for the integrator:
 
-* the function, the register map, the record format, the latency (18,494
-  cycles for every root count) and the throughput (36,672 cycles from
-  root to root) of release 1.1, measured by the same testbench at the
-  grade's period;
+* the function, the register map, the record format and the latency
+  (18,494 cycles for every root count, spread 0) of release 1.1, and its
+  throughput of 35,815 cycles from root to root within an occasion,
+  measured by the same testbench at the grade's period; across
+  occasions the testbench reads 36,680 cycles from root to root at
+  869 ps against 36,672 at 941 ps, from the same RTL and testbench,
+  because the gap between two occasions holds the host's steps on
+  ``hclk``, whose 2.0 ns period spans more ``clk`` cycles at the
+  shorter period (the specification's bound is 40,000);
 * the ports, the pin shapes and their order, the outline and the supply
   pins, which the grade's floorplan takes from release 1.1's final
   layout and its sign-off's frozen check confirms, so a top that placed
