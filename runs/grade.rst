@@ -164,8 +164,8 @@ ended ``LOCK PASS`` (23 locked files, no pending row beyond the list).
 **V18**, **V19** and **V20** are the three sign-off runs of the same
 ``make signoff`` command line on a clean clone of commit 7fcff29,
 release 1.2, which adds ``make power-table`` and its script to 93d9cbf
-and changes nothing that the flows read. The clone lay beside the
-project's shared folder, so lock had the locked files to compare. It
+and changes nothing that the flows read. That clone lay where sign-off finds the locked files, so lock had
+them to compare. It
 rebuilt the three layouts bit for bit again (20 minutes), and nothing
 ran beside the three sign-offs but the end of V15 to V17's own checks.
 The kernel ended V19, release 1.1's run, for lack of memory 9 minutes
