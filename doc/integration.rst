@@ -129,10 +129,10 @@ typical-only SRAM view, so it is an estimate.
 ``rst_n`` belongs to ``clk`` and ``hresetn`` to ``hclk``. Both are active
 low, asserted asynchronously and released through a synchronizer in their
 own domain, as Natural-PRD block specification, section 3.2 describes.
-What a reset of one domain does to the other is given in Natural-PRD
-interface, section 7. In functional mode the wire of each reset is
-bounded to one period of its clock and has no hold check, so the top
-must check that bound itself (section 8).
+The least width of each reset pulse and what a reset of one domain does
+to the other are given in Natural-PRD interface, section 7. In functional
+mode the wire of each reset is bounded to one period of its clock and has
+no hold check, so the top must check that bound itself (section 8).
 
 ``scan_en`` and ``test_mode`` must be held low in functional operation.
 In scan shift both are held high, and ``test_mode`` then takes the reset

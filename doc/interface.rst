@@ -54,10 +54,16 @@ both signed. An occasion is 839 beats with ``s_axis_tlast`` on the last.
 
 ``s_axis_tready`` is high only while all of the following hold: the core
 is out of reset, a commit has been taken since the last core reset, no
-commit is pending, and no occasion is being processed. It falls in the
-cycle after the beat with ``s_axis_tlast`` is accepted, and rises again
-when the last sweep of the occasion's last root has ended.
-``s_axis_tvalid`` may fall between beats at any time.
+commit request has reached the core outside a frame, and no occasion is
+being processed. It falls in the cycle after the beat with
+``s_axis_tlast`` is accepted, and rises again when the last sweep of the
+occasion's last root has ended. ``s_axis_tvalid`` may fall between beats
+at any time.
+
+A commit request reaches the core at most three ``clk`` cycles after the
+data phase of its write ends. One that reaches it while a frame is being
+received leaves ``s_axis_tready`` high until that frame ends and is taken
+after the frame's occasion.
 
 A frame ends at every beat with ``s_axis_tlast``. A frame of 839 beats
 starts processing. A frame of any other length is discarded: no root
@@ -89,10 +95,11 @@ Beat      Bits           Field
 0         46:39          ``CONFIG_TAG`` of the configuration in use
 0         38:23          timing advance in 1/64 bin
 0         22:0           decision metric
-1         15:0, 31:16    gain g of antenna 0, component 0, I and Q
-1         47:32, 63:48   gain g of antenna 1, component 0, I and Q
-2         15:0, 31:16    gain g of antenna 2, component 0, I and Q
-2         47:32, 63:48   gain g of antenna 3, component 0, I and Q
+1         15:0, 31:16    gain g of antenna 0, component o (the one that
+                         holds the peak), I and Q
+1         47:32, 63:48   gain g of antenna 1, component o, I and Q
+2         15:0, 31:16    gain g of antenna 2, component o, I and Q
+2         47:32, 63:48   gain g of antenna 3, component o, I and Q
 ========  =============  ================================================
 
 The preamble index, the window flag (bit 59) and the timing advance
@@ -146,9 +153,14 @@ Address   Name            Type  Fields                                        Re
 A write whose field lies outside the range in the table gets ERROR and
 changes nothing, and so does a write to a read-only register. ``CTRL``
 reads as zero, and a write of zero to it gets OKAY and does nothing, even
-while a commit is pending. Unused bits read as zero. ``BUSY`` is high from
-the end of a valid frame until the occasion's last sweep has ended, and
-``OCCASIONS`` counts at that point.
+while a commit is pending. Bits that no field uses are ignored on write
+and read as zero.
+
+``BUSY`` is high from the end of a valid frame until the occasion's last
+sweep has ended, and ``OCCASIONS`` counts at that point. ``OCCASIONS`` and
+``FRAME_ERRORS`` wrap modulo 2^16. ``STATUS`` bits 1 and 2,
+``OCCASIONS`` and ``FRAME_ERRORS`` are copies on ``hclk`` that follow the
+core within 15 ``hclk`` cycles.
 
 5. Commit
 =========
@@ -174,9 +186,10 @@ staging write while a commit is pending      ERROR response, no change
 commit write while a commit is pending       ERROR response, no change
 commit write after an AHB reset, before the  ERROR response, no change
 synchronized acknowledge is low
-commit during an occasion                    pending until the occasion has ended, then
+commit reaching the core during an occasion  pending until the occasion has ended, then
                                              taken; applies to the next occasion, and
-                                             ``s_axis_tready`` stays low until it is taken
+                                             ``s_axis_tready`` is low from the end of the
+                                             frame until it is taken
 input while the engine is busy               ``s_axis_tready`` low
 output back-pressure                         records wait in the FIFO; with the FIFO full the
                                              engine holds at the next iteration boundary
@@ -198,18 +211,28 @@ The behaviour of each reset alone is as follows.
 Reset                   Effect
 ======================  ====================================================================
 ``rst_n`` alone         occasion in progress dropped; core configuration cleared; output
-                        FIFO emptied; ``s_axis_tready`` and ``m_axis_tvalid`` low during
-                        reset; ``s_axis_tready`` low after it until a commit is taken;
-                        status counters cleared; the AHB side keeps its registers
+                        FIFO emptied; ``s_axis_tready`` and ``m_axis_tvalid`` low from the
+                        fourth rising edge of ``clk`` after ``rst_n`` falls, and a sample
+                        beat taken before that edge dropped with its frame;
+                        ``s_axis_tready`` low after the reset until a commit is taken; a
+                        pending commit that the core has not taken is taken after the
+                        reset, and one that it has taken is cleared with the core
+                        configuration (``CORE_CONFIGURED`` shows which); status counters
+                        cleared; the AHB side keeps its registers
 ``hresetn`` alone       staging registers and handshake to reset values; held copy kept;
                         core keeps its configuration and finishes its occasion; commits
                         refused until the synchronized acknowledge is low
 ======================  ====================================================================
 
-A transfer in the first ``hclk`` cycle after ``hresetn`` rises completes
-with wait states and takes effect. A sample beat in the first ``clk``
-cycle after ``rst_n`` rises is not accepted, because ``s_axis_tready``
-stays low until a commit is taken.
+``rst_n`` and ``hresetn`` must be held low for at least three cycles of
+their own clock. A transfer in the first ``hclk`` cycle after ``hresetn``
+rises then completes with wait states and takes effect. A sample beat in
+the first ``clk`` cycle after ``rst_n`` rises is not accepted, because
+``s_axis_tready`` stays low until a commit is taken.
+
+``rst_n`` is the reset of both streams. A record in flight when it is
+asserted ends without ``m_axis_tlast``, so the sink must be reset with
+``rst_n`` or drop the unfinished record.
 
 An occasion dropped by ``rst_n`` leaves nothing behind in the work and
 profile banks: from the fourth rising edge of ``clk`` after ``rst_n``

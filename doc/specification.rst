@@ -31,8 +31,8 @@ AHB-Lite.
 
 Every root runs the same fixed sequence of steps, so the time from the
 last input beat to every output beat depends only on the number of roots.
-The ports, registers and record format are specified in the interface
-document (``doc/interface.rst``). The arithmetic of section 5 is
+The ports, registers and record format are specified in Natural-PRD
+interface. The arithmetic of section 5 is
 implemented bit-exactly by the reference model in ``model/``.
 
 2. Targets
@@ -128,12 +128,13 @@ until the chains are stitched.
 
 An occasion is 839 beats on the sample stream, one a subcarrier, with
 ``s_axis_tlast`` on the last. ``s_axis_tready`` is high only while the
-engine is idle, the core holds a configuration and no commit is pending.
-It falls after the beat with ``s_axis_tlast``. A frame whose
-``s_axis_tlast`` is not on beat 839 exactly, counting from 1, is
-discarded: no root starts and no record is sent, the frame-error counter
-counts it, and the next beat is taken as subcarrier 0. Beats after the
-839th of a frame without ``s_axis_tlast`` are accepted and dropped.
+engine is idle, the core holds a configuration and no commit request has
+reached the core outside a frame. It falls after the beat with
+``s_axis_tlast``. A frame whose ``s_axis_tlast`` is not on beat 839
+exactly, counting from 1, is discarded: no root starts and no record is
+sent, the frame-error counter counts it, and the next beat is taken as
+subcarrier 0. Beats after the 839th of a frame without ``s_axis_tlast``
+are accepted and dropped.
 
 The first root starts a fixed number of cycles after the ``s_axis_tlast``
 beat. Because the engine is always idle when a frame can be received, an
@@ -144,7 +145,7 @@ root count.
 -------------------
 
 Each root runs the following steps in order. The cycle counts are those
-of the RTL at ``CANCEL_LANES`` = 4 and are measured by the testbench.
+of the RTL at ``CANCEL_LANES`` = 2 and are measured by the testbench.
 
 ======================  ================================================  ==========
 Step                    Work                                              Cycles
@@ -363,8 +364,8 @@ mod 1024, are computed as in 5.6.
   f_c = ((tau_c + 8) mod 16) - 8 its offset (-8 to 7), for c = -1, 0, +1.
 * The kernel is K(j) = tab of (1/839) sum over k = 0 .. 838 of
   exp(+i 2 pi k (j/16) / 1024), real and imaginary parts, for
-  j = -72 to 72. The reciprocal table is R(f) = tab of 1 / K(-f/16)
-  computed in full precision, for f = -8 to 7.
+  j = -72 to 72. The reciprocal table is R(f) = tab(1 / k(-f)) for
+  f = -8 to 7, where k(j) is the kernel sum before tab.
 * Zero-order gains: h_{a,c} = cmul(y_a(n_c), R(f_c)).
 * Joint gains: e_{a,c} = sat16(y_a(n_c) - sum of cmul(h_{a,c'},
   K(16 d(n_c, n_c') - f_c')) over c' != c with abs(d(n_c, n_c')) <= 4),
@@ -404,7 +405,8 @@ no window):
   p + 2 Dr for o = -1. With the peak they are the powers at the
   preamble's own position and at its two aliases.
 * SumWinA = PeakVal + max(Pl, Pr), SumWinB = PeakVal + max(Pm, Pp),
-  SumWinC = SlideMax.
+  SumWinC = SlideMax. For a peak in an alias window SumWinA departs from
+  the reference paper, which takes the preamble's own position alone.
 * Step 1 passes when 16 SumWinB > K_B Mean, or 16 SumWinC > K_C Mean, or,
   for a restricted root, 16 SumWinA > K_A Mean. The K are unsigned with
   four fraction bits.
@@ -430,15 +432,15 @@ no window):
 
 A peak in an alias window is decided for its preamble v. The timing
 advance is TA = 4 tau_p - start(v, o) in 1/64 bin, from the start of the
-window that holds the peak, taken mod 65536 and set to 0 when it lies
-within 64 below 65536. The preamble index is (PREAMBLE_BASE + v) mod 64.
+window that holds the peak, taken mod 65536 and set to 0 when it is
+65,472 or more. The preamble index is (PREAMBLE_BASE + v) mod 64.
 The metric is min(2^23 - 1, SumWinD >> 5). When p lies in no window, v
 and start are taken as 0, SumThree is 0, NoiseNum is 0, NoiseDen is 1
 and the record's window flag is low, so step D passes when SumWinD is
 above 0. A restricted root with no restricted shift therefore gives
 records with the window flag and the detected flag low in every
 iteration, and still runs every step, so its latency is unchanged. The
-record carries the gains g_{a,0} of the preamble's own component.
+record carries the gains g_{a,o} of the component that holds the peak.
 Iteration i takes the statistics of sweep i (sweep 0 being the first
 sweep) and its template is subtracted in sweep i + 1.
 
@@ -673,13 +675,16 @@ The set-up takes the same number of cycles for every root register,
 whatever the set, N_CS or number of preambles, because the derivation of
 the cyclic shifts runs on the set-up's divider while the phase recurrence
 runs, and ends before it. A root takes 35,815 cycles, against the bound
-of 40,000. At four lanes a sweep takes 1,040 cycles and a root 26,599. The first record beat leaves
-18,494 cycles after the ``s_axis_tlast`` beat for every root count, so the
-latency per root is at most 18,494. The noise count of section 5.10 runs
-within the fit and changes none of these figures. With the patch of
-``eco/`` the testbench measured 18,494 cycles on every occasion of the
-``latency`` run and ``root_cycles`` 36,672 in the ``workload`` run, both
-as on release 1.0.
+of 40,000. The first record beat leaves 18,494 cycles after the
+``s_axis_tlast`` beat for every root count, so the latency per root is at
+most 18,494. The noise count of section 5.10 runs within the fit and
+changes none of these figures. With the patch of ``eco/`` the testbench
+measured 18,494 cycles on every occasion of the ``latency`` run and
+``root_cycles`` 36,672 in the ``workload`` run, both as on release 1.0.
+
+At four lanes a sweep takes 1,040 cycles, an iteration 1,156 and a root
+26,599, and the first record beat leaves 17,470 cycles after the
+``s_axis_tlast`` beat.
 
 10. Release 1.1 ECO
 ===================
