@@ -233,12 +233,18 @@ set enable_net  [$block findNet $scan_enable_port]
 set loads [lmap iterm [$enable_net getITerms] { list $iterm [$iterm getInst] }]
 set level 0
 set tree_buffers 0
-while {[llength $loads] > $scan_fanout} {
+# Above the leaves the buffers lie far apart, so the upper levels may
+# take fewer loads a buffer, which keeps their nets short.
+if {![info exists scan_upper_fanout]} {
+    set scan_upper_fanout $scan_fanout
+}
+set fanout $scan_fanout
+while {[llength $loads] > $fanout} {
     set ordered [serpentine $loads]
     set next {}
-    for {set first 0} {$first < [llength $ordered]} {incr first $scan_fanout} {
-        set group [lrange $ordered $first [expr {$first + $scan_fanout - 1}]]
-        set name "scan_enable_l${level}_[expr {$first / $scan_fanout}]"
+    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+        set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+        set name "scan_enable_l${level}_[expr {$first / $fanout}]"
         set leaf_net [odb::dbNet_create $block "${name}_net"]
         set buffer [odb::dbInst_create $block $tree_master $name]
         set sum_x 0
@@ -260,6 +266,7 @@ while {[llength $loads] > $scan_fanout} {
     }
     set loads $next
     incr level
+    set fanout $scan_upper_fanout
 }
 global_connect
 
