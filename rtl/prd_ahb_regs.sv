@@ -226,9 +226,11 @@ module prd_ahb_regs (
   // state left by power-up. The wait is a thermometer code that fills
   // with ones during the reset, so that it becomes known from an unknown
   // start while the bus is idle. A reset that asserts again within two
-  // cycles of its release counts as the same reset.
+  // cycles of its release counts as the same reset. A transfer taken in
+  // the cycle of a drop is never dropped with it, because its master
+  // sees HREADYOUT high and expects the data phase to follow.
   assign taken = ahb_hready && transfer && ((phase == IDLE) || (phase == ERROR_LAST));
-  assign drop  = hrst_entry || (hrst && reset_wait[6]);
+  assign drop  = (hrst_entry || (hrst && reset_wait[6])) && !taken;
 
   always_ff @(posedge hclk) begin
     if (taken) begin

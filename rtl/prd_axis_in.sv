@@ -75,11 +75,13 @@ module prd_axis_in (
     end
   end
 
+  // Once a beat of a frame has been taken the port stays open to the
+  // frame's end, because accept can fall before that beat is counted.
   always_ff @(posedge clk) begin
     if (rst) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= accept && !frame_full && !frame_end_good;
+      tready_q <= (accept || beat || (count != 10'd0)) && !frame_full && !frame_end_good;
     end
   end
 
