@@ -26,7 +26,8 @@ TOOL_VERSIONS = { $(SYNTHESIS) --version; $(ROUTER) -version; $(EQUIVALENT) --ve
 SYNTH_STEP  = SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTHESIS) tools/synth.tcl
 SYNTH_FILES = tools/synth.tcl
 
-# ECO synthesis: OUT_DIR FILE_LIST SDC CHOICES [LIKE]
+# ECO synthesis of release 1.1, run at commit c4da6a1 and no longer by
+# make: OUT_DIR FILE_LIST SDC CHOICES [LIKE]
 ECO_SYNTH_STEP  = $(SYNTHESIS) tools/eco_synth.tcl
 ECO_SYNTH_FILES = tools/eco_synth.tcl tools/synth.tcl tools/like_map.py
 
