@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index ec995f3..d75d81b 100644
+index becfa81..7c2aef6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -77,7 +77,10 @@ written to ``build/bench/``. The last line is ``N passed, N failed``,
@@ -27,7 +27,7 @@ index ec995f3..d75d81b 100644
  ``doppler``       ``restricted_one_user``,             restricted roots at 300, 625 and 1,340 Hz, the      F3
                    ``restricted_no_shift``,             u = 370 case alone; the restricted root with no
                    ``restricted_doppler_625``,          cyclic shift (u = 129, N_CS 46): no record with
-@@ -172,6 +179,9 @@ Run               Cases                                What is checked
+@@ -175,6 +182,9 @@ Run               Cases                                What is checked
                                                         the case's two roots in the order 0 1 1 0 1 0 0 1
                                                         with ``PREAMBLE_BASE`` rotated by 7 a slot; every
                                                         staging register of the eight slots read back
@@ -37,7 +37,7 @@ index ec995f3..d75d81b 100644
  ================  ===================================  ==================================================  =======================
  
  Every case of ``tests/cases/cases.txt`` is compared bit for bit in at
-@@ -373,6 +383,42 @@ and pass 10 writes the antenna's profile bank. A core reset may cut a
+@@ -415,6 +425,42 @@ and pass 10 writes the antenna's profile bank. A core reset may cut a
  block, so the blocks start afresh when the internal reset acts. The
  runs end with a line that gives the writes and blocks checked.
  
@@ -80,7 +80,7 @@ index ec995f3..d75d81b 100644
  5. Figures
  ==========
  
-@@ -456,7 +502,10 @@ The following behaviour is not checked:
+@@ -507,7 +553,10 @@ The following behaviour is not checked:
  * the response to writes to read-only registers, to a ``CTRL`` write of 0
    and to writes with unused bits set, which the interface does not give,
  * more than two distinct roots in one occasion, since no case has more,
@@ -92,7 +92,7 @@ index ec995f3..d75d81b 100644
  * ``hclk`` periods other than 2.0 ns and 3.764 ns,
  * the commit refusal after an AHB reset, because the bench cannot see
    when the synchronized acknowledge falls,
-@@ -513,6 +562,70 @@ count stuck at 1                       transform's clock gate stays open until a
+@@ -564,6 +613,70 @@ count stuck at 1                       transform's clock gate stays open until a
                                         cycles after the done pulse as the bound.
  =====================================  ==============================================================
  
@@ -164,7 +164,7 @@ index ec995f3..d75d81b 100644
  ======================
  
 diff --git a/tb/natural_prd_tb.sv b/tb/natural_prd_tb.sv
-index c28ebe4..eca84d3 100644
+index 3686eea..a0378cb 100644
 --- a/tb/natural_prd_tb.sv
 +++ b/tb/natural_prd_tb.sv
 @@ -12,26 +12,30 @@ module natural_prd_tb;
@@ -218,7 +218,7 @@ index c28ebe4..eca84d3 100644
  
    // ===================================================================
    // Timing
-@@ -2133,11 +2137,16 @@ module natural_prd_tb;
+@@ -2278,11 +2282,16 @@ module natural_prd_tb;
        "latency":      test_latency();
        "multiuser":    begin
                          names = '{CASE_COLLIDING, CASE_U370_SECOND, CASE_ALIAS_USERS, CASE_U500_GROUPS,

@@ -47,6 +47,14 @@ module natural_prd_tb;
   // read that ends this soon after it must still see the occasion busy.
   localparam int  EARLY_READ_CYCLES = 1800;
 
+  // A transfer taken at the first hclk edge after hresetn rises waits at
+  // least until the internal AHB reset ends, four edges after the rise.
+  localparam int  BUS_RELEASE_WAITS = 3;
+
+  // A frame waiting behind a one-root occasion, with m_axis_tready high,
+  // has its first beat taken one cycle after the last sweep ends.
+  localparam int  NEXT_FRAME_CYCLES = LATENCY_CYCLES + 7 * ITERATION_CYCLES + SWEEP_CYCLES + 1;
+
   real clk_period_ns = 0.941;
   real clk_high_ns;
   real clk_low_ns;
@@ -479,6 +487,11 @@ module natural_prd_tb;
         fail("s_axis_tready fell after a discarded frame");
       ready_after_bad = 1'b0;
     end
+    if (current_frame != null && frame_beat != 0 && !s_axis_tready && !core_reset_pending
+        && !core_reset_settled && rst_n === 1'b1)
+      if (current_frame.cut_beat < 0)
+        fail($sformatf("s_axis_tready is low at beat %0d of a frame of %0d beats, before its s_axis_tlast",
+                       frame_beat, current_frame.length));
   endfunction
 
   initial begin : sample_source
@@ -526,6 +539,8 @@ module natural_prd_tb;
         end else begin
           if (current_frame.occasion != null && current_frame.cut_beat < 0)
             banks_quiet = 1'b0;
+          if (current_frame.occasion != null && frame_beat == 0)
+            current_frame.occasion.first_beat_cycle = cycle + 1;
           frame_beat++;
           if (s_axis_tlast)
             frame_ended(current_frame);
@@ -1773,6 +1788,9 @@ module natural_prd_tb;
     ahb_add(1'b0, root_address(0));
     ahb_execute();
     note($sformatf("first transfer after the AHB reset: %0d wait state(s)", ahb_list[0].waits));
+    if (ahb_list[0].waits < BUS_RELEASE_WAITS)
+      fail($sformatf("a write right after an AHB reset of 3 hclk cycles ended after %0d wait state(s), the internal reset needs %0d",
+                     ahb_list[0].waits, BUS_RELEASE_WAITS));
     if (ahb_list[0].resp || ahb_list[1].resp)
       fail("a write right after the AHB reset got ERROR");
     if (ahb_list[2].rdata !== 32'h003C_0B02 || ahb_list[3].rdata !== 32'h0000_005A)
@@ -1815,6 +1833,9 @@ module natural_prd_tb;
                      ahb_list[2].rdata, ahb_list[3].rdata));
     ahb_unlock();
 
+    // first hclk cycle after a long reset
+    long_reset_writes();
+
     abandoned_write();
     wait_idle("occasion across the AHB reset");
     check_counters("after the occasion across the AHB resets");
@@ -1838,6 +1859,32 @@ module natural_prd_tb;
       if (occasion.chosen == 1)
         current = 1 - current;
     end
+  endtask
+
+  // A reset of 12 cycles outlasts the seven-cycle drop of a stale data
+  // phase, which a pulse of 3 cycles never reaches, so the transfers
+  // after it are taken while the drop can still act.
+  task automatic long_reset_writes();
+    ahb_reset_pulse(12, "twelve hclk cycles");
+    ahb_lock();
+    ahb_add(1'b1, preamble_address(2), 32'h0000_0009);
+    ahb_add(1'b1, ADDR_K_CD, 32'h0155_0266);
+    ahb_add(1'b0, preamble_address(2));
+    ahb_add(1'b0, ADDR_K_CD);
+    ahb_add(1'b0, ADDR_GLOBAL);
+    ahb_execute();
+    note($sformatf("first transfer after an AHB reset of 12 hclk cycles: %0d wait state(s)", ahb_list[0].waits));
+    if (ahb_list[0].waits < BUS_RELEASE_WAITS)
+      fail($sformatf("a write right after an AHB reset of 12 hclk cycles ended after %0d wait state(s), the internal reset needs %0d",
+                     ahb_list[0].waits, BUS_RELEASE_WAITS));
+    if (ahb_list[0].resp || ahb_list[1].resp)
+      fail("a write right after an AHB reset of 12 hclk cycles got ERROR");
+    if (ahb_list[2].rdata !== 32'h0000_0009 || ahb_list[3].rdata !== 32'h0155_0266)
+      fail($sformatf("writes right after an AHB reset of 12 hclk cycles read back as 0x%08h and 0x%08h",
+                     ahb_list[2].rdata, ahb_list[3].rdata));
+    if (ahb_list[4].rdata !== reset_value(ADDR_GLOBAL))
+      fail($sformatf("GLOBAL reads 0x%08h after an AHB reset of 12 hclk cycles", ahb_list[4].rdata));
+    ahb_unlock();
   endtask
 
   // A write whose data phase waits for the end of one AHB reset is
@@ -1962,6 +2009,104 @@ module natural_prd_tb;
       fail("the commit was taken before the occasion had ended");
     occasion = queue_frame(first_case, third, 0);
     wait_drained();
+
+    first_beat_commits(third, first);
+  endtask
+
+  // A commit write ends on each side of the first beat of a frame that
+  // waits behind an occasion, so that its request reaches the core as the
+  // frame starts. The port must stay open to the frame's s_axis_tlast, and
+  // a commit whose write ended after the first beat must wait for that
+  // frame's occasion. At the edge of the first beat or earlier the commit
+  // may be taken ahead of the frame, which then uses it.
+  task automatic first_beat_commits(prd_config current, prd_config other);
+    int        delays[$] = '{-1, 0, 1, 2};
+    prd_config swap;
+    foreach (delays[i]) begin
+      first_beat_commit(current, other, delays[i]);
+      swap    = current;
+      current = other;
+      other   = swap;
+    end
+  endtask
+
+  // hclk runs at four clk periods in this run, so the end of the data
+  // phase can only be placed on that grid. The occasion ahead is started
+  // so that the first beat of the next frame falls delay cycles off it.
+  task automatic first_beat_commit(prd_config current, prd_config next_config, int delay);
+    prd_occasion occasion;
+    prd_occasion next;
+    int          hclk_cycles = int'($floor(2.0 * hclk_half_ns / clk_period_ns + 0.5));
+    longint      grid;
+    longint      first_beat;
+    longint      issue_cycle;
+    longint      end_cycle;
+    bit          taken_after;
+    string       used;
+    string       taken;
+    string       what = $sformatf("commit write ending %0d cycle(s) after the first beat of a frame", delay);
+
+    poll_register(ADDR_STATUS, 32'h7, 32'h2, 10000, {what, ": engine idle"});
+    while (s_axis_tready !== 1'b1)
+      @(posedge clk);
+
+    // occasion ahead
+    @(posedge hclk);
+    #(SETTLE_NS);
+    grid = cycle;
+    do begin
+      @(posedge clk);
+      #(SETTLE_NS);
+    end while ((cycle + OCCASION_BEATS + NEXT_FRAME_CYCLES + delay - grid) % hclk_cycles != 0);
+    occasion = queue_frame(current.source, current, 0);
+    next     = queue_frame(current.source, current, 0);
+    add_candidate(next, next_config);
+    wait_tlast(occasion);
+    first_beat = occasion.tlast_cycle + NEXT_FRAME_CYCLES;
+    stage_config(next_config);
+
+    // The address phase is taken at the next hclk edge and the data phase
+    // is expected to have two wait states.
+    ahb_lock();
+    do begin
+      @(posedge hclk);
+      #(SETTLE_NS);
+    end while (cycle + 4 * hclk_cycles < first_beat + delay);
+    issue_cycle = cycle;
+    ahb_add(1'b1, ADDR_CTRL, 32'h1);
+    ahb_add(1'b0, ADDR_STATUS);
+    ahb_execute();
+    end_cycle = issue_cycle + hclk_cycles * (2 + ahb_list[0].waits);
+    if (ahb_list[0].resp !== 1'b0)
+      fail($sformatf("%s: commit write got ERROR", what));
+    if (ahb_list[1].rdata[STATUS_COMMIT_PENDING] !== 1'b1)
+      fail($sformatf("%s: STATUS reads 0x%08h right after the commit write, COMMIT_PENDING expected",
+                     what, ahb_list[1].rdata));
+    ahb_unlock();
+
+    wait_tlast(next);
+    wait_commit_taken(what, 100000);
+    taken_after = next.received == next.beats();
+    if (end_cycle != first_beat + delay)
+      fail($sformatf("%s: the data phase ended %0d cycle(s) after the scheduled first beat, so the check is void",
+                     what, end_cycle - first_beat));
+    else if (delay > 0 && next.first_beat_cycle != first_beat)
+      fail($sformatf("%s: the first beat came %0d cycles after the s_axis_tlast ahead, the schedule gives %0d, so the check is void",
+                     what, next.first_beat_cycle - occasion.tlast_cycle, NEXT_FRAME_CYCLES));
+    wait_drained();
+    used  = next.chosen == 0 ? "old" : "committed";
+    taken = taken_after ? "after it" : "before it ended";
+    note($sformatf("%s: first beat %0d cycles after the s_axis_tlast ahead, occasion on the %s configuration, commit taken %s",
+                   what, next.first_beat_cycle - occasion.tlast_cycle, used, taken));
+
+    // The configuration that the occasion used follows from its tag.
+    if (delay > 0 && (next.chosen != 0 || !taken_after))
+      fail($sformatf("%s: the commit was taken before that frame's occasion had ended", what));
+    else if (next.chosen == 0 && !taken_after)
+      fail($sformatf("%s: the occasion kept the old configuration, yet the commit was taken before it ended", what));
+    else if (next.chosen == 0 && next.first_beat_cycle != first_beat)
+      fail($sformatf("%s: the port opened %0d cycles late with no commit taken", what,
+                     next.first_beat_cycle - first_beat));
   endtask
 
   task automatic range_checks();
@@ -2123,7 +2268,7 @@ module natural_prd_tb;
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h2545_F491 ^ 32'(seed);
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = test_name == "channel" ? 1000000 : 500000;
+      watchdog_cycles = test_name == "channel" || test_name == "commit" ? 1000000 : 500000;
     note($sformatf("run %s, clk period %0.3f ns, hclk period %0.3f ns", test_name, clk_period_ns,
                    2.0 * hclk_half_ns));
 

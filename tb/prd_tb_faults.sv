@@ -59,6 +59,7 @@ module natural_prd (
   logic        core_hreadyout;
   logic [31:0] core_hrdata;
   logic        core_hresp;
+  logic        core_hsel;
 
   natural_prd_core core (
     .clk           (clk),
@@ -73,7 +74,7 @@ module natural_prd (
     .m_axis_tvalid (core_m_tvalid),
     .m_axis_tready (core_m_tready),
     .m_axis_tlast  (core_m_tlast),
-    .ahb_hsel      (ahb_hsel),
+    .ahb_hsel      (core_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (ahb_hwrite),
@@ -109,7 +110,11 @@ module natural_prd (
   logic        await_first    = 1'b0;
   logic        first_delayed  = 1'b0;
   logic        record_delayed = 1'b0;
+  logic        after_first    = 1'b0;
   int          bus_resets     = 0;
+  int          bus_low        = 0;
+  int          bus_last_low   = 0;
+  int          bus_high       = 0;
 
   always @(posedge clk) begin
     if (m_axis_tvalid && m_axis_tready)
@@ -131,10 +136,18 @@ module natural_prd (
       await_first <= 1'b0;
     first_delayed <= await_first && core_m_tvalid;
     record_delayed <= beats_out == 9 && core_m_tvalid;
+    after_first    <= s_axis_tvalid && s_axis_tready && frame_beat == 0 && !s_axis_tlast;
   end
 
   always @(negedge hresetn)
     bus_resets <= bus_resets + 1;
+
+  always @(posedge hclk) begin
+    bus_low  <= hresetn ? 0 : bus_low + 1;
+    bus_high <= hresetn ? bus_high + 1 : 0;
+    if (!hresetn)
+      bus_last_low <= bus_low + 1;
+  end
 
   always @(posedge hclk)
     if (ahb_hready) begin
@@ -156,6 +169,7 @@ module natural_prd (
     ahb_hreadyout = core_hreadyout;
     ahb_hrdata    = core_hrdata;
     ahb_hresp     = core_hresp;
+    core_hsel     = ahb_hsel;
     case (fault)
       "record_bit":
         if (beats_out == 9)
@@ -230,6 +244,16 @@ module natural_prd (
       "window_flag":
         if (beats_out == 30)
           m_axis_tdata = core_m_tdata ^ (64'h1 << 59);
+      "ready_gap":
+        if (after_first) begin
+          s_axis_tready = 1'b0;
+          core_s_tvalid = 1'b0;
+        end
+      // transfers at the first four edges after a reset of nine cycles or
+      // more never reach the core, whose HREADYOUT stays high
+      "transfer_lost":
+        if (hresetn && bus_high < 4 && bus_last_low >= 9)
+          core_hsel = 1'b0;
       "record_late":
         if (beats_out == 9 && core_m_tvalid && !record_delayed) begin
           m_axis_tvalid = 1'b0;
