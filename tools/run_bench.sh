@@ -68,6 +68,8 @@ FAULTS=(
   "bank_write_in_reset core_reset"
   "bank_stray_read fullscale"
   "profile_write_early fullscale"
+  "ready_gap fullscale"
+  "transfer_lost ahb_reset"
 )
 
 KIT_CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
