@@ -46,7 +46,7 @@ GRADE_VARS            = FLOW=$(GRADE) FILE_LIST=$(ECO_FILE_LIST) FUNC_SDC=$(GRAD
                         FLOORPLAN_EXTRA=$(GRADE_PINS) \
                         SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) OWN_BUILD=build/own_fast \
                         FINAL=$(GRADE)/final FINAL_SYNTH=$(GRADE)/synth/natural_prd.v HANDOFF=build/handoff_fast \
-                        FIGURES=doc/integration_figures_fast.rst PICTURE_STAGE=$(GRADE)/final PICTURE_OUT=doc/layout_fast.png \
+                        FIGURES=doc/integration_figures_fast.rst PICTURE_STAGE=$(GRADE)/final \
                         MODEL_WAIVERS="$(GRADE_MODEL_WAIVERS)"
 
 # The grade's scan-shift model at SS reads the hold at scan_in[7] 1.01 ps
@@ -56,12 +56,11 @@ GRADE_VARS            = FLOW=$(GRADE) FILE_LIST=$(ECO_FILE_LIST) FUNC_SDC=$(GRAD
 GRADE_MODEL_WAIVERS := shift_ss:scan_in[7]:hold
 
 
-.PHONY: power-table check-frozen-pins frozen-pins ci-grade fast-function path-classes clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
-        route eco-shift eco final gds ci ci-function ci-tests ci-layout ci-flow equiv check-floorplan early signoff \
+.PHONY: power-table check-frozen-pins ci-layout fast-function path-classes clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
+        route eco-shift eco final gds ci ci-function ci-tests ci-flow equiv check-floorplan early early-base signoff \
         check-floorplan-final check-scan-shift check-reset-x check-slvt check-utilization \
-        picture layout-picture congestion-picture clean-flow model-test units bench \
-        signoff-function eco-src eco-gds eco-noise-count eco-equiv eco-model-test eco-units eco-function eco-frozen eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x \
-        eco-check-slvt eco-check-utilization FORCE
+        picture layout-picture congestion-picture clean-flow model-test units bench smoke-resets \
+        signoff-function eco-src eco-noise-count eco-model-test eco-units FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -386,29 +385,25 @@ EARLY_STAGE ?= detail_place
 early: $(FLOW)/$(EARLY_STAGE)/natural_prd.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW)/$(EARLY_STAGE)/natural_prd.def --out $(FLOW)/early -j $(THREADS)
 
-# CI places no further than global placement, so its early run reads
-# that layout. Its four parts write separate folders and run side by
+# CI places no further than global placement, so its early runs read
+# that layout. Its three parts write separate folders and run side by
 # side, each in order within itself; each part's output is printed when
-# it ends. The grade's part runs its function checks and then its flow,
-# with the patched copy that its design description names.
-# The patched copy is made once, ahead of the parts that read it.
+# it ends. The function checks of the 941 ps configuration and the
+# layout's part read the patched copy, which is made once, ahead of them.
 ci: $(GRADE_DESIGN)
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-function ci-tests ci-layout ci-grade
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-function ci-tests ci-layout
 
 ci-function:
 	$(MAKE) --no-print-directory -j 1 signoff-function
 
 ci-tests:
-	$(MAKE) --no-print-directory -j 1 model-test units eco-model-test eco-units eco-function
+	$(MAKE) --no-print-directory -j 1 model-test units eco-model-test eco-units smoke-resets
 
 ci-layout:
-	$(MAKE) --no-print-directory -j 1 ci-flow
-	$(MAKE) --no-print-directory -j 1 early EARLY_STAGE=global_place
-
-ci-grade:
 	$(MAKE) --no-print-directory -j 1 fast-function
 	$(MAKE) --no-print-directory -j 1 fast-ci-flow
 	$(MAKE) --no-print-directory -j 1 fast-early EARLY_STAGE=global_place
+	$(MAKE) --no-print-directory -j 1 fast-early-base EARLY_STAGE=global_place
 
 # ---------------------------------------------------------------------
 # Model, unit tests and testbench
@@ -425,11 +420,17 @@ units:
 bench:
 	tools/run_bench.sh
 
+# The smoke testbench's reset run on the patched copy. Its lint fails on
+# unused signal bits of the RTL and is left out here (tb/README.rst,
+# section 10); tb/unit/run_shell.sh alone runs it.
+smoke-resets: $(ECO_DESIGN)
+	SHELL_FILES=$(ECO_FILE_LIST) SHELL_RUNS=resets SHELL_LINT=0 SHELL_BUILD=build/shell/resets tb/unit/run_shell.sh
+
 # The function checks of the sign-off command, each group in its own
 # folder because a run empties its folder first.
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-signoff-function:
+signoff-function: $(ECO_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
 
 # ---------------------------------------------------------------------
@@ -480,49 +481,47 @@ clone-report: $(FLOW)/final/natural_prd.odb
 	@$(call log_check,$(OWN_BUILD)/clones/clone_report.log,$(PNR_UNMATCHED))
 	@cat $(OWN_BUILD)/clones/clone_report.rpt
 
-# Release 1.0 is built first, the ECO on its database and the grade from
-# the patched copy, then the three are signed off side by side, each with
-# a third of the cores, and the project's own checks run on all three.
-# ECO_SIGNOFF_FLAGS=--release and GRADE_SIGNOFF_FLAGS=--release apply the
-# release bars to those runs.
-ECO_SIGNOFF_JOBS    ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 2) / 3 )))
-ECO_SIGNOFF_FLAGS   ?=
+# The layout is built once, from the patched copy with the grade's
+# constraints and settings (make fast-gds), and signed off twice side by
+# side on the same files, each with half of the cores: at the
+# specification's 941 ps (SIGNOFF_CONFIG) and as the 1.15 GHz grade at
+# 869 ps (GRADE_SIGNOFF_CONFIG). The project's own checks then run on it.
+# SIGNOFF_FLAGS=--release and GRADE_SIGNOFF_FLAGS=--release apply the
+# release bars.
+HALF_SIGNOFF_JOBS   ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+SIGNOFF_FLAGS       ?=
 GRADE_SIGNOFF_FLAGS ?=
+SIGNOFF_OWN_CHECKS   = eco-noise-count smoke-resets $(addprefix fast-,$(GRADE_OWN_CHECKS)) check-frozen-pins
 
-signoff: $(FLOW)/final/natural_prd.gds $(FLOW)/synth/natural_prd.v $(ECO)/final/natural_prd.gds fast-gds
+signoff: fast-gds $(ECO_DESIGN)
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) > build/signoff/natural_prd.log 2>&1 & first=$$!; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) \
-	    > build/signoff/natural_prd_eco.log 2>&1 & second=$$!; \
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) \
-	    > build/signoff/natural_prd_fast.log 2>&1 & third=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(HALF_SIGNOFF_JOBS) \
+	    > build/signoff/natural_prd.log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) -j $(HALF_SIGNOFF_JOBS) \
+	    > build/signoff/natural_prd_fast.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	wait $$third || status=1; \
-	cat build/signoff/natural_prd.log build/signoff/natural_prd_eco.log build/signoff/natural_prd_fast.log; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) check-frozen-pins $(addprefix fast-,$(GRADE_OWN_CHECKS)); do \
+	cat build/signoff/natural_prd.log build/signoff/natural_prd_fast.log; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 # ---------------------------------------------------------------------
-# Functional ECO on the release 1.0 database
+# Patched copy
 # ---------------------------------------------------------------------
 
-# The frozen RTL, model, cases and testbench are copied under build/eco
-# and the patches of eco/ are applied to the copy, whose file list and
-# testbench are then pointed at the copy's own files. The ECO's stages then
-# start from the final database of the flow above, which make rebuilds
-# from the frozen sources.
+# The sources of release 1.0 in rtl/, model/, tests/ and tb/ are copied
+# under build/eco and the patches of eco/ are applied to the copy, whose
+# file list and testbench are then pointed at the copy's own files. The
+# layout and its sign-off are built from this copy.
 ECO_SRC         := $(ECO)/src
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_COPIED      := rtl model tests tb design.json
 ECO_FILE_LIST   := $(ECO_SRC)/rtl/files.f
 ECO_DESIGN      := $(ECO)/design.json
-ECO_SIGNOFF_CONFIG ?= signoff/natural_prd_eco.toml
-ECO_SIGNOFF_OUT ?= build/signoff/natural_prd_eco
 ECO_TRACKED      = $(shell git ls-files $(ECO_COPIED))
 
 $(ECO)/src.sha256: FORCE
@@ -544,141 +543,8 @@ $(ECO_DESIGN): $(ECO)/src.sha256
 
 eco-src: $(ECO_DESIGN)
 
-# run_eco_stage NAME COMMAND runs one ECO stage into its folder.
-define run_eco_stage
-	@echo "== eco $(1)"
-	@rm -f $(ECO)/$(1)/natural_prd.odb
-	@mkdir -p $(ECO)/$(1)
-	@start=$$(date +%s); \
-	if ! $(2) > $(ECO)/$(1)/stage.log 2>&1; then \
-	    tail -n 30 $(ECO)/$(1)/stage.log; echo "eco $(1) failed, see $(ECO)/$(1)/stage.log"; exit 1; \
-	fi; \
-	echo "   eco $(1): $$(( $$(date +%s) - start )) s"
-	@$(call log_check,$(ECO)/$(1)/stage.log,$(PNR_UNMATCHED))
-endef
-
-# The frozen sources are built once more, as release 1.0 was, to record
-# how each operator was built. The patched copy is then built with those
-# choices, so that the multipliers and adders which the change leaves keep
-# release 1.0's structure and the equivalence proof can pair them. The
-# record is taken only if that build gives release 1.0's netlist exactly.
-$(ECO)/like/inputs.sha256: FORCE | $(FLOW)/synth/natural_prd.v $(VERSIONS)
-	@$(STAMP) $@ $(SYNTH_INPUTS) $(ECO_SYNTH_FILES) $(FLOW)/synth/natural_prd.v
-
-$(ECO)/like/choices.txt: $(ECO)/like/inputs.sha256
-	@echo "== eco operator record of release 1.0"
-	@rm -f $@
-	@mkdir -p $(ECO)/like
-	@$(ECO_SYNTH_STEP) $(ECO)/like $(FILE_LIST) $(FUNC_SDC) $@.new > $(ECO)/like/stage.log 2>&1 \
-	    || { tail -n 30 $(ECO)/like/stage.log; rm -f $@.new; exit 1; }
-	@cmp -s $(ECO)/like/natural_prd.v $(FLOW)/synth/natural_prd.v \
-	    || { echo "the rebuild of the frozen sources differs from release 1.0's netlist"; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-	@echo "   frozen sources rebuilt to release 1.0's netlist; $$(wc -l < $@) operators recorded"
-
-ECO_SYNTH_INPUTS = $(ECO_DESIGN) $(shell sed -e 's/\#.*//' -e 's#//.*##' $(ECO_FILE_LIST) 2>/dev/null) \
-                   $(ECO_SYNTH_FILES) $(ECO)/like/choices.txt $(FUNC_SDC) $(SDC_HELP) $(VERSIONS)
-
-$(ECO)/synth/inputs.sha256: FORCE | $(ECO_DESIGN) $(ECO)/like/choices.txt $(VERSIONS)
-	@$(STAMP) $@ $(ECO_SYNTH_INPUTS)
-
-# The patched copy is built twice. A change of the text can give an
-# operator that it does not touch a new identity in the record, and that
-# operator is then built anew. The first build shows which; each of them
-# that sits at the place of a record operator of the same shape, in the
-# order in which synthesis met them, takes that operator's lines in the
-# record of the second build, which gives the ECO's netlist.
-$(ECO)/synth/natural_prd.v: $(ECO)/synth/inputs.sha256
-	@echo "== eco synth"
-	@rm -f $@
-	@rm -rf $(ECO)/first
-	@mkdir -p $(ECO)/synth $(ECO)/first
-	@$(ECO_SYNTH_STEP) $(ECO)/first $(ECO_FILE_LIST) $(FUNC_SDC) $(ECO)/first/choices.txt $(ECO)/like/choices.txt \
-	    > $(ECO)/first/stage.log 2>&1 || { tail -n 30 $(ECO)/first/stage.log; exit 1; }
-	@$(call log_check,$(ECO)/first/stage.log,$(SYNTH_UNMATCHED))
-	@grep "$(ECO_LIKE_SUMMARY)" $(ECO)/first/stage.log | sed "s/^/   first build: /"
-	@$(ECO_LIKE_MAP) --record $(ECO)/like/choices.txt --first $(ECO)/first/choices.txt \
-	    --out $(ECO)/synth/like.txt --report $(ECO)/synth/like_map.txt | sed "s/^/   /"
-	@$(ECO_SYNTH_STEP) $(ECO)/synth $(ECO_FILE_LIST) $(FUNC_SDC) $(ECO)/synth/choices.txt $(ECO)/synth/like.txt \
-	    > $(ECO)/synth/stage.log 2>&1 || { tail -n 30 $(ECO)/synth/stage.log; rm -f $@; exit 1; }
-	@$(call log_check,$(ECO)/synth/stage.log,$(SYNTH_UNMATCHED))
-	@grep "$(ECO_LIKE_SUMMARY)\|$(SYNTH_SUMMARY)" $(ECO)/synth/stage.log | sed "s/^/   /"
-
-ECO_CONES_INPUTS = scripts/eco_cones.py scripts/cell_models.py $(ECO)/synth/natural_prd.v $(FLOW)/synth/natural_prd.v \
-                   $(FLOW)/final/natural_prd.v
-
-$(ECO)/cones/inputs.sha256: FORCE | $(ECO)/synth/natural_prd.v $(FLOW)/final/natural_prd.odb
-	@$(STAMP) $@ $(ECO_CONES_INPUTS)
-
-$(ECO)/cones/patch.tcl: $(ECO)/cones/inputs.sha256
-	@echo "== eco cones"
-	@rm -f $@
-	@$(PYTHON) scripts/eco_cones.py --new $(ECO)/synth/natural_prd.v --old $(FLOW)/synth/natural_prd.v \
-	    --routed $(FLOW)/final/natural_prd.v --patch $@ --report $(ECO)/cones/cones.rpt
-	@head -n 7 $(ECO)/cones/cones.rpt | sed 's/^/   /'
-
-ECO_LAYOUT_TCL := $(LAYOUT_TCL) $(FUNC_SDC) $(SDC_HELP) $(VERSIONS)
-
-$(ECO)/netlist/inputs.sha256: FORCE | $(ECO)/cones/patch.tcl
-	@$(STAMP) $@ flow/eco_netlist.tcl flow/config.tcl $(ECO)/cones/patch.tcl $(FLOW)/final/natural_prd.odb
-
-$(ECO)/netlist/natural_prd.odb: $(ECO)/netlist/inputs.sha256
-	$(call run_eco_stage,netlist,ECO_PATCH=$(ECO)/cones/patch.tcl STAGE_IN=$(FLOW)/final STAGE_OUT=$(ECO)/netlist \
-	    $(PNR_STEP) flow/eco_netlist.tcl)
-	@head -n 4 $(ECO)/netlist/netlist.rpt | sed 's/^/   /'
-
-$(ECO)/place/inputs.sha256: FORCE | $(ECO)/netlist/natural_prd.odb
-	@$(STAMP) $@ flow/eco_place.tcl flow/config.tcl $(ECO)/cones/patch.tcl $(ECO)/netlist/natural_prd.odb
-
-$(ECO)/place/natural_prd.odb: $(ECO)/place/inputs.sha256
-	$(call run_eco_stage,place,ECO_PATCH=$(ECO)/cones/patch.tcl STAGE_IN=$(ECO)/netlist STAGE_OUT=$(ECO)/place \
-	    $(PNR_STEP) flow/eco_place.tcl)
-	@sed 's/^/   /' $(ECO)/place/scan_chains.rpt
-
-$(ECO)/route/inputs.sha256: FORCE | $(ECO)/place/natural_prd.odb
-	@$(STAMP) $@ flow/eco_route.tcl $(ECO_LAYOUT_TCL) $(ECO)/place/natural_prd.odb
-
-$(ECO)/route/natural_prd.odb: $(ECO)/route/inputs.sha256
-	$(call run_eco_stage,route,STAGE_IN=$(ECO)/place STAGE_OUT=$(ECO)/route $(PNR_STEP) flow/eco_route.tcl)
-	@grep -E 'ECO route|Number of violations' $(ECO)/route/stage.log | tail -n 2 | sed 's/^/   /'
-	@sed 's/^/   /' $(ECO)/route/timing.rpt
-
-# The repair runs once with the shift constraints and once with the
-# functional ones, each in a session of its own, as in the flow above.
-$(ECO)/repair_shift/inputs.sha256: FORCE | $(ECO)/route/natural_prd.odb
-	@$(STAMP) $@ flow/eco_repair.tcl $(ECO_LAYOUT_TCL) $(SHIFT_SDC) $(ECO)/route/natural_prd.odb
-
-$(ECO)/repair_shift/natural_prd.odb: $(ECO)/repair_shift/inputs.sha256
-	$(call run_eco_stage,repair_shift,FUNC_SDC=$(SHIFT_SDC) STAGE_IN=$(ECO)/route STAGE_OUT=$(ECO)/repair_shift \
-	    $(PNR_STEP) flow/eco_repair.tcl)
-	@sed 's/^/   /' $(ECO)/repair_shift/eco.rpt | tail -n 4
-
-$(ECO)/repair/inputs.sha256: FORCE | $(ECO)/repair_shift/natural_prd.odb
-	@$(STAMP) $@ flow/eco_repair.tcl $(ECO_LAYOUT_TCL) $(ECO)/repair_shift/natural_prd.odb
-
-$(ECO)/repair/natural_prd.odb: $(ECO)/repair/inputs.sha256
-	$(call run_eco_stage,repair,STAGE_IN=$(ECO)/repair_shift STAGE_OUT=$(ECO)/repair $(PNR_STEP) flow/eco_repair.tcl)
-	@sed 's/^/   /' $(ECO)/repair/eco.rpt | tail -n 4
-
-$(ECO)/final/inputs.sha256: FORCE | $(ECO)/repair/natural_prd.odb
-	@$(STAMP) $@ flow/final.tcl $(ECO_LAYOUT_TCL) $(ECO)/repair/natural_prd.odb
-
-$(ECO)/final/natural_prd.odb: $(ECO)/final/inputs.sha256
-	$(call run_eco_stage,final,STAGE_IN=$(ECO)/repair STAGE_OUT=$(ECO)/final $(PNR_STEP) flow/final.tcl)
-	@sed 's/^/   /' $(ECO)/final/timing.rpt $(ECO)/final/cells.rpt
-
-$(ECO)/final/natural_prd.gds: $(ECO)/final/natural_prd.odb scripts/stream_gds.py
-	@echo "== eco gds"
-	@rm -f $@
-	@$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(ECO)/final/natural_prd.def --lyt $(GDS_LYT) \
-	    --lef $(CHECK_LEFS) --gds $(GDS_CELLS) --empty $(GDS_EMPTY) --out $@ > $(ECO)/final/gds.log 2>&1 \
-	    || { tail -n 20 $(ECO)/final/gds.log; exit 1; }
-	@tail -n 1 $(ECO)/final/gds.log | sed 's/^/   /'
-
-eco-gds: $(ECO)/final/natural_prd.gds
-
-# The noise_count run of the patched testbench must fail on the RTL of
-# release 1.0, in the step D and detected flags of record 0 of both of its
+# The noise_count run of the patched testbench must fail on the unpatched
+# RTL of rtl/, in the step D and detected flags of record 0 of both of its
 # cases and nowhere else, and pass on the patched RTL. Any other outcome,
 # a failed build included, fails here.
 ECO_COUNT_LOG := two_state/two_state_noise_count.log
@@ -690,9 +556,9 @@ eco-noise-count: $(ECO_DESIGN)
 	if grep -q 'noise_count_restricted/.* record 0 .* beat 0, got/expected: detected 0/1 step_D 0/1$$' $$log \
 	    && grep -q 'noise_count_unrestricted/.* record 0 .* beat 0, got/expected: detected 1/0 step_D 1/0$$' $$log \
 	    && [ "$$(grep -c 'BENCH FAIL cycle' $$log)" -eq 2 ]; then \
-	    echo "release 1.0 fails noise_count in the step D and detected flags only"; \
+	    echo "the unpatched RTL fails noise_count in the step D and detected flags only"; \
 	else \
-	    echo "release 1.0 did not fail noise_count as expected, see $$log"; exit 1; \
+	    echo "the unpatched RTL did not fail noise_count as expected, see $$log"; exit 1; \
 	fi
 	SOURCE=$(ECO_SRC) RTL=$(ECO_SRC)/rtl BUILD=build/bench_eco ONLY=noise_count FOUR_STATE=0 tools/run_bench.sh
 
@@ -708,59 +574,15 @@ eco-units: $(ECO_DESIGN)
 	JOBS=$(THREADS) $(ECO_SRC)/tb/unit/run_cancel.sh $(ECO_UNITS)/cancel
 	BUILD=$(ECO_UNITS)/sequencer JOBS=$(THREADS) $(ECO_SRC)/tb/unit/run_sequencer.sh
 
-# The ECO's final netlist proved equal to the patched RTL, which stands
-# in for the sign-off's equiv check where that leaves the sine products
-# of FFT butterfly 1 undecided (signoff/pending)
-eco-equiv: $(ECO)/final/natural_prd.odb
-	$(EQUIV_STEP) build/eco_equiv $(ECO_FILE_LIST) $(ECO)/final/natural_prd.v $(ECO)/synth/stages $(SLOW_LIBS) \
-	    > build/eco_equiv.log 2>&1 || { tail -n 20 build/eco_equiv.log; exit 1; }
-	@grep -h '$(EQUIV_VERDICT)' build/eco_equiv.log | tail -n 1 | cut -c1-160
-
-# The ECO's function checks of the sign-off command, on the patched copy
-eco-function: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(THREADS)
-
-# The ECO's own checks are those of the flow, on the ECO's final views.
-ECO_OWN_CHECKS ?= eco-noise-count eco-units eco-equiv eco-check-frozen eco-check-floorplan eco-check-scan-shift eco-check-reset-x eco-check-slvt \
-                  eco-check-utilization
-
-# The frozen table of the ECO's sign-off names exactly the cells that
-# this build added to the clock tree or removed.
-ECO_FROZEN := signoff/natural_prd_eco.frozen.toml
-
-eco-check-frozen: $(ECO)/netlist/natural_prd.odb
-	$(PYTHON) scripts/eco_frozen.py --cones $(ECO)/cones/cones.rpt --netlist $(ECO)/netlist/netlist.rpt --check $(ECO_FROZEN)
-
-eco-frozen: $(ECO)/netlist/natural_prd.odb
-	$(PYTHON) scripts/eco_frozen.py --cones $(ECO)/cones/cones.rpt --netlist $(ECO)/netlist/netlist.rpt > $(ECO_FROZEN)
-
-eco-check-floorplan: $(ECO)/final/natural_prd.odb
-	@$(PYTHON) scripts/check_floorplan.py --def $(ECO)/final/natural_prd.def \
-	    --config flow/config.tcl $(addprefix --lef ,$(CHECK_LEFS))
-
-eco-check-scan-shift: $(ECO)/final/natural_prd.odb
-	$(PYTHON) scripts/check_scan_shift.py $(ECO)/final/natural_prd.v --chains $(ECO)/place/scan_chains.rpt \
-	    --build $(OWN_BUILD)/eco_scan_shift
-
-eco-check-reset-x: $(ECO)/final/natural_prd.odb
-	$(PYTHON) scripts/check_reset_x.py --netlist $(ECO)/final/natural_prd.v --build $(OWN_BUILD)/eco_reset_x
-
-eco-check-slvt: $(ECO)/final/natural_prd.odb
-	$(PYTHON) scripts/check_slvt.py $(ECO)/final/natural_prd.def
-
-eco-check-utilization: $(ECO)/final/natural_prd.odb
-	$(PYTHON) scripts/check_utilization.py --floorplan $(FLOW)/floorplan/natural_prd.def \
-	    --routed $(ECO)/final/natural_prd.def $(addprefix --lef ,$(CHECK_LEFS))
-
 # ---------------------------------------------------------------------
 # Speed grade at 869 ps
 # ---------------------------------------------------------------------
 
-# The grade is release 1.1's function laid out afresh at 1.15 GHz. The
-# flow above runs once more, on the patched copy under build/eco, with
-# the grade's constraints and settings and into a folder of its own:
-# make fast-TARGET runs TARGET of this file for the grade, with the
-# settings at the top of this file.
+# The layout is the patched copy laid out at 869 ps, the 1.15 GHz grade,
+# and the same layout is signed off at 941 ps too. The flow above runs on
+# the patched copy under build/eco, with the grade's constraints and
+# settings and into a folder of its own: make fast-TARGET runs TARGET of
+# this file with the settings at the top of this file.
 $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/grade_design.py $(ECO_DESIGN) $(GRADE_PERIOD_NS) $(GRADE_SDC) > $@.new || { rm -f $@.new; exit 1; }
@@ -769,17 +591,23 @@ $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py FORCE
 fast-%: $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory $(GRADE_VARS) $*
 
-# The grade's pins are generated from release 1.1's final DEF and
-# committed, so that the grade's flow runs without release 1.1's layout.
-# This check writes them again and compares.
-check-frozen-pins: $(ECO)/final/natural_prd.odb
-	@$(PYTHON) scripts/frozen_pins.py $(ECO)/final/natural_prd.def > $(ECO)/final/frozen_pins.tcl
-	@diff -q $(ECO)/final/frozen_pins.tcl $(GRADE_PINS) > /dev/null \
-	    || { echo "$(GRADE_PINS) differs from the pins of $(ECO)/final/natural_prd.def"; exit 1; }
-	@echo "$(GRADE_PINS): $$(grep -c '^place_pin' $(GRADE_PINS)) pins, as in $(ECO)/final/natural_prd.def"
+# The pins are those of release 1.1's final DEF, written by
+# scripts/frozen_pins.py and committed, and the floorplan places exactly
+# these shapes. This check writes the pins of the final DEF again and
+# compares them with the committed file, comment lines aside.
+check-frozen-pins:
+	@test -s $(GRADE)/final/natural_prd.def || { echo "$(GRADE)/final/natural_prd.def is missing: make fast-gds"; exit 1; }
+	@$(PYTHON) scripts/frozen_pins.py $(GRADE)/final/natural_prd.def > $(GRADE)/final/frozen_pins.tcl
+	@diff -q <(grep -v '^#' $(GRADE)/final/frozen_pins.tcl) <(grep -v '^#' $(GRADE_PINS)) > /dev/null \
+	    || { echo "$(GRADE_PINS) differs from the pins of $(GRADE)/final/natural_prd.def"; exit 1; }
+	@echo "$(GRADE_PINS): $$(grep -c '^place_pin' $(GRADE_PINS)) pins, as in $(GRADE)/final/natural_prd.def"
 
-frozen-pins: $(ECO)/final/natural_prd.odb
-	$(PYTHON) scripts/frozen_pins.py $(ECO)/final/natural_prd.def > $(GRADE_PINS)
+# The early run of the 941 ps configuration on the same placed layout,
+# as make fast-early-base.
+BASE_SIGNOFF_CONFIG := signoff/natural_prd.toml
+
+early-base: $(FLOW)/$(EARLY_STAGE)/natural_prd.odb
+	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) --early $(FLOW)/$(EARLY_STAGE)/natural_prd.def --out $(FLOW)/early_base -j $(THREADS)
 
 # The grade's function checks of the sign-off command
 fast-function: $(GRADE_DESIGN)
@@ -798,9 +626,9 @@ picture: $(FLOW)/detail_place/natural_prd.odb
 	test -s $(FLOW)/placement_full.png
 	$(PYTHON) scripts/shrink_png.py $(FLOW)/placement_full.png doc/placement.png
 
-# The routed layout of the release (the ECO's final DEF), and the guide
-# occupancy of the global routing of release 1.0.
-PICTURE_STAGE ?= $(ECO)/final
+# The routed layout, and the guide occupancy of its global routing, as
+# make fast-layout-picture and make fast-congestion-picture.
+PICTURE_STAGE ?= $(GRADE)/final
 PICTURE_OUT   ?= doc/layout.png
 
 layout-picture: $(PICTURE_STAGE)/natural_prd.odb
@@ -827,10 +655,10 @@ FORCE:
 
 HANDOFF      ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-# Release 1.1 is the ECO's database. Release 1.0's views come from
-# FINAL=build/flow/final FINAL_SYNTH=build/flow/synth/natural_prd.v.
-FINAL        ?= $(ECO)/final
-FINAL_SYNTH  ?= $(ECO)/synth/natural_prd.v
+# The views of the layout under the 941 ps constraints; make fast-handoff
+# writes those of the grade at 869 ps into a folder of its own.
+FINAL        ?= $(GRADE)/final
+FINAL_SYNTH  ?= $(GRADE)/synth/natural_prd.v
 FINAL_FILES  := $(addprefix $(FINAL)/natural_prd.,odb def v spef gds) $(FINAL_SYNTH)
 STA          ?= sta
 FIGURES      ?= doc/integration_figures.rst
@@ -864,10 +692,10 @@ MODEL_WAIVERS   ?=
 .SECONDEXPANSION:
 
 # The views are taken from the final database as it stands, so that this
-# target never reruns the layout: make eco-gds comes first.
+# target never reruns the layout: make fast-gds comes first.
 $(HANDOFF_WORK)/final.sha256: FORCE
 	@for file in $(FINAL_FILES); do \
-	    test -s $$file || { echo "$$file is missing: the final database comes from make eco-gds"; exit 1; }; \
+	    test -s $$file || { echo "$$file is missing: the final database comes from make fast-gds"; exit 1; }; \
 	done
 	@$(STAMP) $@ $(FINAL_FILES)
 
@@ -1053,11 +881,11 @@ handoff: $(HANDOFF)/MANIFEST
 	@sed 's/^/   /' $(HANDOFF_WORK)/readback.rpt
 	@sed 's/^/   /' $(HANDOFF)/MANIFEST
 
-# Power of every release from the whole sign-off runs of make signoff,
-# the SRAMs' and the standard cells' shares apart (doc/power_releases.rst,
-# included by the integration notes). Run it after make signoff.
+# Power of the layout at both clocks from the whole sign-off runs of make
+# signoff, the SRAMs' and the standard cells' shares apart
+# (doc/power_releases.rst, included by the integration notes). Run it
+# after make signoff.
 POWER_TABLE ?= doc/power_releases.rst
 power-table:
-	@$(PYTHON) scripts/power_table.py --release "Release 1.0=$(SIGNOFF_OUT)" \
-	    --release "Release 1.1=$(ECO_SIGNOFF_OUT)" --release "Release 1.2 (grade)=$(GRADE_SIGNOFF_OUT)" \
+	@$(PYTHON) scripts/power_table.py --release "941 ps=$(SIGNOFF_OUT)" --release "869 ps (grade)=$(GRADE_SIGNOFF_OUT)" \
 	    --out $(POWER_TABLE)

@@ -81,7 +81,9 @@ flow (``runs/README.rst``).
      - The address phase is sampled without reset, and a data phase that
        starts during the internal reset gets wait states.
      - bench run ``ahb_reset`` (write and read in the first cycle after
-       ``hresetn`` rises, read back)
+       ``hresetn`` pulses of 3 and 12 cycles, with a second write
+       pipelined behind the first, read back) and the smoke testbench's
+       ``resets`` run (``make smoke-resets``)
    * - F7
      - An AHB reset during a pending commit reset the staging registers
        while the core copied them, so the core could take reset values or

@@ -1,14 +1,15 @@
 # =====================================================================
-# natural_prd.toml   Sign-off configuration of the block
+# natural_prd.toml   Sign-off of the block at 941 ps
 # =====================================================================
 
+# The layout of the 1.15 GHz grade, judged at the specification's 941 ps
 include = ["signoff/natural_prd.limits.toml", "signoff/natural_prd_common.toml"]
-design  = "design.json"
+design  = "build/eco/design.json"
 
 [files]
-synth = "build/flow/synth/natural_prd.v"
-def   = "build/flow/final/natural_prd.def"
-gds   = "build/flow/final/natural_prd.gds"
+synth = "build/fast/synth/natural_prd.v"
+def   = "build/fast/final/natural_prd.def"
+gds   = "build/fast/final/natural_prd.gds"
 
 # ---------------------------------------------------------------------
 # Modes

@@ -26,9 +26,10 @@ sdc  = ["constraints/natural_prd_shift.sdc"]
 # Drop-in
 # ---------------------------------------------------------------------
 
-# The grade takes the slot of release 1.1, so its ports, pin shapes, pin
-# order and outline are those of release 1.1's final layout.
+# The floorplan places release 1.1's pin shapes from flow/frozen_pins.tcl
+# (make check-frozen-pins compares the final DEF with that file), and the
+# layout keeps them, the ports, their order and the outline to the end.
 [frozen]
-start  = "build/eco/final/natural_prd.def"
+start  = "build/fast/floorplan/natural_prd.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade is a drop-in for release 1.1 in the same slot: same ports, pin shapes, pin order and outline"
+reason = "the block is a drop-in for releases 1.1 and 1.2 in the same slot: same ports, pin shapes, pin order and outline"
