@@ -513,10 +513,10 @@ signoff: fast-gds $(ECO_DESIGN)
 # Patched copy
 # ---------------------------------------------------------------------
 
-# The sources of release 1.0 in rtl/, model/, tests/ and tb/ are copied
-# under build/eco and the patches of eco/ are applied to the copy, whose
-# file list and testbench are then pointed at the copy's own files. The
-# layout and its sign-off are built from this copy.
+# The sources in rtl/, model/, tests/ and tb/ are copied under build/eco
+# and the patches of eco/ are applied to the copy, whose file list and
+# testbench are then pointed at the copy's own files. The layout and its
+# sign-off are built from this copy.
 ECO_SRC         := $(ECO)/src
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_COPIED      := rtl model tests tb design.json
@@ -662,7 +662,8 @@ FINAL_SYNTH  ?= $(GRADE)/synth/natural_prd.v
 FINAL_FILES  := $(addprefix $(FINAL)/natural_prd.,odb def v spef gds) $(FINAL_SYNTH)
 STA          ?= sta
 FIGURES      ?= doc/integration_figures.rst
-SIGNOFF_REPORTS ?= $(wildcard build/signoff*/report.json build/signoff*/*/report.json)
+# The whole sign-off run of the same clock, whose power the figures give
+SIGNOFF_REPORTS ?= $(wildcard $(SIGNOFF_OUT)/report.json)
 
 VIEW_MODES   := func shift
 VIEW_CORNERS := ss ff

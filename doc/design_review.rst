@@ -406,11 +406,11 @@ every preamble of every root. The findings are listed below.
        dumps, bit-exact; the review's own case is not run
    * - N2
      - Nothing stated that the records of release 1.1 are compared with
-       a model of release 1.1, while section 10.1 kept the model of
-       release 1.0. N_CS 13, p = 1009, Pm > Pp: NoiseNum is 0 in 1.0 and
+       a model of release 1.1, while the specification's section on the
+       ECO kept the model of release 1.0. N_CS 13, p = 1009, Pm > Pp: NoiseNum is 0 in 1.0 and
        32,992 in 1.1, so the detected flag differs at K_D = 8,000.
      - medium
-     - Section 10.1 states that the patch changes the model, regenerates
+     - Section 10 states that the patch changes the model, regenerates
        the cases and dumps, and that the copy's testbench compares every
        record with it.
      - the bench of the ECO's sign-off (12 runs); ``make
@@ -421,9 +421,11 @@ every preamble of every root. The findings are listed below.
        named that proves the result, so a register whose change shows
        only at a rare input (such as the tie Pm = Pp) could be missed.
      - medium
-     - Section 10.2 names the sign-off's equivalence of the final netlist
-       with the resynthesized patched netlist, and the cones stage proves
-       every join of a copied gate to a routed net that it can.
+     - The ECO's stages (section 10.2 of the specification at commit
+       c4da6a1, where the ECO runs) name the sign-off's equivalence of
+       the final netlist with the resynthesized patched netlist, and the
+       cones stage proves every join of a copied gate to a routed net
+       that it can.
      - sign-off ``equiv`` and ``rtl``: they failed 17 registers on W7,
        where unproved joins had taken nets of other functions, and 15 on
        the release run V4, where a join had been accepted on random and
@@ -454,9 +456,9 @@ every preamble of every root. The findings are listed below.
        fill all five records, bit-exact in the bench's ``multiuser`` run
    * - N6
      - Two figures for a root's cycles, 35,815 (section 9.2) and 36,672
-       (section 10.3), with the difference unexplained.
+       (the ECO's targets), with the difference unexplained.
      - low
-     - Section 10.3 names both: 35,815 between roots of one occasion and
+     - Section 9.2 names both: 35,815 between roots of one occasion and
        36,672 across occasions, which includes the next input.
      - the ``workload`` run prints both
    * - N7
