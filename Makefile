@@ -46,14 +46,7 @@ GRADE_VARS            = FLOW=$(GRADE) FILE_LIST=$(ECO_FILE_LIST) FUNC_SDC=$(GRAD
                         FLOORPLAN_EXTRA=$(GRADE_PINS) \
                         SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) OWN_BUILD=build/own_fast \
                         FINAL=$(GRADE)/final FINAL_SYNTH=$(GRADE)/synth/natural_prd.v HANDOFF=build/handoff_fast \
-                        FIGURES=doc/integration_figures_fast.rst PICTURE_STAGE=$(GRADE)/final \
-                        MODEL_WAIVERS="$(GRADE_MODEL_WAIVERS)"
-
-# The grade's scan-shift model at SS reads the hold at scan_in[7] 1.01 ps
-# better than the block (72.52 ps against 71.51 ps, run H7), 0.01 ps over
-# the tolerance. The margin of that side is 71 ps, and the FF model of the
-# same side is within the tolerance, so it is waived and listed.
-GRADE_MODEL_WAIVERS := shift_ss:scan_in[7]:hold
+                        FIGURES=doc/integration_figures_fast.rst PICTURE_STAGE=$(GRADE)/final
 
 
 .PHONY: power-table check-frozen-pins ci-layout fast-function path-classes clone-report all synth floorplan global-place repair place clone clock-tree shift-hold global-route \
