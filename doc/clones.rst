@@ -84,7 +84,7 @@ only if it has loads in both lane pairs; with the tables next to their
 lanes, no candidate has. ``kernel_index[5]`` and ``kernel_index[7]``
 have all their loads on the far side of the boundary, where a copy has
 nothing to take over. The before column is the copy stage on placement
-P7, the after column the report on the final database of the release
+P7, the after column the report on the final database of release 1.0's
 layout R9 (DEF f9073a9df00e, rebuilt from the clean checkout of release
 1.0), at SS on the router's extraction. The worst slack of the whole
 design is +32.4 ps in P7 and +21.7 ps in R9 on that extraction, so every
@@ -128,47 +128,53 @@ cost the design up to 54 ps, and the worst slack of the design stayed at
 +20.4 ps. That layout was not used.
 
 6. The 1.15 GHz grade
-====================
+=====================
 
-The grade runs the same copy stage on its own placement at 869 ps, with
-the same candidates. No copy was made: every candidate has all its loads
-in one lane pair. The before column is the copy stage on the grade's
-placement (layout K5 of the grade's record, ideal clocks, placement
-wires), the after column ``make fast-clone-report`` on its final
-database (DEF aa0bfeb35a8d), at SS with propagated clocks on the
-router's extraction, where the worst slack of the whole design is
-+23.8 ps. There every candidate has at least 54 ps more than the
-critical path.
+The layout of release 1.3 is laid out by the grade's flow at 869 ps,
+which runs the same copy stage on its own placement with the same
+candidates. The stage kept no copy, because every candidate has all its
+loads in one lane pair. ``kernel_index[3]`` to ``[7]`` have all their
+loads in the far pair, so a copy would take over every load and gain
+nothing. The before column is the copy stage on the placement of layout
+L3 (ideal clocks, placement wires), the after column ``make
+fast-clone-report`` on its final database (DEF 57b03df6d172), at SS with
+propagated clocks on the router's extraction, where the worst slack of
+the whole design is +23.8 ps. There every candidate has at least 32 ps
+more than the critical path.
 
 ==================================  =====  =====  ===============  ==============
-Register                            Near   Far    Before ps (K5)   After ps (K5)
+Register                            Near   Far    Before ps (L3)   After ps (L3)
 ==================================  =====  =====  ===============  ==============
-``kernel_index[0]``                 11     0      169.5            97.0
-``kernel_index[1]``                 23     0      178.7            78.6
-``kernel_index[2]``                 54     0      190.5            124.2
-``kernel_index[3]``                 51     0      138.8            125.0
-``kernel_index[4]``                 24     0      177.2            110.7
-``kernel_index[5]``                 27     0      193.5            149.1
-``kernel_index[6]``                 34     0      241.0            175.8
-``kernel_index[7]``                 11     0      212.6            170.5
-``template_component[0]``           4      0      78.8             80.2
-``template_component[1]``           6      0      81.5             96.3
-``template_component[2]``           9      0      67.0             80.2
-``template_phase``                  8      0      85.2             98.9
-``token_slot[4][0]``                9      0      198.1            188.0
-``token_slot[4][1]``                9      0      208.2            199.4
-``token_phase[4]``                  10     0      212.6            212.6
+``kernel_index[0]``                 32     0      144.7            119.2
+``kernel_index[1]``                 16     0      150.0            93.1
+``kernel_index[2]``                 37     0      149.0            90.9
+``kernel_index[3]``                 0      31     166.3            79.7
+``kernel_index[4]``                 0      37     144.6            99.7
+``kernel_index[5]``                 0      11     169.7            118.3
+``kernel_index[6]``                 0      36     161.4            134.6
+``kernel_index[7]``                 0      34     175.6            136.6
+``template_component[0]``           3      0      84.7             85.1
+``template_component[1]``           5      0      68.8             82.6
+``template_component[2]``           9      0      37.5             58.3
+``template_phase``                  8      0      54.3             56.0
+``token_slot[4][0]``                7      0      223.9            223.3
+``token_slot[4][1]``                9      0      201.5            179.5
+``token_phase[4]``                  8      0      235.7            178.9
 ==================================  =====  =====  ===============  ==============
 
-K5 is the layout of release 1.2 (commit 7fcff29), signed off with the
-release bars in run V20 (The 1.15 GHz grade, section 5), so the list above is that
-of the release: it holds no copy.
+The load counts are those of the routed database. On the placement they
+differ by up to ten (``kernel_index[2]``), and every load lay in the same
+pair there too. The routed report counts 66 drivers without extracted
+wires, none of them a candidate. L3 is the layout of release 1.3, signed
+off in runs V22 (941 ps) and V23 (869 ps), so the list above is that of
+the release: it holds no copy.
 
 The gain registers are held per lane, so they feed one lane each and are
 no candidates of this rule. Inside a lane each gain bit drives about 17
-partial-product gates of the template multiply. That class ends at
-+25.6 ps on the final database, 1.8 ps above the worst path of the
-design (a butterfly product), so a copy of a gain bit could raise the
+partial-product gates of the template multiply. On the final database of
+L3 that class ends at +26.3 ps (``make fast-path-classes
+CLASS_STAGE=final``), 2.5 ps above the worst path of the design (a
+butterfly product, +23.8 ps), so a copy of a gain bit could raise the
 design's slack by no more than that and was not made.
 
 7. Not checked

@@ -13,12 +13,13 @@ Natural-PRD is delivered as one hard block, ``natural_prd``, on ASAP7. It
 contains ten fakeram_256x128 SRAMs and about 60,000 placed standard cells,
 and runs from two asynchronous clocks (``clk`` at 941 ps and ``hclk`` at
 2.0 ns) in two modes, functional (``func``) and scan shift (``shift``,
-both clocks at 10 ns). ``make handoff`` takes the final database as it
-stands, writes the views into ``build/handoff`` (``HANDOFF``) and reads
-every view back. It never reruns the layout, so ``make gds eco-gds``
-comes first. The views of release 1.1 are those of the ECO's database
-(``build/eco/final``), and section 14 lists what changed against release
-1.0. The views are listed in the following table.
+both clocks at 10 ns). ``make handoff`` takes the final database
+(``build/fast/final``) as it stands, writes the views under the 941 ps
+constraints into ``build/handoff`` (``HANDOFF``) and reads every view
+back. It never reruns the layout, so ``make fast-gds`` comes first. The
+same layout is delivered as the 1.15 GHz grade too, with ``clk`` at
+869 ps, and section 14 gives those views and what differs from releases
+1.1 and 1.2. The views are listed in the following table.
 
 =============================  ===============================================  ===========
 File                           Contents                                         Kind
@@ -247,12 +248,12 @@ are at the sign-off's typical corner.
    :start-after: .. begin power
    :end-before: .. end power
 
-The power of every release, from the three sign-off runs of ``make
-signoff`` on one clean checkout, is listed with the SRAMs' and the
-standard cells' shares apart in the following table, which ``make
-power-table`` generates from those runs. The internal power that the
-sign-off report gives holds the SRAMs' own view as well as the standard
-cells' internal power; the table splits it by instance.
+The power of the layout at both clocks, from the two sign-off runs of
+``make signoff`` (V22 at 941 ps and V23 at 869 ps), is listed with the
+SRAMs' and the standard cells' shares apart in the following table,
+which ``make power-table`` generates from those runs. The internal power
+that the sign-off report gives holds the SRAMs' own view as well as the
+standard cells' internal power; the table splits it by instance.
 
 .. include:: power_releases.rst
 
@@ -289,12 +290,10 @@ than the block at any port outside the bounded ones. Optimism would hide
 a miss at the top. The pessimistic limit covers the difference between
 the router, which writes the models, and the open timer: on an earlier
 layout (run ``3f7c224b56eb``, DEF ``f00aca3f01c9``) the router read the
-hold at ``ahb_hready`` 10.0 ps tighter than the open timer at SS. On the
-release layout the models read at most 6.84 ps worse and 0.77 ps better
-than the block. The results are listed
-in the following generated table, where a side is the setup or hold
-check of one port and "untimed" counts the sides that only the model
-times.
+hold at ``ahb_hready`` 10.0 ps tighter than the open timer at SS. The
+results are listed in the following generated table, where a side is
+the setup or hold check of one port and "untimed" counts the sides that
+only the model times.
 
 .. include:: integration_figures.rst
    :start-after: .. begin readback
@@ -324,10 +323,12 @@ The views cannot carry the following, which the top must check itself:
   functional mode (section 8);
 * clock balance against the arrivals of section 5, and flat timing of the
   block in the top where the hold margins at FF are small (section 12):
-  inside the block, sign-off's worst FF hold is +7.5 ps beyond the 8 ps
-  uncertainty (``u_cancel.pb_addr[2]`` to the address register of PB0's
-  wrapper, release run V1 of commit ``add06da``), and a flat top can read
-  a block's inner hold a few ps worse than the block alone;
+  inside the block, sign-off's worst FF hold is +8.1 ps beyond the 8 ps
+  uncertainty in functional mode (``u_cancel.u_decision.noise_den[4]``
+  to ``u_root_setup.dividend[21]``) and +5.2 ps in scan shift (removal
+  at the second stage of the core reset synchronizer from ``rst_n``),
+  both in runs V22 and V23, and a flat top can read a block's inner hold
+  a few ps worse than the block alone;
 * scan shift at the ports behind clock gates, which the open timer leaves
   untimed (section 8);
 * the supply connection from the Pad layer (section 4), crosstalk and
@@ -336,103 +337,78 @@ The views cannot carry the following, which the top must check itself:
 No top-level place and route, LVS or flat timing with these views was run
 here.
 
-14. Changes in release 1.1
-==========================
+14. Release 1.3
+===============
 
-Release 1.1 changes only the step D noise reference of the decision
-(specification, sections 5.9 and 5.10), as an ECO on the routed database
-of release 1.0. For the integrator:
+Release 1.3 is one layout, L3 (netlist dc495ec4aef7, DEF 57b03df6d172,
+GDS f2725911f7e5, 59,396 cells, 11.3% SLVT), laid out by the grade's
+flow at 869 ps and signed off twice on the same files: at the
+specification's 941 ps in run V22 (SIGNOFF PASS) and as the 1.15 GHz
+grade at 869 ps in run V23 (SIGNOFF PASS). ``make handoff`` writes
+the views at 941 ps, as sections 1 to 13 describe, for the slot of
+release 1.1. ``make fast-handoff`` writes those at 869 ps into
+``build/handoff_fast``, in the same set and form, for the slot of
+release 1.2. The 869 ps views carry ``clk`` at 869 ps with the same
+30 ps setup and 8 ps hold uncertainty, and the bounds of one core period
+(``rst_n``, the scan ports in functional mode and the clock crossings)
+at 869 ps.
 
-* the ports, the pin shapes and their order, the outline, the supply
-  pins and the power grid are those of release 1.0, as the ECO's frozen
-  check confirms, so the LEF differs only in its obstructions over the
-  new cells and wires, and a top that placed release 1.0 needs no change
-  of floorplan;
-* the function changes in the step D and detected flags of some records,
-  where the exact count decides step D; the record format, the register
-  map, the latency (18,494 cycles for every root count) and the
-  throughput (36,672 cycles from root to root) are those of release 1.0;
-* the netlist holds 302 more registers and 22 fewer, spread over the
-  eight functional scan chains, which hold 1,650 or 1,651 flip-flops
-  (1,615 or 1,616 in release 1.0; the hclk chain keeps its 704), so the
-  scan patterns of release 1.0 no longer apply;
-* the timing models, the SPEF and the standalone SDC are written again
-  from the ECO's database; the port budgets and the clock arrivals of
-  sections 5 and 7 are rewritten from that run, and every port keeps its
-  budget;
-* the power on the workload run is rewritten in section 11 from the
-  ECO's sign-off run.
+For an integrator of release 1.1 or 1.2 the following is identical:
 
-15. Release 1.2, the 1.15 GHz grade
-===================================
-
-Release 1.2 is a faster grade of release 1.1 for the same slot, with
-``clk`` at 869 ps (1.15 GHz). It is laid out afresh from release 1.1's
-RTL, not changed by an ECO, and ``make fast-handoff`` writes its views
-into ``build/handoff_fast`` from its final database (``build/fast/final``)
-in the same set and form as section 1 lists. Release 1.2 is commit
-7fcff29: its layout (DEF aa0bfeb35a8d, GDS 3e0f8bd500d8) ended SIGNOFF
-PASS with the release bars in run V20 of ``make signoff`` on a clean
-clone of that commit, and its views are those of ``make fast-handoff``
-on the same clone (run H8; The 1.15 GHz grade, the runs' record,
-section 5). The following is identical for the integrator:
-
-* the function, the register map, the record format and the latency
-  (18,494 cycles for every root count, spread 0) of release 1.1, and its
-  throughput of 35,815 cycles from root to root within an occasion,
-  measured by the same testbench at the grade's period; across
-  occasions the testbench reads 36,680 cycles from root to root at
-  869 ps against 36,672 at 941 ps, from the same RTL and testbench,
-  because the gap between two occasions holds the host's steps on
-  ``hclk``, whose 2.0 ns period spans more ``clk`` cycles at the
-  shorter period (the specification's bound is 40,000);
+* the function, except at the two port behaviours listed below, the
+  register map, the record format and the latency of 18,494 cycles for
+  every root count;
 * the ports, the pin shapes and their order, the outline and the supply
-  pins, which the grade's floorplan takes from release 1.1's final
-  layout and its sign-off's frozen check confirms, so a top that placed
-  release 1.1 needs no change of floorplan;
+  pins, so a top that placed release 1.1 or 1.2 needs no change of
+  floorplan (the floorplan places the pins of ``flow/frozen_pins.tcl``,
+  which ``make check-frozen-pins`` compares with the final DEF);
 * the port budgets of section 7 (330 ps west, 470 ps east, 900 ps
-  north), the scan-shift mode at 10 ns and the ``hclk`` period.
+  north), the scan-shift mode at 10 ns and the ``hclk`` period;
+* no register copy in the layout (Natural-PRD register copies,
+  section 6).
 
 The following differs:
 
-* the clock: ``clk`` at 869 ps with the same 30 ps setup and 8 ps hold
-  uncertainty, and the bounds that count one core period (``rst_n``,
-  the scan ports in functional mode and the clock crossings) at 869 ps;
-  the clock arrivals of the grade's tree are those of the generated
-  table below, from which the port budgets count;
-* the timing models, the SPEF, the netlist, the LEF's obstructions and
-  the standalone SDC, all of a layout of their own;
-* the netlist, built at the higher effort of synthesis with more
-  low-threshold cells (11.9% SLVT against 8.0%), so the scan chains,
-  while of the same lengths (1,650 or 1,651 flip-flops in the eight
-  core chains, 704 in the ``hclk`` chain), link the flip-flops in
-  another order and the scan patterns of release 1.1 do not apply;
-* the power, in the generated table below;
-* register copies: none in either release (Natural-PRD register copies,
-  section 6).
+* the netlist and every view of the new layout: GDS, LEF obstructions,
+  SPEF, timing models, standalone SDC and the clock arrivals from which
+  the port budgets count;
+* the scan order, because the chains of the new netlist link the
+  flip-flops in another order (lengths in section 10), so the scan
+  patterns of releases 1.1 and 1.2 do not apply;
+* the power (section 11, and the generated table below at 869 ps);
+* the ports after an AHB reset: a transfer taken in the first ``hclk``
+  cycles after ``hresetn`` rises gets wait states until the internal
+  reset ends and then takes effect (Natural-PRD interface, section 7),
+  where releases 1.1 and 1.2 completed it at once with OKAY and lost it
+  after a reset of nine ``hclk`` cycles or more;
+* the ports when a commit meets the first beat of a frame:
+  ``s_axis_tready`` stays high from the frame's first beat to its end
+  (Natural-PRD interface, section 2), where releases 1.1 and 1.2 lowered
+  it for one cycle inside the frame when the commit request reached the
+  core in the cycle that took the first beat or the cycle before.
 
-The clock arrivals of the grade at its port registers are listed in the
+The clock arrivals at 869 ps at the port registers are listed in the
 following generated table.
 
 .. include:: integration_figures_fast.rst
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
-The power of the grade's sign-off run on the workload is listed in the
+The power of the sign-off run at 869 ps on the workload is listed in the
 following generated table.
 
 .. include:: integration_figures_fast.rst
    :start-after: .. begin power
    :end-before: .. end power
 
-The worst port slacks of the grade's block and models are listed in the
-following generated table.
+The worst port slacks of the block and models at 869 ps are listed in
+the following generated table.
 
 .. include:: integration_figures_fast.rst
    :start-after: .. begin worst
    :end-before: .. end worst
 
-All of the grade's generated tables come from the run named below.
+All of the generated tables at 869 ps come from the run named below.
 
 .. include:: integration_figures_fast.rst
    :start-after: .. begin run

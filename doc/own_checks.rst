@@ -33,34 +33,47 @@ Script                      Measures                                     Bound  
                             routing                                      reported
 ==========================  ===========================================  ==========================================  ===========================
 
-The same scripts run on the ECO's final views of release 1.1 (``make
-eco-check-*``), with the chain report of the ECO's place stage. Three
-checks belong to the ECO alone, as the following table shows.
+``make signoff`` runs its own checks on the layout after both sign-off
+runs, as the following table shows. Every one runs, and a failure of any
+fails the target. The layout's checks (``make fast-check-*``) run the
+scripts above and ``check_floorplan.py`` on the final views under
+``build/fast``, with the chain report of the same run's global placement.
 
-==========================  ===========================================  ==========================================  ===========================
-Script or target            Measures                                     Bound                                       Input
-==========================  ===========================================  ==========================================  ===========================
-``eco_frozen.py --check``   the frozen table of the ECO's sign-off       names exactly the registers that this       cones and netlist reports
-                            configuration                                build adds and the cells that it removes
-``make eco-noise-count``    the two new cases on the RTL of release      1.0 fails in the step D and detected        patched testbench and
-                            1.0 and on the patched RTL                   flags of record 0 alone, 1.1 passes         cases, both RTLs
-``make eco-units``          the unit testbenches of the patched copy     every run and dump set passes, and every    patched RTL, unit dumps
-                            (front end, cancellation, sequencer)         corrupted dump is caught
-==========================  ===========================================  ==========================================  ===========================
+===============================  ===========================================  ==========================================  ===========================
+Target                           Measures                                     Bound                                       Input
+===============================  ===========================================  ==========================================  ===========================
+``fast-check-floorplan-final``   outline, SRAMs, pins, layers, cells and      floorplan and scan targets of the flow's    final DEF, LEFs
+                                 scan chains of the final layout              settings and then the grade's
+``fast-check-scan-shift``        ``check_scan_shift.py``                      table above                                 final netlist, chain report
+``fast-check-reset-x``           ``check_reset_x.py``                         table above                                 final netlist
+``fast-check-slvt``              ``check_slvt.py``                            table above                                 final DEF
+``fast-check-utilization``       ``check_utilization.py``                     table above                                 floorplan and final DEFs
+``check-frozen-pins``            pins of the final DEF, written again by      equal to ``flow/frozen_pins.tcl``, which    final DEF
+                                 ``scripts/frozen_pins.py``                   the floorplan places, comment lines aside
+``eco-noise-count``              the two noise-count cases on the unpatched   the unpatched RTL fails in the step D and   patched testbench and
+                                 RTL of ``rtl/`` and on the patched copy      detected flags of record 0 alone, the       cases, both RTLs
+                                                                              patched copy passes
+``smoke-resets``                 the smoke testbench's ``resets`` run on      every check passes                          patched copy
+                                 the patched copy, without its lint
+===============================  ===========================================  ==========================================  ===========================
 
-The same scripts run on the final views of the 1.15 GHz grade (``make
-fast-check-*``), where ``check_floorplan.py`` also reads the grade's
-settings file after the flow's. One check belongs to the grade alone:
-``make check-frozen-pins`` writes the pin placement again from the final
-DEF of release 1.1 and requires ``flow/frozen_pins.tcl``, which the
-grade's floorplan places, to equal it. It was seen to fail with one pin
-of the committed file moved by 0.048 um.
+``make ci`` runs ``make smoke-resets`` as well, together with ``make
+eco-units``, which runs the unit testbenches of the patched copy (front
+end, cancellation, sequencer) on the patched RTL and unit dumps: every
+run and dump set must pass, and every corrupted dump must be caught.
+
+The checks that belong to the functional ECO of release 1.1 run at
+commit c4da6a1 only, by ``make signoff`` there: ``eco_frozen.py --check``
+on the frozen table of the ECO's sign-off configuration, the ECO
+operator record (a rebuild of release 1.0's sources that must give its
+synthesized netlist exactly), ``make eco-equiv``, and the scripts above
+on the ECO's final views (``make eco-check-*``).
 
 ``make power-table`` (``scripts/power_table.py``) writes the power of
-every release from the whole sign-off runs of ``make signoff`` with the
-SRAMs' and the standard cells' shares apart, and stops if a run is not
-whole, a file or figure is missing, or the shares of a release do not
-add up to its total and to its internal, switching and leakage figures
+the layout at 941 ps and at 869 ps from the two whole sign-off runs of
+``make signoff`` with the SRAMs' and the standard cells' shares apart,
+and stops if a run is not whole, a file or figure is missing, or the
+shares of a run do not add up to its total and to its internal, switching and leakage figures
 within 0.05 mW. It was seen to fail on the folder of a drc-only run (not
 a whole run) and on an argument without a folder.
 
@@ -175,35 +188,23 @@ be the same as the floorplan's.
 6. Results
 ==========
 
-The checks were run on one copy of the flow's outputs from netlist
-f816277d1297 (two lanes): the floorplan DEF ac9052b4f059, the routed and
-filled DEF c85d5ff36f95, its netlist 3bd6b24926ec and the flow's own SPEF
-792262711a5c (names are SHA-256 prefixes). The RTL is that of commit
-fa13fef. The results are given in the following table.
+The checks of ``make signoff`` ran on layout L3 (netlist dc495ec4aef7,
+final DEF 57b03df6d172) after its sign-off runs V22 (941 ps) and V23
+(869 ps), in a clean clone of commit f6ac27b. The results are given in
+the following table.
 
-=====================  ===============================  ======  ============================================================
-Check                  Input                            Result  Figures
-=====================  ===============================  ======  ============================================================
-Scan shift             routed netlist                   pass    chains of 1,512, 1,513, 1,513, 1,513, 1,512, 1,513, 1,513,
-                                                                1,513 and 699, each measured at its traced length and
-                                                                polarity over 1,577 cycles
-Reset from X           RTL                              pass    446 ``clk`` and 209 ``hclk`` samples, none unknown
-Reset from X           routed netlist                   fail    ``ahb_hreadyout`` and ``ahb_hresp`` unknown at all 327
-                                                                samples, ``s_axis_tready`` unknown from 46 ns on
-SLVT share             routed DEF and netlist           pass    4,376 of 56,118 cells, 7.8%
-Utilization            floorplan and routed DEF         pass    56.18% at the floorplan, 57.30% after routing
-=====================  ===============================  ======  ============================================================
-
-The routed netlist fails the reset check on two registers of the AHB
-slave. ``u_ahb_regs.phase`` is set to IDLE only by ``drop``, which reads
-``u_ahb_regs.reset_wait``, and ``reset_wait`` is cleared only while
-``phase`` is known and not ACCESS. From an X start neither becomes known,
-so HREADYOUT and HRESP stay X, and ``s_axis_tready`` follows through the
-commit handshake. When those six flip-flops were given known values
-during the reset in a copy of the testbench, all five outputs were known
-and the read of ``ID`` returned 0x50524431. The RTL passes because a
-``case`` on an X state takes its ``default`` branch and an ``if`` on X
-takes its ``else`` branch. The miss is left for the RTL.
+=====================  ===============================  ========  ================================================================
+Check                  Input                            Result    Figures
+=====================  ===============================  ========  ================================================================
+Floorplan              final DEF                        pass      14 items, nine chains of 1,650 to 1,651 and 704
+Scan shift             final netlist, chain report      pass      1,715 cycles at 10 ns, every ``scan_out`` as traced
+Reset from X           final netlist                    pass      446 ``clk`` and 209 ``hclk`` samples, none unknown
+SLVT share             final DEF                        pass      6,694 of 59,396 cells, 11.3%
+Utilization            floorplan and final DEF          pass      57.72% at the floorplan, 59.13% routed
+Frozen pins            final DEF                        pass      316 pins equal ``flow/frozen_pins.tcl``
+Exact count            both RTLs                        pass      unpatched RTL fails in step D and detected alone, patched passes
+Smoke resets           patched copy                     pass      ``resets`` run passed, lint not run
+=====================  ===============================  ========  ================================================================
 
 7. Failure tests
 ================
@@ -221,9 +222,8 @@ Reset from X           ``tready_q`` ORed with ``s_axis_tlast`` in a copy of the 
 SLVT share             every RVT master of the routed netlist renamed SLVT                 fails: 81.4%
 Utilization            floorplan DEF with the top fifth of the rows removed                fails: 70.29%
 Utilization            floorplan DEF without rows                                          fails: no ROW statements
-ECO frozen table       committed table with its last line cut                              fails: the table differs from the build
-Exact-count check      the patched RTL on the release 1.0 side of the check                fails: release 1.0 did not fail as expected
-ECO operator record    release 1.0's synthesized netlist with one comment line appended    fails: the rebuild of the frozen sources differs
+Frozen pins            copy of the pin file with the first pin's x moved to 1.000 um        fails: the copy differs from the final DEF
+Exact count            the patched RTL on the unpatched side of the check                  fails: the unpatched side did not fail
 =====================  ==================================================================  ==============================================
 
 8. Not checked

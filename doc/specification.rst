@@ -678,104 +678,36 @@ runs, and ends before it. A root takes 35,815 cycles, against the bound
 of 40,000. The first record beat leaves 18,494 cycles after the
 ``s_axis_tlast`` beat for every root count, so the latency per root is at
 most 18,494. The noise count of section 5.10 runs within the fit and
-changes none of these figures. With the patch of ``eco/`` the testbench
-measured 18,494 cycles on every occasion of the ``latency`` run and
-``root_cycles`` 36,672 in the ``workload`` run, both as on release 1.0.
+changes none of these figures. The testbench measures 18,494 cycles on
+every occasion of the ``latency`` run. In the ``workload`` run it reads
+``root_cycles`` 36,672 at 941 ps and 36,680 at 869 ps across occasions,
+which includes the next occasion's input and the host's steps on
+``hclk`` between occasions, and 35,815 within an occasion (runs Y3 and
+Y4 of the run records).
 
 At four lanes a sweep takes 1,040 cycles, an iteration 1,156 and a root
 26,599, and the first record beat leaves 17,470 cycles after the
 ``s_axis_tlast`` beat.
 
-10. Release 1.1 ECO
-===================
+10. Noise count patch
+=====================
 
-10.1 Scope
-----------
+The step D noise reference of section 5.9, counted as section 5.10
+describes, is held as the patch in ``eco/``. Make applies it to a copy of
+``rtl/``, ``model/``, ``tests/`` and ``tb/`` under ``build/eco``, and the
+layout is built from that copy. The patch changes the reference model
+together with the RTL and regenerates the cases and unit dumps from it,
+so the copy's model is the bit-exact model of the patched design. The
+copy's testbench compares every record of every case with that model,
+two cases among them in which the exact count decides step D
+(``noise_count_restricted`` and ``noise_count_unrestricted``). The same
+two cases must fail on the unpatched RTL of ``rtl/`` in the step D and
+detected flags of record 0 alone (``make eco-noise-count``).
 
-Release 1.1 changes the step D noise reference of section 5.9 so that
-NoiseDen counts exactly the bins that NoiseNum holds. It is made as a
-functional ECO on the final routed database of release 1.0 (commit
-add06da). The RTL, model, cases, testbench and layout scripts of release
-1.0 stay as they are, so that make rebuilds its database. The change is
-the patch in ``eco/``, which make applies to a copy under ``build/eco``.
-The patch changes the reference model together with the RTL, and
-regenerates the cases and unit dumps from it, so the copy's model is the
-bit-exact model of release 1.1. The copy's testbench compares every
-record of every case with that model, two new cases among them
-(``noise_count_restricted`` and ``noise_count_unrestricted``, in which
-the exact count decides step D), and the same two cases must fail on the
-RTL of release 1.0 in the step D and detected flags alone (``make
-eco-noise-count``).
-
-The ECO keeps the ports, the pin shapes and their order, the outline, the
-placement and the clock tree of release 1.0. Only the cells that the
-change adds or removes are excepted, and only new and resized cells may
-move. The registers that the change adds are new sinks on leaf nets of
-the existing clock tree, and they enter the scan chains beside their
-nearest register of the same clock.
-
-10.2 Stages
------------
-
-Each stage saves its database, and make reruns a stage when the content
-of its inputs changes.
-
-=================  ==========================================================
-Stage              Work
-=================  ==========================================================
-source             copy of the frozen sources with the patches of ``eco/``
-synth              synthesis of the patched copy, as for release 1.0
-cones              the registers whose next state changes, found by
-                   simulating both netlists on the same random values, and
-                   the gates of their fan-in cones that the database lacks;
-                   a gate joins a routed net only when the two functions
-                   agree on every combination of their inputs (up to 16) or
-                   on 16 further sets of biased values
-netlist            the cones copied into the routed database (register names
-                   match), the changed registers rewired, the registers that
-                   the change drops taken out of their scan chains and the
-                   gates left without a load removed
-place              new cells placed with every other cell held, joined to the
-                   nearest clock leaf, scan enable and scan chain, and
-                   repaired for setup at SS with every unchanged cell and net
-                   held
-route              the wires of the touched nets removed, incremental global
-                   routing and detailed routing
-repair_shift       hold repair in scan shift, 10 ps margin, as release 1.0
-repair             setup and hold repair in functional mode, 10 ps margin
-final              fill, supplies, netlist and extraction
-gds                stream of the final database
-=================  ==========================================================
-
-The ECO's sign-off configuration then proves the final netlist equal to
-the resynthesized patched netlist, register by register (its ``equiv``
-check), and its ``rtl`` check compares the netlist with the patched RTL.
-A cone that the cones stage misses, or a join to a net of another
-function, fails there: before the joins were proved, that check found 17
-registers whose joined nets differed (run W7 of the run records). The
-same configuration runs the DRC, LVS, placement, routing and timing
-checks on the ECO's layout.
-
-10.3 Targets
-------------
-
-The ECO's targets below were set before its first run, from the patch of
-a trial RTL, and stand as goals of its sign-off configuration.
-
-================================  ============================================
-Figure                            Target
-================================  ============================================
-Cells added                       at most 1,800
-Cells removed                     at most 500
-Cells resized                     at most 100
-Cells moved                       none beyond the resized cells
-Nets rerouted                     at most 4,000
-Setup and hold slack              not negative at SS and FF, with the clocks
-                                  and uncertainties of section 2
-Die area                          42,368 um2, as release 1.0
-Root start to root start          36,672 across the occasions of the
-                                  workload run (``root_cycles``, which
-                                  includes the next occasion's input) and
-                                  35,815 within an occasion, as release 1.0
-Latency                           18,494 cycles for every root count, spread 0
-================================  ============================================
+Release 1.1 was made from the same patch as a functional ECO on the
+routed database of release 1.0 (commit add06da). That ECO, with its
+stages, its sign-off configuration and its targets, runs at commit
+c4da6a1 (``make eco-gds``, ``make eco-equiv`` and ``make signoff``
+there) and is not part of the build. Its scripts (``flow/eco_*.tcl``,
+``scripts/eco_cones.py``, ``scripts/eco_frozen.py`` and
+``signoff/natural_prd_eco*.toml``) stay in the tree.
