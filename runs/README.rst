@@ -122,6 +122,16 @@ V18    f9073a9df00e (DEF)  whole sign-off   +29.8    0        +7.5     --       
 V19    1a704e5a2f2b (DEF)  release          --       --       --       --        --    --         60,592  ``grade.rst``
 V20    aa0bfeb35a8d (DEF)  release          +29.1    0        +8.2     --        0     23,790     59,905  ``grade.rst``
 V21    1a704e5a2f2b (DEF)  release          +29.8    0        +7.8     --        0     23,846     60,592  ``grade.rst``
+L1     not kept            GDS              +21.4    0        +10.0    0         --    23,941     59,561  ``port_faults.rst``
+F10    not kept            sign-off, part   +27.1    0        +7.8     --        --    --         59,561  ``port_faults.rst``
+L2     not kept            global route     +27.3    0        --       1         --    23,596     55,441  ``port_faults.rst``
+L3     57b03df6d172 (DEF)  GDS              +23.8    0        +10.0    0         0     23,934     59,396  ``port_faults.rst``
+F11    57b03df6d172 (DEF)  sign-off, part   +29.6    0        +5.2     --        --    --         59,396  ``port_faults.rst``
+Y3     57b03df6d172 (DEF)  sign-off, part   +101.6   0        +5.2     --        --    23,777     59,396  ``port_faults.rst``
+Y4     57b03df6d172 (DEF)  sign-off, part   +29.6    0        +5.2     --        --    23,777     59,396  ``port_faults.rst``
+V22    57b03df6d172 (DEF)  release          +101.6   0        +5.2     --        0     23,777     59,396  ``port_faults.rst``
+V23    57b03df6d172 (DEF)  release          +29.6    0        +5.2     --        0     23,777     59,396  ``port_faults.rst``
+D31    57b03df6d172 (DEF)  drc, seeds 2-6   --       --       --       --        0     --         59,396  ``port_faults.rst``
 =====  ==================  ===============  =======  =======  =======  ========  ====  =========  ======  ==================
 
 S2 is a scratch copy of the RTL with the default of ``CANCEL_LANES`` set
@@ -213,6 +223,10 @@ Record                        Decision
                               pins and the scan_en top nets opened for repair,
                               up to SIGNOFF PASS of release 1.2 with the
                               release bars, and its DRC windows
+``port_faults.rst``           release 1.3: the two port faults mended and tested,
+                              the one layout at 869 ps with six loads a buffer in
+                              the upper scan_en tree and a 44 um work-bank
+                              channel, signed off at 941 ps and 869 ps
 ============================  ====================================================
 
 X12 is the layout of release 1.1 (commit c9ee786): the patched copy
@@ -271,3 +285,20 @@ sign-off with the release bars alone in the same clone. H7 is ``make fast-handof
 found the one model side that the grade waives, and H8 and H9 are
 ``make fast-handoff`` and ``make handoff`` on the clean clone of V18 to
 V20 (``grade.rst``, section 5).
+
+L1 to V23 are release 1.3, made on 2026-12-24 at 8 threads from the
+mended patched copy (netlist dc495ec4aef7), laid out by the grade's
+flow at 869 ps (``port_faults.rst``). The WNS of L1 to L3 is the
+router's, at 869 ps; for the F, Y and V runs it is sign-off's, at 869 ps
+but for Y3 and V22, which judge L3 at 941 ps. L1 kept the grade's
+settings and F10 found the slew on the upper scan_en net; L2 gave a
+buffer above the leaves six loads and overflowed one edge in the
+work-bank channel; L3 widened that channel to 44 um and is the layout
+of release 1.3. F11 ran the frozen, electrical, slack and clocks checks
+on L3, and Y3 and Y4 recorded its figures at 941 and 869 ps. V22 (941
+ps) and V23 (869 ps) are the two sign-off runs of ``make signoff`` with
+the release bars on a clean clone of commit f6ac27b, which rebuilt L3
+bit for bit; both passed. H10 and H11b are ``make handoff`` and ``make
+fast-handoff`` on that clone (H11 stopped on a waiver that L3 no longer
+needs). The row D31 stands for five drc runs alone on L3's GDS in that
+clone, with seeds 2 to 6, all without a violation.
